@@ -1,0 +1,96 @@
+# Forcola-FHGW build
+
+PYTHON ?= python3
+FLOW_DIR ?= build/flow
+CARRIERS ?= 3
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+CORE_WIDTH ?=
+CORE_HEIGHT ?=
+FUNC_SDC ?= constraints/fhgw_func.sdc
+export FLOW_DIR CARRIERS RTL_FILES CORE_WIDTH CORE_HEIGHT FUNC_SDC
+
+# Flow
+# A stage runs again only when the content of its inputs or settings changes.
+# A constraint that names nothing is fatal in every OpenROAD stage, and so is
+# any finding of check_setup at placement.
+STAGE = $(PYTHON) flow/stage.py
+OPENROAD = openroad -no_init -no_splash -exit
+STA_FATAL = --fatal '\[WARNING STA-[0-9]+\] .* not found' --fatal 'STA-0471'
+SETUP_FATAL = --fatal '^Warning: There (is|are) [0-9]+ '
+SHARED = flow/setup.tcl $(FUNC_SDC)
+
+.PHONY: synth floorplan macros pins pdn place audit check-floorplan early flow-faults ci-flow clean-flow
+
+synth:
+	@$(STAGE) --name synth --dir $(FLOW_DIR)/synth \
+	  --inputs flow/synth.tcl $(RTL_FILES) --setting CARRIERS=$(CARRIERS) \
+	  --outputs $(FLOW_DIR)/synth/fhgw.v $(FLOW_DIR)/synth/stat.json \
+	  -- yosys -c flow/synth.tcl
+	@$(PYTHON) flow/cell_report.py $(FLOW_DIR)/synth/stat.json --json $(FLOW_DIR)/synth/units.json \
+	  | tee $(FLOW_DIR)/synth/units.rpt
+
+floorplan: synth
+	@$(STAGE) --name floorplan --dir $(FLOW_DIR)/floorplan $(STA_FATAL) $(SETUP_FATAL) \
+	  --inputs flow/floorplan.tcl flow/scan.tcl $(SHARED) $(FLOW_DIR)/synth/fhgw.v \
+	  --setting CORE_WIDTH=$(CORE_WIDTH) --setting CORE_HEIGHT=$(CORE_HEIGHT) \
+	  --outputs $(FLOW_DIR)/floorplan/fhgw.odb \
+	  -- $(OPENROAD) flow/floorplan.tcl
+	@cat $(FLOW_DIR)/floorplan/floorplan.rpt
+
+macros: floorplan
+	@$(STAGE) --name macros --dir $(FLOW_DIR)/macros $(STA_FATAL) \
+	  --inputs flow/macros.tcl $(SHARED) $(FLOW_DIR)/floorplan/fhgw.odb \
+	  --outputs $(FLOW_DIR)/macros/fhgw.odb \
+	  -- $(OPENROAD) flow/macros.tcl
+
+pins: macros
+	@$(STAGE) --name pins --dir $(FLOW_DIR)/pins $(STA_FATAL) \
+	  --inputs flow/pins.tcl $(SHARED) $(FLOW_DIR)/macros/fhgw.odb \
+	  --outputs $(FLOW_DIR)/pins/fhgw.odb \
+	  -- $(OPENROAD) flow/pins.tcl
+
+pdn: pins
+	@$(STAGE) --name pdn --dir $(FLOW_DIR)/pdn $(STA_FATAL) \
+	  --inputs flow/pdn.tcl $(SHARED) $(FLOW_DIR)/pins/fhgw.odb \
+	  --outputs $(FLOW_DIR)/pdn/fhgw.odb \
+	  -- $(OPENROAD) flow/pdn.tcl
+
+place: pdn
+	@$(STAGE) --name place --dir $(FLOW_DIR)/place $(STA_FATAL) $(SETUP_FATAL) \
+	  --inputs flow/place.tcl flow/scan.tcl $(SHARED) $(FLOW_DIR)/pdn/fhgw.odb \
+	  --outputs $(FLOW_DIR)/place/fhgw.odb \
+	  -- $(OPENROAD) flow/place.tcl
+	@cat $(FLOW_DIR)/place/place.rpt
+
+# Checks on the placed block
+# Each reads what an earlier run left and fails when it is missing, so that
+# the fault runner can point them at damaged copies.
+AUDIT_ODB ?= $(FLOW_DIR)/place/fhgw.odb
+AUDIT_DIR ?= $(FLOW_DIR)/audit
+PLACED_ODB ?= $(FLOW_DIR)/place/fhgw.odb
+export AUDIT_ODB
+
+audit:
+	@$(STAGE) --name audit --dir $(AUDIT_DIR) $(STA_FATAL) $(SETUP_FATAL) \
+	  --inputs flow/audit.tcl $(SHARED) $(AUDIT_ODB) \
+	  -- $(OPENROAD) flow/audit.tcl
+
+check-floorplan:
+	openroad -python -no_splash -exit scripts/check_floorplan.py \
+	  --floorplan $(FLOW_DIR)/floorplan/fhgw.odb --placed $(PLACED_ODB)
+
+early:
+	signoff run signoff/fhgw.toml --early $(FLOW_DIR)/place/fhgw.odb
+
+flow-faults:
+	$(PYTHON) tests/faults/run.py --flow-dir $(FLOW_DIR)
+
+# Synthesis through placement, then every check of the placed block
+ci-flow:
+	$(MAKE) place
+	$(MAKE) audit
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

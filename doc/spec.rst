@@ -1,0 +1,366 @@
+=====================================
+Forcola-FHGW downlink converter
+=====================================
+
+Forcola-FHGW turns O-RAN split 7.2 downlink traffic into time-domain samples
+for installed TD-LTE 8T8R radios fed over CPRI. One instance serves one radio:
+three 20 MHz carriers, eight antennas and two layers. Six identical instances
+stand in a column on the chip, so the block is an ASAP7 hard macro whose north
+and south edges abut. It runs at 1.0625 GHz (941 ps) at the SS corner
+(0.63 V, 100 C) and holds about 50,000 cells and seven SRAM macros.
+
+Every LTE symbol (75,900 core cycles) the block expands the sections that
+arrived during the previous symbol period into 24 frequency-domain vectors
+(3 carriers by 8 antennas), transforms each with a 2,048-point inverse FFT and
+sends the time samples to the CPRI mapper on the east edge. Sections and
+weights enter on the west edge. The APB chain and the frame-timing bus pass
+from north to south through every instance.
+
+This document is the specification. What is seen at the ports and registers is
+specified in the interface specification (doc/interface.rst), which the
+testbench is written from. The reference model in ``model/`` follows both
+documents bit for bit.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``fhgw_ingress``
+     - Parses the section stream, keeps the section table and writes indices
+       into the symbol buffer
+   * - ``fhgw_symbol_buffer``
+     - Two 2048x39 macros (``u_sb0`` for layer 0, ``u_sb1`` for layer 1), the
+       write queue, read priority, the scale table and the PRB written-map
+   * - ``fhgw_weight_loader``
+     - Parses the weight stream and counts each carrier's words in order
+   * - ``fhgw_weight_buffer``
+     - Three 2048x39 macros (``u_wb0`` to ``u_wb2``), set selection, the write
+       queue and the completeness flags
+   * - ``fhgw_scheduler``
+     - Walks carrier, antenna and bin in bit-reversed order at each symbol
+       strobe, and hands halves and sets back
+   * - ``fhgw_expander``
+     - Index to point, scale, weight, layer sum and rounding to 16 bits
+   * - ``fhgw_ifft``
+     - 2,048-point radix-2\ :sup:`2` single-path delay-feedback inverse FFT,
+       with delay lines in ``u_dl_small`` (64x256) and ``u_dl_large``
+       (256x256)
+   * - ``fhgw_egress``
+     - Rounds 16 to 15 bits, tags each sample, output FIFO and stall request
+   * - ``fhgw_apb_hop``, ``fhgw_timing_hop``
+     - One register stage per instance on the APB chain and the timing bus
+   * - ``fhgw_apb_bridge``
+     - Carries this instance's register accesses from ``pclk`` to ``clk``
+   * - ``fhgw_regs``
+     - Register file and event counters
+   * - ``fhgw``
+     - Wiring, reset synchronizers and the datapath clock gate
+
+SRAMs, clock gates and synchronizers sit behind wrappers
+(``fhgw_sram_2048x39``, ``fhgw_sram_256x256``, ``fhgw_sram_64x256``,
+``fhgw_clock_gate``, ``fhgw_sync``, ``fhgw_reset_sync``). The parameter
+``CARRIERS`` (2 or 3) sets the carriers served, the depth used in both buffers
+and the number of transforms per symbol (8 per carrier). Its value is fixed at
+the first synthesis and recorded under runs/.
+
+Arithmetic
+==========
+
+Every rounding in the block is half-up, written here as
+``rnd(v, k) = (v + 2**(k-1)) >> k`` with an arithmetic shift, and
+``rnd(v, 0) = v``. ``sat(v, n)`` clamps ``v`` to the n-bit two's complement
+range. All values are integers.
+
+Index to point
+--------------
+
+A resource element arrives as an 8-bit index with its section's modulation
+``mod`` (0 QPSK, 1 16-QAM, 2 64-QAM, 3 256-QAM) and shift flag ``csf``. With
+``m = mod + 1`` bits per component, the I code is index bits
+``[2m-1:m]`` and the Q code bits ``[m-1:0]``, each an m-bit two's complement
+number ``c``. Index bits above ``2m-1`` are ignored. Each component becomes
+
+``p = (2*c + csf) * 2**(4-m)``
+
+so points of every modulation share one scale, ``-16 <= p <= 15``. With
+``csf = 1`` the points are the usual odd grid (QPSK gives +8 and -8, 256-QAM
+gives -15 to +15 in steps of 2).
+
+Section scale
+-------------
+
+Each section carries an 11-bit unsigned mantissa ``M`` and a 4-bit exponent
+``E``. The scaled component is ``s = rnd(p*M, E)``. Since ``|p*M| <= 32752``
+the result always fits 16 bits and no saturation is needed.
+
+Weights and layer sum
+---------------------
+
+The weight of antenna ``a`` for a PRB is ``w0 = wi0 + j*wq0`` on layer 0 and
+``w1 = wi1 + j*wq1`` on layer 1, 8-bit two's complement each (Q7), with one
+4-bit exponent ``F`` for the PRB and antenna. With ``x0`` and ``x1`` the scaled
+points of the two layers,
+
+``re = wi0*sI0 - wq0*sQ0 + wi1*sI1 - wq1*sQ1``
+
+``im = wi0*sQ0 + wq0*sI0 + wi1*sQ1 + wq1*sI1``
+
+and the frequency-domain sample is ``X = sat(rnd(re, 7+F), 16) + j*sat(rnd(im,
+7+F), 16)``. A layer whose PRB was not written in this symbol contributes
+``x = 0``. The sample is 0 in a null bin, in a symbol whose half is stale, and
+for a carrier whose weight set is incomplete (see Hand-over below).
+
+Bin map
+-------
+
+The 1,200 resource elements of a carrier are numbered ``k = 0..1199`` from the
+lowest subcarrier. PRB ``k // 12`` holds element ``k``, and the DC bin is
+unused, so
+
+- ``k < 600`` lies in bin ``1448 + k`` (negative frequencies),
+- ``k >= 600`` lies in bin ``k - 599`` (bins 1 to 600),
+- bins 0 and 601 to 1447 are null.
+
+Inverse FFT
+-----------
+
+The transform takes the 2,048 bins in bit-reversed order and gives the time
+samples in natural order. Its input stream position ``t`` carries bin
+``bitrev11(t)``. We define it on an array ``x[0..2047]`` in stream order, with
+``W(N, e) = exp(+2*pi*j*e/N)`` and 16-bit twiddles
+
+``C(N, e) = sat(floor(32768*cos(2*pi*e/N) + 0.5), 16)``, ``S`` likewise with
+sin, and the twiddle product ``tw(x, N, e) = sat(rnd(Re(x)*C - Im(x)*S, 15),
+16) + j*sat(rnd(Re(x)*S + Im(x)*C, 15), 16)``.
+
+The eleven radix-2 stages ``s = 0..10`` are grouped in pairs ``(0,1)``,
+``(2,3)``, ``(4,5)``, ``(6,7)``, ``(8,9)`` and a single stage 10. Stage ``s``
+pairs positions ``g+i`` and ``g+i+h`` with ``h = 2**s`` inside each block of
+``2h``.
+
+1. **Twiddle before a pair.** Before the pair that starts at stage ``s``
+   (``h = 2**s``, ``s`` in 2, 4, 6, 8), position ``t`` with ``q = (t >> s) & 3``
+   and ``i = t & (h-1)`` is multiplied by ``W(4h, i*r(q))`` with ``r(0) = 0``,
+   ``r(1) = 2``, ``r(2) = 1``, ``r(3) = 3``, using ``tw``. Before stage 10,
+   position ``t`` with bit 10 set is multiplied by ``W(2048, t & 1023)``. The
+   pair (0,1) needs no twiddle. Products with the exponent 0 pass unchanged.
+2. **Trivial rotation.** Before the second stage of a pair (``s`` odd), each
+   position with ``(t >> (s-1)) & 3 == 3`` is multiplied by ``+j``:
+   ``(a, b)`` becomes ``(sat(-b, 16), a)``.
+3. **Butterfly.** ``u = x[g+i]`` and ``v = x[g+i+h]`` become ``u+v`` and
+   ``u-v``. If bit ``s`` of the scale register ``IFFT_SCALE`` is set, each
+   result is ``rnd(., 1)``, else ``sat(., 16)``.
+
+After stage 10, ``x[n]`` is time sample ``n``. With every scale bit set the
+transform is the inverse DFT divided by 2,048. The twiddle tables are
+generated from the formula above by ``model/gen_twiddles.py`` and stored as
+logic ROMs with octant symmetry. A three-product complex multiplier gives the
+same integers as four products, since nothing is rounded before the final
+``rnd``.
+
+Egress rounding
+---------------
+
+Each 16-bit component becomes ``sat(rnd(v, 1), 15)``.
+
+Data flow and timing
+====================
+
+Symbol walk
+-----------
+
+The timing bus gives a one-cycle ``sync`` at each symbol start, with the
+symbol number (0 to 13) and subframe (0 to 9). The block uses the sync after
+its own hop register. Sections for symbol ``n`` arrive during symbol ``n-1``,
+and processing of symbol ``n`` starts at its sync. The scheduler walks carrier
+0 to ``CARRIERS-1``, within each carrier antenna 0 to 7, and within each
+antenna all 2,048 bins in bit-reversed order, one bin per enabled cycle and
+with no gap between transforms. A null bin reads no memory. An active bin
+reads one word of each symbol-buffer macro (both layers) and one weight word.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Word
+     - Address
+   * - ``u_sb0``, ``u_sb1``
+     - 2048x39
+     - indices of elements ``4w`` to ``4w+3`` in bits ``[7:0]`` to
+       ``[31:24]``, modulation ``[33:32]``, shift flag ``[34]``, section slot
+       ``[38:35]``
+     - ``half*1024 + carrier*300 + w``, with ``w = 3*PRB + (k % 12) // 4``
+   * - ``u_wb0`` to ``u_wb2``
+     - 2048x39
+     - ``wi0 [7:0]``, ``wq0 [15:8]``, ``wi1 [23:16]``, ``wq1 [31:24]``,
+       ``F [35:32]``, bits ``[38:36]`` zero
+     - macro ``carrier``, word ``set*1024 + antenna*100 + PRB``
+   * - ``u_dl_large``
+     - 256x256
+     - 8 samples of 32 bits
+     - delay lines of stages 8, 9 and 10 (32, 64 and 128 words)
+   * - ``u_dl_small``
+     - 64x256
+     - 8 samples of 32 bits
+     - delay lines of stages 6 and 7 (8 and 16 words)
+
+Every macro is single-port. A read has priority over a write in the same
+macro. Read data is valid only in the cycle after the read, so each read is
+captured into flops in that cycle whatever else happens, stalls included, and
+the datapath takes it from there. The project's own model of each macro type
+(``tb/models/``) replaces the whole word on a write and gives X in every cycle
+that does not follow a read. It is named as the macro's model for sign-off.
+
+Each (half, carrier, layer) has a table of 16 scales (15 bits each, mantissa
+and exponent) in flops, indexed by the word's section slot, and a map of 100
+written PRBs. With ``CARRIERS = 3`` that is 2,880 scale flops and 1,200 map
+flops. The slot is the section's number within its (symbol, carrier, layer)
+in order of arrival. A 17th section is dropped and counted.
+
+The half is the symbol number's parity and the weight set is the subframe
+number's parity. Each half carries a tag (subframe, symbol) and each set a
+tag (subframe) naming what it was filled for. Each set also counts, per
+carrier, the words taken in order.
+
+Hand-over between halves and sets
+---------------------------------
+
+A half or a set is either free (owned by its writer) or in use (owned by the
+scheduler).
+
+Section headers are judged against their half:
+
+- If the half is in use with the same tag, the section is late. It is dropped
+  and counted as ``SEC_LATE``.
+- If the half is in use with another tag, the section is early. Its header
+  waits in ingress with ``sec_tready`` low until the half is free. An early
+  section never enters the write queue, so it cannot block words that are due.
+- If the half is free and its tag differs, the half is taken for the new tag:
+  its written-map and slot counts are cleared.
+- Otherwise the section is added to the half.
+
+A section is on time when its last beat is accepted before the strobe of its
+symbol. Its PRBs are marked written only then, all at once, so a section that
+straddles the strobe is dropped as late with nothing of it visible, and its
+remaining beats are discarded. The scheduler's first read of a symbol waits
+until the write queue holds no word for that half. The queue is never blocked
+by an early section, so this wait is bounded by the queue depth.
+
+Weight headers follow the same rules against their set, with ``WGT_LATE`` for
+a late packet. A data word is written and counted only if its (antenna, PRB)
+is the carrier's next expected one, in the order antenna 0 PRB 0 up to antenna
+7 PRB 99. Any other word is dropped and counted as ``WGT_ORDER``, so a
+duplicate cannot stand in for a missing word. A sync starts a new subframe
+when its subframe number differs from the previous sync's, or when it is the
+first sync after reset. The set of that subframe is then taken into use. Once the loader's queue
+holds no word for it, each carrier is judged complete if the set's tag is the
+subframe and its count is 800. An incomplete carrier is sent as zeros for the
+whole subframe, and each of its transforms counts ``WGT_MISSING``.
+
+At a sync, a half whose tag is not this symbol is read as zeros and
+``HALF_STALE`` is counted once.
+
+A half goes back to ingress when its last word has passed the scale lookup and
+the written-map check, counted in enabled datapath cycles after the
+scheduler's last read of it. A set goes back to the loader after the last read
+of symbol 13 of its subframe, or when a sync names another subframe. Writes
+for a half or set that is in use wait in the queue or in the parser until
+then, with ``tready`` low once they are full.
+
+A sync that finds the previous symbol unfinished, after a long stall at the
+egress, lets the transform whose bins are being read finish, skips the rest of
+that symbol, counts ``OVERRUN`` and starts its own symbol. The half of the
+skipped symbol is handed back when that transform's reads are done.
+
+Datapath enable and egress
+--------------------------
+
+The datapath from the scheduler's walk to the egress FIFO advances on one
+enable, ``advance``. Its registers are clocked through one clock gate
+(``fhgw_clock_gate``), so they need no load-enable multiplexers. Macro
+accesses and read captures use the free clock, qualified by ``advance``. The
+gate is open while the core reset is asserted, so that synchronous reset
+reaches every gated register, and it is closed while no symbol is being walked
+and the pipeline holds no valid sample.
+
+The egress output register and the FIFO pop use ``iq_ready`` straight from the
+pin, so a sample is taken exactly once. The FIFO holds 16 samples. Its level
+is registered, a level of 4 or more sets ``stall`` one cycle later, and
+``advance`` follows ``stall`` one cycle after that. At most three samples can
+enter after the level reaches 4, so the FIFO keeps more than eight entries in
+hand.
+
+Throughput and latency
+======================
+
+Sample 0 of an inverse transform is the sum of all 2,048 inputs, so latency is
+at least 2,048 cycles. The budget is 2,048 for the last input, 40 for the
+transform's pipeline, 12 for the reads and the expander and 4 for the egress,
+2,104 cycles against the limit of 2,300.
+
+With transforms back to back and ``iq_ready`` high, one symbol takes
+``24 * 2048 + 2104 = 51,256`` cycles against the limit of 52,000, which leaves
+744 cycles for the start of the walk, the drain of the write queues and any
+bubble. The testbench measures both figures from the sync at the north port,
+so its ``latency_cycles`` and ``symbol_cycles`` also include the timing hop and
+the start of the walk and are upper bounds of the figures defined here.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk``
+     - 941 ps
+     - 10 ns
+     - everything but the APB target
+   * - ``pclk``
+     - 8 ns, asynchronous
+     - 10 ns
+     - APB hop, APB target and the pclk half of the bridge
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
+is passed through four flops of its domain (``fhgw_reset_sync``), so both
+assertion and release reach the logic at a clock edge. This corrects the plan,
+which asserted the resets asynchronously: an assertion that reaches
+synchronously reset logic without a launching edge can land in the setup
+window of flops that feed live neighbours (``iq_valid``, ``sec_tready``). All
+other flops use synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. In ``test_mode`` the four-flop chains are bypassed.
+
+Each reset must be held for at least 16 ``pclk`` periods (128 ns) with both
+clocks running. This covers the four-flop chains, the two-flop crossing of
+the core reset into ``pclk``, and the flush of the unreset APB hop registers
+of six instances with the master's request low: a stray answer from a random
+start state needs up to twelve hops to leave the column. The plan's four
+periods were too short for a column of six.
+
+The hop registers of the APB chain and the timing bus, and the ``penable``
+edge detector, have no reset and retime every cycle, so a reset of one
+instance never cuts the column. While either domain of an instance is in
+reset, its target answers every access addressed to it with ``pslverr`` and
+does nothing else. No input port accepts a transfer while the logic behind it
+is in reset.
+
+The only crossings are the two reset chains and the APB bridge. The bridge
+uses a four-phase level handshake with held address, write data and read
+data. A request starts only with the acknowledge low. After its own reset the
+core half acts only on a request that rises after it has seen it low, so a
+reset of either side alone can neither replay nor lose an access.
+
+Scan uses eight chains (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``).
+Chain 7 holds the ``pclk`` flops and chains 0 to 6 the ``clk`` flops, so no
+chain crosses a domain. Clock gates take ``scan_en`` on their test enable.

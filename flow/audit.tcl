@@ -1,0 +1,16 @@
+source flow/setup.tcl
+
+# The placed block, or the checkpoint named in AUDIT_ODB
+read_slow_corner
+read_db [expr {[info exists ::env(AUDIT_ODB)] && $::env(AUDIT_ODB) ne "" ? $::env(AUDIT_ODB) : "$flow_dir/place/fhgw.odb"}]
+read_sdc $func_sdc
+
+# Constraints
+check_setup -verbose
+
+# Macros and cells
+check_macros
+check_placement -verbose
+
+# Supplies
+check_supplies

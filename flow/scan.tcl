@@ -1,0 +1,215 @@
+# Scan insertion by odb: flop swap after linking, stitching after global placement
+
+proc scan_swap {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> size vt]} continue
+    set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  return $swapped
+}
+
+# The clock port behind a clock pin, through buffers, inverters and clock gates
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# A first synchronizer stage takes its D, through at most two buffers or
+# inverters, from a register of the other clock or from a reset port.
+proc is_first_stage {flop domain} {
+  set net [[$flop findITerm D] getNet]
+  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {rst_n presetn}} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      return [expr {[clock_source [$inst findITerm CLK]] ne $domain}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+proc output_net {flop name} {
+  set iterm [$flop findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc link_chain {index flops report} {
+  set block [ord::get_db_block]
+  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set previous $scan_in
+  set position 0
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+    set previous [output_net $flop "scan_chain${index}_$position"]
+    incr position
+  }
+
+  # The RTL ties scan_out low, so the port leaves its tie net for the last flop.
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$port getNet]
+  $port disconnect
+  $port connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+  puts $report "chain $index flops [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
+}
+
+# A chain must not end on a first synchronizer stage, so the last flop that
+# is none moves to the end.
+proc settle_end {flops firsts} {
+  for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
+    if {[lindex $flops $i] ni $firsts} {
+      set last [lindex $flops $i]
+      return [concat [lreplace $flops $i $i] [list $last]]
+    }
+  }
+  error "scan: every flop of a chain is a first synchronizer stage"
+}
+
+proc scan_stitch {report_file core_chains} {
+  set block [ord::get_db_block]
+  set core_flops {}
+  set apb_flops {}
+  set firsts {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set domain [clock_source [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    switch $domain {
+      clk { lappend core_flops [list $inst $x $y] }
+      pclk { lappend apb_flops [list $inst $x $y] }
+      default { error "scan: no clock port found behind [$inst getName]" }
+    }
+    if {[is_first_stage $inst $domain]} {
+      lappend firsts $inst
+    }
+  }
+  set report [open $report_file w]
+  puts $report "core flops [llength $core_flops] apb flops [llength $apb_flops] first synchronizer stages [llength $firsts]"
+
+  # Core chains: bands of equal count from south to north, each a loop that
+  # runs east along its upper half and back west along its lower half, so both
+  # ends sit near the west edge where the scan ports are.
+  set core_flops [lsort -integer -index 2 $core_flops]
+  set total [llength $core_flops]
+  set start 0
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $core_chains}]
+    set band [lsort -integer -index 2 [lrange $core_flops $start [expr {$end - 1}]]]
+    set half [expr {[llength $band] / 2}]
+    set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set upper [lsort -integer -index 1 [lrange $band $half end]]
+    set flops {}
+    foreach entry [concat $upper $lower] {
+      lappend flops [lindex $entry 0]
+    }
+    link_chain $chain [settle_end $flops $firsts] $report
+    set start $end
+  }
+
+  # APB chain: nearest neighbour from the scan input
+  lassign [[[$block findBTerm "scan_in\[$core_chains\]"] getBBox] xMin] here_x
+  set here_y [[[$block findBTerm "scan_in\[$core_chains\]"] getBBox] yMin]
+  set left $apb_flops
+  set flops {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 1] - $here_x) + abs([lindex $entry 2] - $here_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set entry [lindex $left $best]
+    lappend flops [lindex $entry 0]
+    lassign $entry inst here_x here_y
+    set left [lreplace $left $best $best]
+  }
+  link_chain $core_chains [settle_end $flops $firsts] $report
+  close $report
+}

@@ -1,0 +1,186 @@
+# Shared settings of the OpenROAD stages
+
+set_thread_count 8
+
+set flow_dir $::env(FLOW_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit_libs $platform/lib/NLDM
+set macro_masters {fakeram7_2048x39 fakeram7_256x256 fakeram7_64x256}
+set func_sdc $::env(FUNC_SDC)
+
+# Cells kept out of mapping and repair: the weakest drives, which crowd the
+# routing, and DFFHQx4, which has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+
+# Signals stay on M1 to M7, below the M8 and M9 supply mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# M5 straps, shared by the grid and the north and south pins that must miss them
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+
+# Slow corner
+# The macros have only typical views, which stand in at every corner.
+proc read_slow_corner {} {
+  global kit_libs macro_masters
+  # Output pins with timing groups are a known quirk of the kit's libraries.
+  suppress_message STA 1212
+  foreach vt {L R SL} {
+    foreach pattern [list AO_${vt}VT_SS INVBUF_${vt}VT_SS OA_${vt}VT_SS SIMPLE_${vt}VT_SS_nldm_211120 SEQ_${vt}VT_SS] {
+      foreach lib [glob $kit_libs/asap7sc7p5t_${pattern}*.lib*] {
+        read_liberty $lib
+      }
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $kit_libs/$master.lib
+  }
+}
+
+proc read_physical {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# Checkpoints
+proc load_stage {name} {
+  global flow_dir func_sdc
+  read_slow_corner
+  read_db $flow_dir/$name/fhgw.odb
+  set_dont_use $::dont_use
+  read_sdc $func_sdc
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+}
+
+proc save_stage {name} {
+  global flow_dir
+  file mkdir $flow_dir/$name
+  write_db $flow_dir/$name/fhgw.odb
+}
+
+proc find_macros {} {
+  global macro_masters
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $macro_masters} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Cell counts and areas, with taps and endcaps apart, and utilization of the core
+proc write_area {file} {
+  set block [ord::get_db_block]
+  set cells 0
+  set taps 0
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+      incr taps
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
+  }
+  set core [$block getCoreArea]
+  set core_width [microns [$core dx]]
+  set core_height [microns [$core dy]]
+  set handle [open $file a]
+  puts $handle "cells $cells"
+  puts $handle "taps $taps"
+  puts $handle [format "cell_area_um2 %.1f" $cell_area]
+  puts $handle [format "macro_area_um2 %.1f" $macro_area]
+  puts $handle [format "core_um %.3f %.3f" $core_width $core_height]
+  puts $handle [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
+  close $handle
+}
+
+# Macro legality: inside the core, on the manufacturing grid, no overlap
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [find_macros]
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM PLACED}} {
+      lappend faults "$name is not placed"
+      continue
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$grid > 0 && ($x % $grid || $y % $grid)} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      lappend faults "$name has orientation [$inst getOrient]"
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "ERROR: macro check: $fault"
+  }
+  if {[llength $faults]} {
+    error "macro check failed with [llength $faults] faults"
+  }
+  puts "macro check: [llength $macros] macros legal"
+}
+
+# Supply connectivity: both nets reach every shape, every supply pin is on one
+proc check_supplies {} {
+  # The platform leaves M8 and M9 without resistance.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "ERROR: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected} {
+    error "$unconnected supply pins unconnected"
+  }
+  puts "supply check: VDD and VSS connected"
+}
