@@ -272,7 +272,10 @@ the time that the target itself takes.
 ``paddr[15:12]`` selects the instance, compared with ``inst_id``.
 ``paddr[11:2]`` selects the register, and ``paddr[1:0]`` is ignored. The
 instance strapped to 0 also answers instance numbers 6 to 15 with
-``pslverr``, so a stray address cannot hang the master.
+``pslverr``, so a stray address cannot hang the master. Straps 0 to 5 are
+valid. An instance strapped to 6 or 7 answers nothing of its own, since
+instance 0 already refuses those numbers. ``prdata`` is 0 on the answer to a
+write and on every ``pslverr`` answer.
 
 A target answers once for each rising edge of ``penable`` (with ``psel``)
 that carries its instance number, by a ``pready`` pulse of one ``pclk`` cycle
@@ -284,9 +287,16 @@ accesses. An access ends exactly once.
 
 - While the target's ``pclk`` or ``clk`` domain is in reset, it answers with
   ``pslverr`` at once and does nothing else.
-- An access under way when either reset is asserted is answered once, with
-  ``pslverr``, even if the master keeps ``penable`` high throughout. A write
-  so answered may or may not have taken effect.
+- A reset takes effect through its reset chain. ``presetn`` reaches the
+  target two ``pclk`` edges after the pin falls, and ``rst_n`` reaches it
+  four ``clk`` edges and then two ``pclk`` edges after the pin falls. An
+  access that is answered before its reset has taken effect can end
+  normally. An access that is still unanswered when either reset takes effect
+  is answered once, with ``pslverr``, even if the master keeps ``penable``
+  high throughout. A write so answered may or may not have taken effect.
+- An access is answered only while ``penable`` is high. One that the master
+  drops before its answer ends unanswered, and its late completion never
+  answers a later access.
 - An access whose ``penable`` reaches the target within 8 ``pclk`` periods
   after ``presetn`` rises, or within 8 ``pclk`` periods after the core reset
   chain of ``rst_n`` has released, may be answered either way (performed, or
@@ -374,7 +384,8 @@ without error.
      - ``OVERRUN``
      - sync that found the previous symbol unfinished
 
-When an event and a write to its counter or status bit meet in one cycle,
-the write wins and the event is lost. A register write and a read of the same
+When an event and a write to its counter meet in one cycle, the write wins
+and the event is lost. When an event and a write of 1 to its status bit meet,
+the write wins. A write of 0 leaves the event's bit set. A register write and a read of the same
 register are never in flight together, since the bridge carries one access at
 a time.

@@ -153,9 +153,13 @@ pairs positions ``g+i`` and ``g+i+h`` with ``h = 2**s`` inside each block of
    ``(a, b)`` becomes ``(sat(-b, 16), a)``.
 3. **Butterfly.** ``u = x[g+i]`` and ``v = x[g+i+h]`` become ``u+v`` and
    ``u-v``. If bit ``s`` of the scale register ``IFFT_SCALE`` is set, each
-   result is ``rnd(., 1)``, else ``sat(., 16)``.
+   result is ``sat(rnd(., 1), 16)``, else ``sat(., 16)``. The saturation
+   matters in the scaled case only for a difference of 65,535
+   (``32767 - (-32768)``), which rounds to 32,768.
 
-After stage 10, ``x[n]`` is time sample ``n``. With every scale bit set the
+After stage 10, ``x[n]`` is time sample ``n``. A transform is exactly 2,048
+consecutive inputs starting with its first bin. Transforms may follow each
+other with no gap or with any gap. With every scale bit set the
 transform is the inverse DFT divided by 2,048. The twiddle tables are
 generated from the formula above by ``model/gen_twiddles.py`` and stored as
 logic ROMs with octant symmetry. A three-product complex multiplier gives the
@@ -265,8 +269,9 @@ holds no word for it, each carrier is judged complete if the set's tag is the
 subframe and its count is 800. An incomplete carrier is sent as zeros for the
 whole subframe, and each of its transforms counts ``WGT_MISSING``.
 
-At a sync, a half whose tag is not this symbol is read as zeros and
-``HALF_STALE`` is counted once.
+When a symbol starts, a half whose tag is not this symbol is read as zeros
+and ``HALF_STALE`` is counted once. The symbol starts at its sync, or later
+when an overrun or the drain of the write queue delays its first read.
 
 A half goes back to ingress when its last word has passed the scale lookup and
 the written-map check, counted in enabled datapath cycles after the
@@ -348,9 +353,14 @@ of six instances with the master's request low: a stray answer from a random
 start state needs up to twelve hops to leave the column. The plan's four
 periods were too short for a column of six.
 
-The hop registers of the APB chain and the timing bus, and the ``penable``
-edge detector, have no reset and retime every cycle, so a reset of one
-instance never cuts the column. While either domain of an instance is in
+The hop registers of the APB chain and the timing bus, the ``penable``
+edge detector, the answer-owed flag and the answer flops have no reset and
+retime every cycle, so a reset of one instance never cuts the column and an
+access under way when a reset comes still gets its one answer. The stages of
+the two-flop synchronizers have no reset either. The APB target refuses
+accesses from the second flop of the ``presetn`` chain, two ``pclk`` edges
+after the pin falls, so that an access met by ``presetn`` early is refused
+rather than answered from a half that is about to be cleared. While either domain of an instance is in
 reset, its target answers every access addressed to it with ``pslverr`` and
 does nothing else. No input port accepts a transfer while the logic behind it
 is in reset.

@@ -15,9 +15,16 @@ scan_stitch $stage_dir/scan_chains.rpt 7
 puts [exec cat $stage_dir/scan_chains.rpt]
 
 # Electrical repair
+# Case analysis hides the scan enable and test mode nets from the resizer,
+# which would leave scan_en driving every scan flop unbuffered. Both are
+# freed for the repair and held again for timing.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # Legal placement
 detailed_placement

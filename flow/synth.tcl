@@ -78,8 +78,10 @@ set handle [open $constraint_file w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
+# ABC maps to LVT alone. Left to choose, it takes RVT for most cells, since
+# the flavours have the same area. Repair may still move cells to RVT or SLVT.
 set liberty_args {}
-foreach lib $cell_libs {
+foreach lib [lsearch -all -inline $cell_libs *_LVT_*] {
   lappend liberty_args -liberty $lib
 }
 abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D 941

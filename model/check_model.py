@@ -35,7 +35,7 @@ def fft_error(real, imag, values, gain):
 def main():
     rng = random.Random(3)
 
-    # helpers
+    # rounding, saturation, bit reversal
     check(model.rnd(5, 1) == 3 and model.rnd(-5, 1) == -2 and model.rnd(-6, 2) == -1,
           "rnd rounds half up")
     check(model.sat(40000, 16) == 32767 and model.sat(-40000, 16) == -32768, "sat clamps")
@@ -71,6 +71,12 @@ def main():
     values = [(rng.randint(-8000, 8000), rng.randint(-8000, 8000)) for _ in range(model.NFFT)]
     real, imag = model.ifft(*stream_of(values), 0x7FF)
     check(fft_error(real, -imag, values, 1) > 100, "a conjugated output fails the comparison")
+
+    # a scaled butterfly of 32767 and -32768 saturates to 32767
+    stream = [32767, -32768] + [0] * (model.NFFT - 2)
+    real, imag = model.ifft(stream, [0] * model.NFFT, 0x001, stages=1)
+    check(int(real[1]) == 32767 and int(real[0]) == 0,
+          "scaled butterfly saturates at 32767 (%d)" % int(real[1]))
 
     # twiddles: no table entry sits near a rounding edge
     margin = 1.0

@@ -1,9 +1,7 @@
 """Bit-exact reference model of the fhgw downlink converter.
 
-The arithmetic follows the specification (Arithmetic) and the hand-over of
-halves and weight sets follows its Data flow and timing chapter.  Stream
-events carry the cycle at which the testbench offers them, so the model can
-judge a section or weight packet against the halves and sets in use.
+Stream events carry the cycle in which the testbench offers them, so that a
+section or weight packet can be judged against the halves and sets in use.
 """
 
 import math
@@ -28,7 +26,7 @@ EVENTS = ("SEC_LATE", "SEC_OVERFLOW", "SEC_FRAMING", "WGT_LATE", "WGT_ORDER",
 EVENT = {name: number for number, name in enumerate(EVENTS)}
 
 
-# Integer helpers
+# Integer arithmetic
 
 def rnd(value, shift):
     if shift == 0:
@@ -124,12 +122,13 @@ def _rnd_array(values, shift):
     return (values + (1 << (shift - 1))) >> shift
 
 
-def ifft(stream_real, stream_imag, scale):
-    """Transform 2,048 samples given in stream (bit-reversed) order."""
+def ifft(stream_real, stream_imag, scale, stages=11):
+    """Transform 2,048 samples given in stream (bit-reversed) order; stages
+    below 11 stop after that many stages."""
     real = np.array(stream_real, dtype=np.int64)
     imag = np.array(stream_imag, dtype=np.int64)
     positions = np.arange(NFFT)
-    for stage in range(11):
+    for stage in range(stages):
         half = 1 << stage
         if stage in TWIDDLES:
             active, cos, sin = TWIDDLES[stage]
@@ -145,9 +144,10 @@ def ifft(stream_real, stream_imag, scale):
         imag = imag.reshape(-1, 2, half)
         sums = (real[:, 0, :] + real[:, 1, :], imag[:, 0, :] + imag[:, 1, :])
         diffs = (real[:, 0, :] - real[:, 1, :], imag[:, 0, :] - imag[:, 1, :])
+        # half-up rounding of 32767 - (-32768) gives 32768, so it saturates too
         if scale >> stage & 1:
-            sums = tuple(_rnd_array(part, 1) for part in sums)
-            diffs = tuple(_rnd_array(part, 1) for part in diffs)
+            sums = tuple(_sat_array(_rnd_array(part, 1), 16) for part in sums)
+            diffs = tuple(_sat_array(_rnd_array(part, 1), 16) for part in diffs)
         else:
             sums = tuple(_sat_array(part, 16) for part in sums)
             diffs = tuple(_sat_array(part, 16) for part in diffs)
@@ -188,8 +188,8 @@ def ifft_reference(stream, scale):
                 total = (upper[0] + lower[0], upper[1] + lower[1])
                 difference = (upper[0] - lower[0], upper[1] - lower[1])
                 if scale >> stage & 1:
-                    total = (rnd(total[0], 1), rnd(total[1], 1))
-                    difference = (rnd(difference[0], 1), rnd(difference[1], 1))
+                    total = (sat(rnd(total[0], 1), 16), sat(rnd(total[1], 1), 16))
+                    difference = (sat(rnd(difference[0], 1), 16), sat(rnd(difference[1], 1), 16))
                 else:
                     total = (sat(total[0], 16), sat(total[1], 16))
                     difference = (sat(difference[0], 16), sat(difference[1], 16))
@@ -296,8 +296,10 @@ class Chunk:
     time).  With `deadline`, the last beat must be taken by that cycle.
     """
 
-    def __init__(self, beats, release, hold=0, window=-1, deadline=0):
+    def __init__(self, beats, release, hold=0, window=-1, deadline=0, repeat=1):
         self.beats = beats
+        # the beats are offered this many times over
+        self.repeat = repeat
         self.release = release
         self.hold = hold
         self.window = window
@@ -613,8 +615,6 @@ class StreamState:
         self.time = 0
         self.parser = Parser(kind)
         self.blocked_until = 0
-        # acceptance cycle of each chunk's last beat, as the model expects it
-        self.done = []
 
     def next_time(self):
         if self.chunk >= len(self.chunks):
@@ -623,7 +623,7 @@ class StreamState:
         time = max(self.time, self.blocked_until)
         if self.beat == 0:
             time = max(time, chunk.release)
-        if self.beat == len(chunk.beats) - 1 and chunk.hold:
+        if self.beat == len(chunk.beats) * chunk.repeat - 1 and chunk.hold:
             time = max(time, chunk.hold)
         return time
 
@@ -636,7 +636,7 @@ def simulate(run):
     streams = [StreamState("section", run.sections), StreamState("weight", run.weights)]
     apb = sorted(run.apb, key=lambda op: op.cycle)
     resets = sorted(run.resets)
-    results = {"transforms": [], "apb": [], "accept": {}}
+    results = {"transforms": [], "apb": []}
     sync_index = 0
     apb_index = 0
     reset_index = 0
@@ -714,7 +714,7 @@ def simulate(run):
 
 def step_stream(model, stream, time, strobes, results):
     chunk = stream.chunks[stream.chunk]
-    tuser, tlast, word = chunk.beats[stream.beat]
+    tuser, tlast, word = chunk.beats[stream.beat % len(chunk.beats)]
     parser = stream.parser
 
     if tuser:
@@ -769,8 +769,7 @@ def step_stream(model, stream, time, strobes, results):
 
     stream.time = time + 1
     stream.beat += 1
-    if stream.beat == len(chunk.beats):
-        results["accept"][(stream.kind, stream.chunk)] = time
+    if stream.beat == len(chunk.beats) * chunk.repeat:
         stream.chunk += 1
         stream.beat = 0
 

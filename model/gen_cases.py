@@ -26,7 +26,7 @@ FLAG_NOISE = 4
 FLAG_OPEN_TAIL = 8
 
 
-# Stimulus helpers
+# Stimulus
 
 class Builder:
     def __init__(self, name, seed, watchdog, dut_position=0, inst_id=0, flags=FLAG_NOISE):
@@ -169,27 +169,27 @@ def run_workload():
 
 
 def run_ready():
-    build = Builder("ready", 12, watchdog=170000, flags=FLAG_NOISE | FLAG_BUBBLES)
-    period = 75900
+    build = Builder("ready", 12, watchdog=140000, flags=FLAG_NOISE | FLAG_BUBBLES)
+    period = 64000
     times = [START, START + period]
     build.add_weights(build.subframe_weights(5), POWER_ON)
     build.add_sections(build.symbol_sections(5, 2), POWER_ON, deadline=times[0] - 1)
     build.write(POWER_ON, "IFFT_SCALE", 0x0C3)
     build.sync(times[0], 5, 2, full=(5,))
     build.add_sections(build.symbol_sections(5, 3), times[0] + 1500, deadline=times[1] - 1)
-    build.write(times[0] + 74000, "IFFT_SCALE", 0x000)
+    build.write(times[0] + period - 1500, "IFFT_SCALE", 0x000)
     build.sync(times[1], 5, 3, full=(20,))
-    build.check_all(times[1] + 74000)
-    build.ready(times[0], READY_RANDOM, 208)
+    build.check_all(times[1] + 62500)
+    build.ready(times[0], READY_RANDOM, 232)
     build.ready(times[1], READY_BURSTS, 0)
-    build.ready(times[1] + 73000, READY_HIGH)
-    build.run.end = times[1] + 74500
+    build.ready(times[1] + 61500, READY_HIGH)
+    build.run.end = times[1] + 63000
     return build.run
 
 
 def run_errors():
-    build = Builder("errors", 13, watchdog=340000, flags=FLAG_NOISE | FLAG_BUBBLES)
-    times = [START + PERIOD * number for number in range(6)]
+    build = Builder("errors", 13, watchdog=285000, flags=FLAG_NOISE | FLAG_BUBBLES)
+    times = [START + PERIOD * number for number in range(5)]
     rng = build.rng
 
     # framing faults ahead of the first symbol
@@ -231,7 +231,16 @@ def run_errors():
                                fields["first"], fields["count"])
         weight_faults.append(framed(header, [weight_beat(build.weight()) for _ in range(2)]))
     weight_faults.append([(0, 0, weight_beat(build.weight())), (0, 1, weight_beat(build.weight()))])
-    weights = build.subframe_weights(3)
+    # subframe 3: antenna 3 of carrier 1 has PRB 40 twice and PRB 41 never
+    duplicate = []
+    for antenna in range(model.ANTENNAS):
+        if antenna == 3:
+            duplicate.append(build.weight_packet(3, 1, 3, 0, 41))
+            duplicate.append(build.weight_packet(3, 1, 3, 40, 1))
+            duplicate.append(build.weight_packet(3, 1, 3, 42, 58))
+        else:
+            duplicate.append(build.weight_packet(3, 1, antenna, 0, 100))
+    weights = build.subframe_weights(3, replace={1: duplicate})
     build.add_weights(weights[:5] + weight_faults + weights[5:], POWER_ON, deadline=times[0] - 1)
     build.sync(times[0], 3, 11, full=(1,))
     build.check_all(times[0] + 51700)
@@ -258,36 +267,23 @@ def run_errors():
 
     # jump from subframe 3 to 7: set 1 still holds subframe 3
     build.sync(times[3], 7, 0)
-    # symbol 0 of subframe 4 waits for half 0 until its walk for (7, 0) is done
-    build.add_sections(build.symbol_sections(4, 0), times[3] + 1500, deadline=times[4] - 1)
+    # subframe 8 goes to set 0, free since subframe 3 ended
+    build.add_weights(build.subframe_weights(8), times[2] + 50500, deadline=times[4] - 1)
+    # symbol 0 of subframe 8 waits for half 0 until the walk of (7, 0) is done
+    build.add_sections(build.symbol_sections(8, 0), times[3] + 1500, deadline=times[4] - 1)
+    # subframe 9 is early: set 1 stays with subframe 7 until the sync of subframe 8
+    build.add_weights(build.subframe_weights(9, carriers=(0,)), times[3] + 20000)
     build.check_all(times[3] + 51700)
 
-    # subframe 4: antenna 3 of carrier 1 has PRB 40 twice and PRB 41 never
-    duplicate = []
-    for antenna in range(model.ANTENNAS):
-        if antenna == 3:
-            duplicate.append(build.weight_packet(4, 1, 3, 0, 41))
-            duplicate.append(build.weight_packet(4, 1, 3, 40, 1))
-            duplicate.append(build.weight_packet(4, 1, 3, 42, 58))
-        else:
-            duplicate.append(build.weight_packet(4, 1, antenna, 0, 100))
-    build.add_weights(build.subframe_weights(4, replace={1: duplicate}), times[0] + 2000,
-                      deadline=times[1] - 1)
-    build.sync(times[4], 4, 0, full=(8, 16))
-    build.add_weights([build.weight_packet(4, 2, 0, 0, 100)], times[4] + 800)
-    build.add_weights(build.subframe_weights(5), times[4] + 1500, deadline=times[5] - 1)
-    # subframe 6 is early: set 0 stays with subframe 4 until the sync of subframe 5
-    build.add_weights(build.subframe_weights(6, carriers=(0,)), times[4] + 20000)
-    build.add_sections(build.symbol_sections(5, 1), times[4] + 1500, deadline=times[5] - 1)
+    build.sync(times[4], 8, 0, full=(0, 16))
+    build.add_weights([build.weight_packet(8, 2, 0, 0, 100)], times[4] + 800)
     build.check_all(times[4] + 51700)
-
-    build.sync(times[5], 5, 1, full=(0,))
-    build.check_all(times[5] + 51700)
-    build.write(times[5] + 51800, "COUNT4", 0)
-    build.write(times[5] + 51800, "STATUS", 0x21)
-    build.check(times[5] + 51800, "COUNT4", "STATUS")
-    build.run.end = times[5] + 51950
-    build.run.latency_check = [(5, 4)]
+    build.write(times[4] + 51800, "COUNT4", 0)
+    build.write(times[4] + 51800, "STATUS", 0x21)
+    build.check(times[4] + 51800, "COUNT4", "STATUS")
+    build.run.end = times[4] + 51950
+    # the early packet of subframe 9 must not delay subframe 8
+    build.run.latency_check = [(4, 1)]
     return build.run
 
 
@@ -341,6 +337,8 @@ def run_handover():
     build.sync(times[2], 2, 2, full=(23,))
     build.check_all(times[2] + 51700)
     build.run.end = times[2] + 51900
+    # the straddling section must not delay its symbol
+    build.run.latency_check = [(1, 2)]
     return build.run
 
 
@@ -387,9 +385,9 @@ def run_reset_core():
 
 
 def run_apb():
-    build = Builder("apb", 17, watchdog=115000, dut_position=2, inst_id=2)
-    # the register checks of the testbench come first
-    base = 30000
+    build = Builder("apb", 17, watchdog=112000, dut_position=2, inst_id=2)
+    # the testbench checks reset values and clears before the first event
+    base = 10000
     sync = base + 3000
     # one event of each kind for the status bits
     build.add_sections([build.section(14, 0, 0, 0, 0, 1)], base)
@@ -402,26 +400,31 @@ def run_apb():
     build.sync(sync, 0, 1, transforms=2)
     build.add_sections([build.section(0, 1, 1, 0, 0, 1)], sync + 500)
     build.add_weights([build.weight_packet(0, 1, 0, 0, 1)], sync + 500)
-    # 656 packets of words that are never next in order saturate COUNT4
-    flood = [build.weight_packet(1, 0, 5, 0, 100)] * 656
-    build.add_weights(flood[:-1], sync + 1000)
-    build.add_weights(flood[-1:], sync + 1000, deadline=sync + 68900)
+    # single data beats with tlast and no header saturate COUNT2 and COUNT4
+    orphan = [(0, 1, 0x0123456789ABCDEF)]
+    for chunks in (build.run.sections, build.run.weights):
+        chunks.append(Chunk(orphan, sync + 1000, repeat=65000))
+        chunks.append(Chunk(orphan, sync + 1000, repeat=600, deadline=sync + 89900))
     build.sync(sync + 52000, 0, 2, expect=False)
     build.run.flags |= FLAG_OPEN_TAIL
-    build.check(sync + 52400, "TIMING", "STATUS", "COUNT0", "COUNT1", "COUNT2", "COUNT3",
-                "COUNT6", "COUNT7")
-    build.run.apb.append(ApbOp(sync + 52400, "nonzero", model.REGISTERS["COUNT5"]))
-    # symbol 2 is still being walked, so WGT_MISSING (status bit 5) may rise again
-    done = sync + 69000
+    # the stale half of symbol 2 is judged once the transform in flight has finished
     status = model.REGISTERS["STATUS"]
-    build.check(done, "COUNT4")
+    build.check(sync + 52400, "TIMING", "COUNT0", "COUNT1", "COUNT3", "COUNT7")
+    build.run.apb.append(ApbOp(sync + 52400, "model", status, mask=0xBF))
+    build.run.apb.append(ApbOp(sync + 52400, "nonzero", model.REGISTERS["COUNT5"]))
+    build.check(sync + 58000, "STATUS", "COUNT6")
+    # symbol 2 is still being walked, so WGT_MISSING (status bit 5) may rise again
+    done = sync + 90000
+    build.check(done, "COUNT2", "COUNT4")
     build.write(done, "COUNT4", 0x1234)
-    build.check(done, "COUNT4")
+    build.write(done, "COUNT2", 0)
+    build.check(done, "COUNT2", "COUNT4")
     for value in (0, 0x05, 0xFFFFFFFF):
         build.run.apb.append(ApbOp(done, "model", status, mask=0xDF))
         build.write(done, "STATUS", value)
     build.run.apb.append(ApbOp(done, "model", status, mask=0xDF))
     build.run.end = done + 10
+    build.run.quiet_from = base
     return build.run
 
 
@@ -474,8 +477,8 @@ def emit(run, folder):
                 offsets[key] = len(beats[kind])
                 beats[kind].extend(tuser << 65 | tlast << 64 | data
                                    for tuser, tlast, data in chunk.beats)
-            chunk_rows[kind].append(pack([chunk.release, chunk.hold, chunk.window,
-                                          chunk.deadline, offsets[key], len(chunk.beats)]))
+            chunk_rows[kind].append(pack([chunk.release, chunk.hold, chunk.window, chunk.deadline,
+                                          offsets[key], (chunk.repeat - 1) << 16 | len(chunk.beats)]))
 
     syncs = sorted(run.syncs, key=lambda sync: sync.cycle)
     sync_rows = [pack([sync.cycle, sync.ignored, sync.subframe, sync.symbol]) for sync in syncs]
@@ -509,13 +512,13 @@ def emit(run, folder):
     parameters = [run.watchdog, run.dut_position, run.inst_id, run.flags, len(sync_rows),
                   len(chunk_rows["sec"]), len(chunk_rows["wgt"]), len(apb_rows),
                   len(ready_rows), len(expect_rows), len(reset_rows), run.end,
-                  len(latency_rows)]
+                  len(latency_rows), getattr(run, "quiet_from", 0)]
     write_hex(os.path.join(folder, "run.hex"), "run parameters", 32, parameters)
     write_hex(os.path.join(folder, "sync.hex"), "syncs: cycle, ignored, subframe, symbol",
               128, sync_rows)
     for kind in ("sec", "wgt"):
         write_hex(os.path.join(folder, kind + "_chunk.hex"),
-                  "chunks: release, hold, window, deadline, first beat, beats", 192,
+                  "chunks: release, hold, window, deadline, first beat, {repeats - 1, beats}", 192,
                   chunk_rows[kind])
         write_hex(os.path.join(folder, kind + "_beat.hex"), "beats: tuser, tlast, tdata",
                   66, beats[kind])

@@ -80,6 +80,8 @@ module fhgw #(
   assign scan_out = 8'd0;
 
   // Resets
+  // Only the APB target refuses work ahead of its reset, so the early tap of
+  // the core chain is left open.
   logic reset;
   logic apb_reset;
   logic apb_reset_early;
@@ -195,9 +197,10 @@ module fhgw #(
   );
 
   // Datapath clock
-  // advance is registered, so it changes just after a rising edge of clk and
-  // the gate latches it while clk is low. A free-clk flop loaded on advance
-  // therefore moves at exactly the edges where gclk pulses.
+  // The gate is held open in reset so that every gated flop sees the
+  // synchronous reset. advance comes from a flop and the gate latches it while
+  // clk is low, so a free-clk flop loaded on advance moves at exactly the
+  // edges where gclk pulses.
   logic gclk;
   logic advance;
   logic stall;

@@ -79,14 +79,30 @@ module fhgw_ingress #(
                    || pin_data[30:24] > 7'd100
                    || pin_end > 8'd100;
 
+  // Tag of the section each beat belongs to: a header's own {subframe, symbol},
+  // or that of the last header taken for a data beat
+  logic [7:0] input_tag;
+  logic [7:0] pin_tag;
+
+  assign pin_tag = pin_user ? pin_data[7:0] : input_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_tag <= 8'd0;
+    end else if (push && pin_user) begin
+      input_tag <= pin_data[7:0];
+    end
+  end
+
   // Skid buffer
   logic [66:0] entry [3];
   logic [1:0]  write_slot;
   logic [1:0]  read_slot;
   logic [1:0]  fill;
-  logic [1:0]  fill_next;
   logic        pop;
   logic [66:0] head;
+  logic [7:0]  entry_tag [3];
+  logic [2:0]  entry_valid;
   logic        head_valid;
   logic [63:0] head_data;
   logic        head_last;
@@ -95,7 +111,7 @@ module fhgw_ingress #(
 
   for (genvar i = 0; i < 3; i++) begin : g_entry
     logic entry_clock;
-    logic [66:0] value;
+    logic [74:0] value;
 
     fhgw_clock_gate u_gate (
       .clk(clk),
@@ -105,10 +121,14 @@ module fhgw_ingress #(
     );
 
     always_ff @(posedge entry_clock) begin
-      value <= {pin_bad, pin_user, pin_last, pin_data};
+      value <= {pin_tag, pin_bad, pin_user, pin_last, pin_data};
     end
 
-    assign entry[i] = value;
+    assign entry[i] = value[66:0];
+    assign entry_tag[i] = value[74:67];
+    assign entry_valid[i] = fill == 2'd3
+                            || (fill == 2'd2 && (read_slot == 2'(i) || read_slot == (i == 0 ? 2'd2 : 2'(i - 1))))
+                            || (fill == 2'd1 && read_slot == 2'(i));
   end
 
   assign head = entry[read_slot];
@@ -117,7 +137,6 @@ module fhgw_ingress #(
   assign head_user = head[65];
   assign head_last = head[64];
   assign head_data = head[63:0];
-  assign fill_next = fill + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,9 +151,10 @@ module fhgw_ingress #(
       if (pop) begin
         read_slot <= read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
       end
-      fill <= fill_next;
-      // Room for the beat in the pin register and one more, pops not counted
-      sec_tready <= 3'(fill) + 3'(push) + 3'(sec_tready) <= 3'd2;
+      fill <= fill + 2'(push) - 2'(pop);
+      // Room for the beat in the pin register and one more
+      sec_tready <= 3'(fill) + 3'(push) - 3'(pop) + 3'(sec_tready) <= 3'd2;
+      assert (!(push && !pop && fill == 2'd3));
     end
   end
 
@@ -144,18 +164,21 @@ module fhgw_ingress #(
   logic [7:0] tag [2];
 
   // Sync hand-over
-  // Beats taken up to the cycle of the registered sync are counted and parsed
-  // under the old state before the half is taken into use.
+  // Beats of the starting symbol taken up to the cycle of the registered sync
+  // are marked due, and the half is taken into use once the parser has taken
+  // all of them and holds no header of that symbol. Beats of other symbols do
+  // not hold the hand-over up.
   logic       apply_pending;
   logic [3:0] apply_symbol;
   logic [3:0] apply_subframe;
-  logic [1:0] drain;
+  logic [2:0] due;
   logic       apply_ready;
   logic       apply_now;
   logic       apply_half;
+  logic       header_due;
 
   assign apply_half = apply_symbol[0];
-  assign apply_ready = apply_pending && drain == 2'd0;
+  assign apply_ready = apply_pending && due == 3'd0 && !header_due;
   assign apply_now = apply_ready && !in_use[apply_half] && !tim_sync;
   assign half_grant = apply_now;
   assign half_stale = !tag_valid[apply_half] || tag[apply_half] != {apply_subframe, apply_symbol};
@@ -165,18 +188,24 @@ module fhgw_ingress #(
       apply_pending <= 1'b0;
       apply_symbol <= 4'd0;
       apply_subframe <= 4'd0;
-      drain <= 2'd0;
     end else if (tim_sync) begin
       apply_pending <= 1'b1;
       apply_symbol <= tim_symbol;
       apply_subframe <= tim_subframe;
-      drain <= fill_next;
-    end else begin
-      if (apply_now) begin
-        apply_pending <= 1'b0;
-      end
-      if (pop && drain != 2'd0) begin
-        drain <= drain - 2'd1;
+    end else if (apply_now) begin
+      apply_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (reset) begin
+        due[i] <= 1'b0;
+      end else if (tim_sync) begin
+        due[i] <= (entry_valid[i] && !(pop && read_slot == 2'(i)) && entry_tag[i] == {tim_subframe, tim_symbol})
+                  || (push && write_slot == 2'(i) && pin_tag == {tim_subframe, tim_symbol});
+      end else if (pop && read_slot == 2'(i)) begin
+        due[i] <= 1'b0;
       end
     end
   end
@@ -219,6 +248,7 @@ module fhgw_ingress #(
   logic       freeze;
 
   assign freeze = apply_ready;
+  assign header_due = state == HEADER && {section_subframe, section_symbol} == {apply_subframe, apply_symbol};
   assign section_half = section_symbol[0];
   assign tag_match = tag_valid[section_half] && tag[section_half] == {section_subframe, section_symbol};
   assign take = !in_use[section_half] && !tag_match;

@@ -1,10 +1,9 @@
 // Symbol walk and read pipeline control.
-// At each sync we wait until ingress has granted the symbol's half and, at a
-// new subframe, the loader has granted the set, and until neither write queue
-// holds a word for them. Then we walk carrier, antenna and the 2,048 bins of
-// each transform in bit-reversed order, one bin per advance edge, and every
-// bin carries its control to the expander boundary, where the last bin of a
-// walk hands its half (and set) back.
+// At each sync we wait for ingress to grant the symbol's half (and, at a new
+// subframe, for the loader to grant the set) and for their write queues to
+// drain. Then we walk carrier, antenna and the 2,048 bins of each transform in
+// bit-reversed order, one bin per advance edge, and the last bin of the walk
+// hands the half (and set) back once it has passed the scale lookup.
 `default_nettype none
 
 module fhgw_scheduler #(
@@ -485,10 +484,11 @@ module fhgw_scheduler #(
   end
 
   // Macro reads
-  // A read is issued only where the next edge is an advance edge: the pipeline
-  // holds a bin, so walk_busy is high and advance follows !stall one cycle
-  // later. Each read then lands on the edge that moves its bin on, and one
-  // hold register per macro covers the cycles of a stall.
+  // We issue a read only when the next edge will be an advance edge. A bin in
+  // the pipeline keeps walk_busy high, so advance follows !stall one cycle
+  // later, and each read lands on the edge that moves its bin on. One hold
+  // register per macro then covers a stall in the cycle after the read. The
+  // assertions below check that every read met an advance edge.
   assign symbol_read = !reset && !stall && (advance ? s2_valid && s2_active : s3_valid && s3_active);
   assign symbol_address = advance ? s2_symbol_address : s3_symbol_address;
   assign symbol_byte = s4_byte;

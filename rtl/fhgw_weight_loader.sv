@@ -67,14 +67,30 @@ module fhgw_weight_loader #(
                    || pin_data[30:24] > 7'd100
                    || pin_end > 8'd100;
 
+  // Subframe of the packet each beat belongs to: a header's own, or that of
+  // the last header taken for a data beat
+  logic [3:0] input_tag;
+  logic [3:0] pin_tag;
+
+  assign pin_tag = pin_user ? pin_data[7:4] : input_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_tag <= 4'd0;
+    end else if (push && pin_user) begin
+      input_tag <= pin_data[7:4];
+    end
+  end
+
   // Skid buffer; a header uses bits 30:4 and a data beat bits 35:0
   logic [38:0] entry [3];
   logic [1:0]  write_slot;
   logic [1:0]  read_slot;
   logic [1:0]  fill;
-  logic [1:0]  fill_next;
   logic        pop;
   logic [38:0] head;
+  logic [3:0]  entry_tag [3];
+  logic [2:0]  entry_valid;
   logic        head_valid;
   logic [35:0] head_data;
   logic        head_last;
@@ -83,7 +99,7 @@ module fhgw_weight_loader #(
 
   for (genvar i = 0; i < 3; i++) begin : g_entry
     logic entry_clock;
-    logic [38:0] value;
+    logic [42:0] value;
 
     fhgw_clock_gate u_gate (
       .clk(clk),
@@ -93,10 +109,14 @@ module fhgw_weight_loader #(
     );
 
     always_ff @(posedge entry_clock) begin
-      value <= {pin_bad, pin_user, pin_last, pin_data};
+      value <= {pin_tag, pin_bad, pin_user, pin_last, pin_data};
     end
 
-    assign entry[i] = value;
+    assign entry[i] = value[38:0];
+    assign entry_tag[i] = value[42:39];
+    assign entry_valid[i] = fill == 2'd3
+                            || (fill == 2'd2 && (read_slot == 2'(i) || read_slot == (i == 0 ? 2'd2 : 2'(i - 1))))
+                            || (fill == 2'd1 && read_slot == 2'(i));
   end
 
   assign head = entry[read_slot];
@@ -105,7 +125,6 @@ module fhgw_weight_loader #(
   assign head_user = head[37];
   assign head_last = head[36];
   assign head_data = head[35:0];
-  assign fill_next = fill + 2'(push) - 2'(pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -120,9 +139,10 @@ module fhgw_weight_loader #(
       if (pop) begin
         read_slot <= read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
       end
-      fill <= fill_next;
-      // Room for the beat in the pin register and one more, pops not counted
-      wgt_tready <= 3'(fill) + 3'(push) + 3'(wgt_tready) <= 3'd2;
+      fill <= fill + 2'(push) - 2'(pop);
+      // Room for the beat in the pin register and one more
+      wgt_tready <= 3'(fill) + 3'(push) - 3'(pop) + 3'(wgt_tready) <= 3'd2;
+      assert (!(push && !pop && fill == 2'd3));
     end
   end
 
@@ -135,17 +155,20 @@ module fhgw_weight_loader #(
   logic       done [2][CARRIERS];
 
   // Sync hand-over
-  // Beats taken up to the cycle of the registered sync are counted and parsed
-  // under the old state before the set is taken into use.
+  // Beats of the starting subframe taken up to the cycle of the registered
+  // sync are marked due, and the set is taken into use once the parser has
+  // taken all of them and holds no header of that subframe. An early packet of
+  // another subframe does not hold the hand-over up.
   logic       apply_pending;
   logic [3:0] apply_subframe;
-  logic [1:0] drain;
+  logic [2:0] due;
   logic       apply_ready;
   logic       apply_now;
   logic       apply_set;
+  logic       header_due;
 
   assign apply_set = apply_subframe[0];
-  assign apply_ready = apply_pending && drain == 2'd0;
+  assign apply_ready = apply_pending && due == 3'd0 && !header_due;
   assign apply_now = apply_ready && !in_use[apply_set] && !tim_sync;
   assign set_grant = apply_now;
 
@@ -159,17 +182,23 @@ module fhgw_weight_loader #(
     if (reset) begin
       apply_pending <= 1'b0;
       apply_subframe <= 4'd0;
-      drain <= 2'd0;
     end else if (new_subframe) begin
       apply_pending <= 1'b1;
       apply_subframe <= tim_subframe;
-      drain <= fill_next;
-    end else begin
-      if (apply_now) begin
-        apply_pending <= 1'b0;
-      end
-      if (pop && drain != 2'd0) begin
-        drain <= drain - 2'd1;
+    end else if (apply_now) begin
+      apply_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (reset) begin
+        due[i] <= 1'b0;
+      end else if (new_subframe) begin
+        due[i] <= (entry_valid[i] && !(pop && read_slot == 2'(i)) && entry_tag[i] == tim_subframe)
+                  || (push && write_slot == 2'(i) && pin_tag == tim_subframe);
+      end else if (pop && read_slot == 2'(i)) begin
+        due[i] <= 1'b0;
       end
     end
   end
@@ -203,6 +232,7 @@ module fhgw_weight_loader #(
   logic freeze;
 
   assign freeze = apply_ready;
+  assign header_due = state == HEADER && packet_subframe == apply_subframe;
   assign packet_set = packet_subframe[0];
   assign tag_match = tag_valid[packet_set] && tag[packet_set] == packet_subframe;
   assign take = !in_use[packet_set] && !tag_match;

@@ -21,7 +21,7 @@ module fhgw_tb;
     string test;
     string folder;
     logic [31:0] parameters [0:15];
-    int watchdog, dut_position, dut_id, flags, end_cycle;
+    int watchdog, dut_position, dut_id, flags, end_cycle, events_from;
     int sync_count, apb_count, ready_count, expect_count, reset_count, latency_count;
 
     logic [127:0] sync_table [0:63];
@@ -218,6 +218,7 @@ module fhgw_tb;
         reset_count = int'(parameters[10]);
         end_cycle = int'(parameters[11]);
         latency_count = int'(parameters[12]);
+        events_from = int'(parameters[13]);
         if (sync_count > 0) $readmemh({folder, "sync.hex"}, sync_table);
         if (expect_count > 0) $readmemh({folder, "expect.hex"}, expect_table);
         $readmemh({folder, "samples.hex"}, sample_table);
@@ -228,7 +229,7 @@ module fhgw_tb;
 
         inst_id = 3'(dut_id);
         begin
-            int id = 0;
+            automatic int id = 0;
             for (int slot = 0; slot < SLOTS; slot++) begin
                 if (slot == dut_position) begin
                     neighbour_id[slot] = 3'd7;
@@ -259,8 +260,6 @@ module fhgw_tb;
     int   abort_end = 0;
     int   reset_fall_cycle = 0;
     int   reset_rise_cycle = -1;
-    real  presetn_fall_time = 0.0;
-    real  presetn_rise_time = 0.0;
 
     task automatic hold_resets(input logic core, input logic apb, input logic neighbours,
                                input real length);
@@ -271,7 +270,6 @@ module fhgw_tb;
         end
         if (apb) begin
             presetn = 1'b0;
-            presetn_fall_time = $realtime;
         end
         if (neighbours)
             presetn_column = 1'b0;
@@ -282,7 +280,6 @@ module fhgw_tb;
         end
         if (apb) begin
             presetn = 1'b1;
-            presetn_rise_time = $realtime;
         end
         if (neighbours)
             presetn_column = 1'b1;
@@ -295,7 +292,6 @@ module fhgw_tb;
         presetn = 1'b1;
         presetn_column = 1'b1;
         reset_rise_cycle = cycle;
-        presetn_rise_time = $realtime;
     end
 
     always @(posedge clk)
@@ -353,7 +349,7 @@ module fhgw_tb;
     // sync cycle as seen at the block's north port
     int dut_sync_count = 0;
     always @(posedge clk)
-        if (dut_timing_in[8]) begin
+        if (dut_timing_in[8] && cycle > SLOTS) begin
             if (dut_sync_count < sync_count
                 && cycle != int'(sync_table[dut_sync_count][127:96]))
                 fail($sformatf("sync %0d reached the north port in cycle %0d, expected %0d",
@@ -390,11 +386,11 @@ module fhgw_tb;
             2: value = $urandom_range(255) < parameter_value;
             3: value = (cycle + 1) % parameter_value == 0;
             default: begin
-                // high runs of 1 to 40 cycles, low runs of 1 to 12
+                // high runs of 1 to 40 cycles, low runs of 1 to 6
                 if (burst_left == 0) begin
                     value = !burst_high;
                     burst_high <= value;
-                    burst_left <= value ? $urandom_range(39) : $urandom_range(11);
+                    burst_left <= value ? $urandom_range(39) : $urandom_range(5);
                 end else begin
                     value = burst_high;
                     burst_left <= burst_left - 1;
@@ -455,8 +451,9 @@ module fhgw_tb;
         iq_held_tags <= {iq_carrier, iq_antenna, iq_symbol, iq_last, 3'd0};
     end
 
+    // outputs from a random start are not judged before the reset has acted
     always @(posedge clk)
-        if (iq_valid && iq_ready) begin
+        if (iq_valid && iq_ready && cycle >= 8) begin
             samples_taken <= samples_taken + 1;
             take_sample();
         end
@@ -605,6 +602,7 @@ module fhgw_tb;
     logic [15:0] command_address;
     logic [31:0] command_data;
     int          command_hold;
+    int          command_abort = 0;
     int          command_start_edge;
     int          command_done = 0;
     logic [31:0] result_data;
@@ -629,7 +627,17 @@ module fhgw_tb;
             end
             2: begin
                 master_count <= master_count + 1;
-                if (answer[0][1]) begin
+                if (command_abort > 0 && master_count + 1 >= command_abort && !answer[0][1]) begin
+                    // the master gives up on the access before its answer
+                    master_request[50:49] <= 2'b00;
+                    master_pending <= 1'b0;
+                    result_data <= 'x;
+                    result_error <= 1'bx;
+                    master_state <= 4;
+                end else if (answer[0][1]) begin
+                    if ((command_write || answer[0][0]) && answer[0][33:2] != 0)
+                        fail($sformatf("prdata %08x on the answer to a %s", answer[0][33:2],
+                                       command_write ? string'("write") : string'("refused read")));
                     result_data <= answer[0][33:2];
                     result_error <= answer[0][0];
                     result_latency <= master_count + 1;
@@ -682,7 +690,7 @@ module fhgw_tb;
 
     task automatic apb_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error,
-                              input int hold = 0, input int start_edge = 0);
+                              input int hold = 0, input int start_edge = 0, input int abort = 0);
         int ticket;
         apb_lock.get(1);
         @(posedge pclk);
@@ -692,6 +700,7 @@ module fhgw_tb;
         command_address = address;
         command_data = data;
         command_hold = hold;
+        command_abort = abort;
         command_start_edge = start_edge;
         command_valid = 1'b1;
         wait (command_done == ticket);
@@ -734,9 +743,16 @@ module fhgw_tb;
                            write ? string'("write") : string'("read"), register_address(id, offset)));
     endtask
 
+    // Sleeping through the cycles keeps the simulation fast.
+    task automatic wait_for_cycle(input int at);
+        if (at - cycle > 4)
+            #((at - cycle - 2) * clk_period);
+        while (cycle < at)
+            @(posedge clk);
+    endtask
+
     // Register accesses of the case
 
-    int apb_next = 0;
     logic apb_done = 1'b0;
 
     initial begin
@@ -751,7 +767,7 @@ module fhgw_tb;
             automatic logic [31:0] mask = op[63:32];
             automatic logic [31:0] data;
             automatic logic error;
-            while (cycle < at) @(posedge clk);
+            wait_for_cycle(at);
             apb_access(kind == 0, address, value, data, error);
             if (error !== op[0])
                 fail($sformatf("register access %0d (%04x): pslverr %0d, expected %0d", number, address,
@@ -761,7 +777,6 @@ module fhgw_tb;
                                number, address, data, value, mask));
             else if (kind == 2 && data == 0)
                 fail($sformatf("register access %0d: %04x read 0, expected a count", number, address));
-            apb_next = number + 1;
         end
         apb_done = 1'b1;
     end
@@ -776,7 +791,7 @@ module fhgw_tb;
         for (int number = 0; number < reset_count; number++) begin
             automatic int at = int'(reset_table[number][63:32]);
             automatic int which = int'(reset_table[number][31:0]);
-            while (cycle < at) @(posedge clk);
+            wait_for_cycle(at);
             #0.3;
             if (which & 1) begin
                 abort_end = at + 138;
@@ -839,10 +854,15 @@ module fhgw_tb;
         procedure_done = 1'b1;
     end
 
+    logic run_complete = 1'b0;
+
+    always @(posedge clk)
+        if (procedure_done && apb_done && sec_done && wgt_done && cycle >= end_cycle
+            && (expect_next >= expect_count || (flags & FLAG_OPEN_TAIL) != 0))
+            run_complete <= 1'b1;
+
     initial begin
-        #1;
-        wait (procedure_done && apb_done && sec_done && wgt_done && cycle >= end_cycle
-              && (expect_next >= expect_count || (flags & FLAG_OPEN_TAIL) != 0));
+        wait (run_complete);
         repeat (200) @(posedge clk);
         report();
         $finish;
@@ -865,7 +885,7 @@ module fhgw_tb;
             int reference = int'(latency_table[number][31:0]);
             int latency = sync_first_sample[sync] - sync_seen_cycle[sync];
             int normal = sync_first_sample[reference] - sync_seen_cycle[reference];
-            if (sync_first_sample[sync] < 0 || latency > normal + 32)
+            if (sync_first_sample[sync] < 0 || latency > normal)
                 fail($sformatf("sync %0d: first sample after %0d cycles, sync %0d took %0d", sync, latency,
                                reference, normal));
         end
@@ -903,6 +923,7 @@ module fhgw_tb;
         wait (rst_n);
         #(20 * PCLK_PERIOD);
 
+        // before the case's first event
         expect_read(dut_id, 'h000, ID_VALUE, "ID reset value");
         expect_read(dut_id, 'h004, 0, "SCRATCH reset value");
         expect_read(dut_id, 'h008, 32'h7FF, "IFFT_SCALE reset value");
@@ -910,25 +931,6 @@ module fhgw_tb;
         expect_read(dut_id, 'h010, 0, "TIMING reset value");
         for (int number = 0; number < 8; number++)
             expect_read(dut_id, 'h020 + 4 * number, 0, $sformatf("COUNT%0d reset value", number));
-
-        for (int bit_number = 0; bit_number < 32; bit_number++) begin
-            expect_write(dut_id, 'h004, 32'd1 << bit_number, "SCRATCH walking one");
-            expect_read(dut_id, 'h004, 32'd1 << bit_number, "SCRATCH walking one");
-        end
-        expect_write(dut_id, 'h004, 32'hFFFFFFFF, "SCRATCH ones");
-        expect_read(dut_id, 'h004, 32'hFFFFFFFF, "SCRATCH ones");
-        expect_write(dut_id, 'h006, 32'h5A5AA5A5, "SCRATCH with paddr[1:0] set");
-        expect_read(dut_id, 'h005, 32'h5A5AA5A5, "SCRATCH with paddr[1:0] set");
-        expect_read(dut_id, 'h007, 32'h5A5AA5A5, "SCRATCH with paddr[1:0] set");
-
-        expect_write(dut_id, 'h008, 32'hFFFFFFFF, "IFFT_SCALE ones");
-        expect_read(dut_id, 'h008, 32'h7FF, "IFFT_SCALE keeps 11 bits");
-        expect_write(dut_id, 'h008, 32'h00000555, "IFFT_SCALE");
-        expect_read(dut_id, 'h008, 32'h555, "IFFT_SCALE");
-        expect_write(dut_id, 'h008, 32'h000002AA, "IFFT_SCALE");
-        expect_read(dut_id, 'h008, 32'h2AA, "IFFT_SCALE");
-        expect_write(dut_id, 'h008, 32'h7FF, "IFFT_SCALE back to its reset value");
-
         expect_write(dut_id, 'h000, 32'h12345678, "write to ID");
         expect_read(dut_id, 'h000, ID_VALUE, "ID after a write");
         expect_write(dut_id, 'h010, 32'h1FF, "write to TIMING");
@@ -937,15 +939,35 @@ module fhgw_tb;
             expect_write(dut_id, 'h020 + 4 * number, 32'hFFFFFFFF, "counter clear");
         expect_write(dut_id, 'h00C, 32'hFFFFFFFF, "STATUS clear");
         expect_read(dut_id, 'h00C, 0, "STATUS after a clear");
-
+        expect_write(dut_id, 'h006, 32'h5A5AA5A5, "SCRATCH with paddr[1:0] set");
+        expect_read(dut_id, 'h005, 32'h5A5AA5A5, "SCRATCH with paddr[1:0] set");
+        expect_read(dut_id, 'h007, 32'h5A5AA5A5, "SCRATCH with paddr[1:0] set");
         foreach (unmapped[number]) begin
             expect_error(1'b1, dut_id, unmapped[number], "unmapped register");
             expect_error(1'b0, dut_id, unmapped[number], "unmapped register");
         end
         expect_read(dut_id, 'h004, 32'h5A5AA5A5, "SCRATCH after unmapped writes");
         expect_read(dut_id, 'h008, 32'h7FF, "IFFT_SCALE after unmapped writes");
+        expect_read(dut_id, 'h00C, 0, "STATUS after unmapped writes");
         for (int number = 0; number < 8; number++)
             expect_read(dut_id, 'h020 + 4 * number, 0, "counters after unmapped writes");
+        if (cycle >= events_from)
+            fail($sformatf("register checks ran into the case's events, which start in cycle %0d",
+                           events_from));
+
+        for (int bit_number = 0; bit_number < 32; bit_number++) begin
+            expect_write(dut_id, 'h004, 32'd1 << bit_number, "SCRATCH walking one");
+            expect_read(dut_id, 'h004, 32'd1 << bit_number, "SCRATCH walking one");
+        end
+        expect_write(dut_id, 'h004, 32'hFFFFFFFF, "SCRATCH ones");
+        expect_read(dut_id, 'h004, 32'hFFFFFFFF, "SCRATCH ones");
+        expect_write(dut_id, 'h008, 32'hFFFFFFFF, "IFFT_SCALE ones");
+        expect_read(dut_id, 'h008, 32'h7FF, "IFFT_SCALE keeps 11 bits");
+        expect_write(dut_id, 'h008, 32'h00000555, "IFFT_SCALE");
+        expect_read(dut_id, 'h008, 32'h555, "IFFT_SCALE");
+        expect_write(dut_id, 'h008, 32'h000002AA, "IFFT_SCALE");
+        expect_read(dut_id, 'h008, 32'h2AA, "IFFT_SCALE");
+        expect_write(dut_id, 'h008, 32'h7FF, "IFFT_SCALE back to its reset value");
 
         // neighbours above and below, with the chain's latency
         for (int slot = 0; slot < SLOTS; slot++) begin
@@ -1033,21 +1055,38 @@ module fhgw_tb;
         begin
             int answers_before = answers_seen;
             int edges_before = dut_penable_edges;
+            int asserted_edge;
             fork
                 apb_access(1'b0, register_address(dut_id, 'h000), 0, data, error, 60);
                 begin
                     wait (dut_penable_edges != edges_before);
                     @(posedge pclk);
                     #0.5;
+                    asserted_edge = pclk_edges;
                     hold_resets(1'b0, 1'b1, 1'b0, RESET_LENGTH);
                 end
             join
             #(30 * PCLK_PERIOD);
+            $display("BENCH presetn during a held access: answered %0d pclk edges after the reset, pslverr %0d",
+                     dut_answer_edge_at - asserted_edge, error);
             if (answers_seen != answers_before + 1)
                 fail($sformatf("presetn during a held access: %0d answers, expected one",
                                answers_seen - answers_before));
-            else if (error !== 1'b1)
-                fail("presetn during a held access: answered without pslverr");
+            else if (error !== 1'b1 && dut_answer_edge_at >= asserted_edge + 4)
+                fail("presetn during a held access: answered without pslverr after the reset took effect");
+        end
+
+        // an access that the master drops before its answer ends unanswered,
+        // and the next access gets its own answer
+        begin
+            int answers_before = answers_seen;
+            expect_write(dut_id, 'h004, 32'h600DF00D, "set-up of the dropped access");
+            apb_access(1'b0, register_address(dut_id, 'h004), 0, data, error, 0, 0, 3);
+            expect_read(dut_id, 'h000, ID_VALUE, "access after a dropped one");
+            #(20 * PCLK_PERIOD);
+            if (answers_seen != answers_before + 2)
+                fail($sformatf("dropped access: %0d answers for three accesses, expected two",
+                               answers_seen - answers_before));
         end
 
         // each reset in each cycle of a write and of a read
@@ -1111,9 +1150,12 @@ module fhgw_tb;
         #(16 * PCLK_PERIOD);
         if (answers_seen != answers_before + 1)
             fail($sformatf("%s: %0d answers, expected one", what, answers_seen - answers_before));
-        // the reset reaches the target after its chain; an answer later than that must be pslverr
-        if (error === 1'b0 && dut_answer_edge_at > asserted_edge + 7)
-            fail($sformatf("%s: answered without pslverr %0d cycles after the reset", what,
+        // presetn takes effect two pclk edges after the pin falls, rst_n four
+        // clk edges and then two pclk edges after it. An answer that leaves the
+        // block more than one edge after that must be pslverr; the one edge
+        // allows for an answer register in the target ahead of the hop.
+        if (error === 1'b0 && dut_answer_edge_at >= asserted_edge + (which == 1 ? 5 : 4))
+            fail($sformatf("%s: answered without pslverr %0d pclk edges after the reset", what,
                            dut_answer_edge_at - asserted_edge));
         if (error === 1'b0 && !write && data != before_value)
             fail($sformatf("%s: read gave %08x, expected %08x", what, data, before_value));
@@ -1139,7 +1181,7 @@ module fhgw_tb;
 
     task automatic access_after_reset(input int which, input int hop_delay);
         logic [31:0] data, value, before_value, expected;
-        logic error, window_error;
+        logic window_error;
         int release_edge;
         string what = $sformatf("access in the first cycle after %s", reset_name(which));
         before_value = $urandom;

@@ -26,17 +26,18 @@ module fhgw_tb_stream #(
     int           chunk;
     int           beat;
     int           idle;
-    int           accepted_last;
+    int           played;
 
     logic [191:0] current;
-    int hold_cycle, window, deadline, beat_count;
+    int hold_cycle, window, deadline, beat_count, repeats;
 
     always_comb begin
         current = chunk_table[chunk];
         hold_cycle = int'(current[159:128]);
         window = int'(current[127:96]);
         deadline = int'(current[95:64]);
-        beat_count = int'(current[31:0]);
+        beat_count = int'(current[15:0]);
+        repeats = int'(current[31:16]);
     end
 
     initial begin
@@ -53,6 +54,7 @@ module fhgw_tb_stream #(
         end
         chunk = 0;
         beat = 0;
+        played = 0;
         idle = 0;
         errors = 0;
         tvalid = 1'b0;
@@ -65,6 +67,9 @@ module fhgw_tb_stream #(
 
     // Check the timing rules of a chunk whose last beat was taken in `at`.
     task automatic finish_chunk(input int at);
+        if (hold_cycle != 0 && window >= 0)
+            $display("BENCH %s chunk %0d: last beat taken in cycle %0d, offered from cycle %0d",
+                     NAME, chunk, at, hold_cycle);
         if (hold_cycle != 0 && window >= 0 && (at < hold_cycle || at > hold_cycle + window)) begin
             $display("BENCH ERROR %s chunk %0d: last beat taken in cycle %0d, expected %0d to %0d",
                      NAME, chunk, at, hold_cycle, hold_cycle + window);
@@ -82,14 +87,19 @@ module fhgw_tb_stream #(
         automatic int next_beat = beat;
         automatic logic presenting = tvalid;
         automatic int next_idle = idle > 0 ? idle - 1 : 0;
+        automatic int next_played = played;
 
         // beat taken in this cycle
         if (tvalid && tready) begin
             presenting = 1'b0;
-            if (beat == beat_count - 1) begin
+            if (beat == beat_count - 1 && played < repeats) begin
+                next_played = played + 1;
+                next_beat = 0;
+            end else if (beat == beat_count - 1) begin
                 finish_chunk(cycle);
                 next_chunk = chunk + 1;
                 next_beat = 0;
+                next_played = 0;
             end else begin
                 next_beat = beat + 1;
             end
@@ -101,6 +111,7 @@ module fhgw_tb_stream #(
         if (abort) begin
             presenting = 1'b0;
             next_beat = 0;
+            next_played = 0;
             while (next_chunk < chunk_count && int'(chunk_table[next_chunk][191:160]) < abort_end)
                 next_chunk++;
         end
@@ -108,6 +119,7 @@ module fhgw_tb_stream #(
         chunk <= next_chunk;
         beat <= next_beat;
         idle <= next_idle;
+        played <= next_played;
 
         if (presenting) begin
             // an offered beat stays until it is taken
@@ -115,9 +127,9 @@ module fhgw_tb_stream #(
             automatic logic [191:0] entry = chunk_table[next_chunk];
             automatic int release_at = int'(entry[191:160]);
             automatic int hold_at = int'(entry[159:128]);
-            automatic int last = int'(entry[31:0]) - 1;
+            automatic int last = int'(entry[15:0]) - 1;
             automatic logic [65:0] word = beat_table[int'(entry[63:32]) + next_beat];
-            if ((next_beat > 0 || cycle + 1 >= release_at)
+            if ((next_beat > 0 || next_played > 0 || cycle + 1 >= release_at)
                 && (next_beat != last || hold_at == 0 || cycle + 1 >= hold_at)) begin
                 tvalid <= 1'b1;
                 tuser <= word[65];
