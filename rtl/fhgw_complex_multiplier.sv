@@ -1,8 +1,9 @@
-// Twiddle multiplication of the transform in three pipeline stages. The
+// Twiddle multiplication of the transform in four pipeline stages. The
 // first adds a + b, S - C and C + S, the second forms the radix-4 Booth
 // partial products of k1 = C(a+b), k2 = a(S-C) and k3 = b(C+S) and reduces
 // re = k1 - k3 and im = k1 + k2 (with the rounding constant) to carry-save
-// form, and the third adds, rounds off 15 bits and saturates to 16.
+// form, the third adds the low 17 bits and the fourth adds the rest with
+// that carry, rounds off 15 bits and saturates to 16.
 `default_nettype none
 
 module fhgw_complex_multiplier (
@@ -175,20 +176,49 @@ module fhgw_complex_multiplier (
     bypass_reduced <= bypass_added;
   end
 
+  // Final add, low half
+  // The 33-bit carry-propagate add is split over two stages, because in one
+  // it was the longest path of the transform after placement.
+  logic [17:0] real_low;
+  logic [17:0] imaginary_low;
+  logic [15:0] real_high_sum;
+  logic [15:0] real_high_carry;
+  logic [15:0] imaginary_high_sum;
+  logic [15:0] imaginary_high_carry;
+  logic [15:0] real_added_low;
+  logic [15:0] imaginary_added_low;
+  logic bypass_low;
+
+  always_ff @(posedge gclk) begin
+    real_low <= 18'(real_sum[16:0]) + 18'(real_carry[16:0]);
+    imaginary_low <= 18'(imaginary_sum[16:0]) + 18'(imaginary_carry[16:0]);
+    real_high_sum <= real_sum[32:17];
+    real_high_carry <= real_carry[32:17];
+    imaginary_high_sum <= imaginary_sum[32:17];
+    imaginary_high_carry <= imaginary_carry[32:17];
+    real_added_low <= real_reduced;
+    imaginary_added_low <= imaginary_reduced;
+    bypass_low <= bypass_reduced;
+  end
+
   // Final add, round and saturate
+  logic [15:0] real_high;
+  logic [15:0] imaginary_high;
   logic [17:0] real_rounded;
   logic [17:0] imaginary_rounded;
   logic [15:0] real_saturated;
   logic [15:0] imaginary_saturated;
 
-  assign real_rounded = 18'((real_sum + real_carry) >> 15);
-  assign imaginary_rounded = 18'((imaginary_sum + imaginary_carry) >> 15);
+  assign real_high = real_high_sum + real_high_carry + 16'(real_low[17]);
+  assign imaginary_high = imaginary_high_sum + imaginary_high_carry + 16'(imaginary_low[17]);
+  assign real_rounded = {real_high, real_low[16:15]};
+  assign imaginary_rounded = {imaginary_high, imaginary_low[16:15]};
   assign real_saturated = (real_rounded[17:15] == 3'b000 || real_rounded[17:15] == 3'b111) ? real_rounded[15:0] : {real_rounded[17], {15{~real_rounded[17]}}};
   assign imaginary_saturated = (imaginary_rounded[17:15] == 3'b000 || imaginary_rounded[17:15] == 3'b111) ? imaginary_rounded[15:0] : {imaginary_rounded[17], {15{~imaginary_rounded[17]}}};
 
   always_ff @(posedge gclk) begin
-    if (bypass_reduced) begin
-      out_sample <= {imaginary_reduced, real_reduced};
+    if (bypass_low) begin
+      out_sample <= {imaginary_added_low, real_added_low};
     end else begin
       out_sample <= {imaginary_saturated, real_saturated};
     end

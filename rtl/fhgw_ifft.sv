@@ -32,12 +32,12 @@ module fhgw_ifft (
   // Pipeline points in cycles after the input register. A stage's counter
   // sits where its input step starts: one register of rotation ahead of the
   // butterfly for odd stages, and for even stages four cycles of twiddle
-  // lookup, overlapping the stage before, then three of multiplier.
+  // lookup, overlapping the stage before, then four of multiplier.
   function automatic int lead(input int stage);
     if (stage == 0) begin
       return 0;
     end
-    return (stage % 2 == 1) ? 1 : 7;
+    return (stage % 2 == 1) ? 1 : 8;
   endfunction
 
   function automatic int counter_point(input int stage);

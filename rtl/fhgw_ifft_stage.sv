@@ -68,13 +68,13 @@ module fhgw_ifft_stage #(
       end
     end
   end else begin : multiplication
-    // The position runs seven cycles ahead of the butterfly input: four for
-    // the twiddle and three for the multiplier.
+    // The position runs eight cycles ahead of the butterfly input: four for
+    // the twiddle and four for the multiplier.
     logic [15:0] cosine;
     logic [15:0] sine;
     logic bypass;
-    logic [6:0] second_half_pipe;
-    logic [6:0] first_sample_pipe;
+    logic [7:0] second_half_pipe;
+    logic [7:0] first_sample_pipe;
 
     fhgw_ifft_twiddle #(.STAGE(STAGE)) u_twiddle (
       .gclk(gclk),
@@ -98,13 +98,13 @@ module fhgw_ifft_stage #(
         second_half_pipe <= '0;
         first_sample_pipe <= '0;
       end else begin
-        second_half_pipe <= {second_half_pipe[5:0], valid && position[STAGE]};
-        first_sample_pipe <= {first_sample_pipe[5:0], valid && position == 11'd0};
+        second_half_pipe <= {second_half_pipe[6:0], valid && position[STAGE]};
+        first_sample_pipe <= {first_sample_pipe[6:0], valid && position == 11'd0};
       end
     end
 
-    assign second_half = second_half_pipe[6];
-    assign first_sample = first_sample_pipe[6];
+    assign second_half = second_half_pipe[7];
+    assign first_sample = first_sample_pipe[7];
   end
 
   // Scale of the transform at the butterfly
