@@ -273,6 +273,32 @@ When a symbol starts, a half whose tag is not this symbol is read as zeros
 and ``HALF_STALE`` is counted once. The symbol starts at its sync, or later
 when an overrun or the drain of the write queue delays its first read.
 
+Further rules settle the edges of these cases:
+
+- A beat is before the strobe when it is taken at or before the edge that
+  loads the sync into this instance's hop register, that is in a cycle in
+  which ``n_tim_sync`` is high at the latest.
+- At a sync, the half (or set) is taken into use once every beat of its
+  symbol (subframe) taken before the sync, and any held header of it, has
+  been parsed. Beats for other symbols or subframes do not delay it. A
+  section or packet of it still in progress is then dropped as late.
+- A half or set takes the sync's tag when it goes into use, even when it is
+  stale, so that later sections of that symbol are late rather than early
+  and one missed symbol cannot block the stream.
+- A section takes its slot when its header is accepted, and keeps it when it
+  is dropped later. Its PRBs stay unmarked.
+- A header always starts a new section. A section cut by a header counts one
+  ``SEC_FRAMING``. A header beat with ``tlast`` is a framing fault that ends
+  on that beat.
+- Weight words count as they are taken. A later framing fault in the same
+  packet does not undo them. Words after a carrier's 800th count as
+  ``WGT_ORDER``.
+- A section that arrives after its half was handed back with the same tag is
+  added to it without an event, because the half is free and its tag
+  matches. Its words are not read again.
+- Stale and incomplete bins still read their words, and only null bins read
+  nothing.
+
 A half goes back to ingress when its last word has passed the scale lookup and
 the written-map check, counted in enabled datapath cycles after the
 scheduler's last read of it. A set goes back to the loader after the last read
@@ -283,7 +309,10 @@ then, with ``tready`` low once they are full.
 A sync that finds the previous symbol unfinished, after a long stall at the
 egress, lets the transform whose bins are being read finish, skips the rest of
 that symbol, counts ``OVERRUN`` and starts its own symbol. The half of the
-skipped symbol is handed back when that transform's reads are done.
+skipped symbol is handed back when that transform's reads are done. A symbol
+is unfinished when its walk has not issued its last bin or has not started,
+and a symbol dropped before its walk starts returns its half at once.
+``WGT_MISSING`` counts at the first bin of each transform that is issued.
 
 Datapath enable and egress
 --------------------------

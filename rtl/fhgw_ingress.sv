@@ -1,9 +1,9 @@
 // Section stream parser and owner of the two symbol-buffer halves.
 // Beats pass a pin register and a three-entry skid buffer, and each header is
 // judged against its half before its data words go to the symbol buffer's
-// write queue. At a sync we first parse every beat taken before it and only
-// then take the half into use, so a section is on time exactly when its last
-// beat was taken before the sync.
+// write queue. At a sync we first parse every beat of that symbol taken before
+// it and only then take the half into use, so a section is on time exactly
+// when its last beat was taken before the sync.
 `default_nettype none
 
 module fhgw_ingress #(
@@ -232,7 +232,7 @@ module fhgw_ingress #(
   logic [14:0] section_scale;
   logic [3:0] section_slot;
   logic [7:0] beats_left;
-  logic [10:0] word_address;
+  logic [8:0] word_offset;
 
   // Judgement of the held header against its half
   logic       section_half;
@@ -266,7 +266,8 @@ module fhgw_ingress #(
   assign can_push = queue_ready[section_layer] && !(queue_push && queue_layer == section_layer);
   assign expected_last = beats_left == 8'd1;
 
-  // Section base address: half * 1024 + carrier * 300 + first PRB * 3
+  // Section base address: carrier * 300 + first PRB * 3, below the half bit.
+  // It is registered from the held header, ready before the first data beat.
   logic [9:0] carrier_base;
   logic [9:0] section_base;
 
@@ -278,7 +279,9 @@ module fhgw_ingress #(
     endcase
   end
 
-  assign section_base = carrier_base + 10'(section_first) + 10'({section_first, 1'b0});
+  always_ff @(posedge clk) begin
+    section_base <= carrier_base + 10'(section_first) + 10'({section_first, 1'b0});
+  end
 
   // Parser decisions
   logic header_accept;
@@ -395,10 +398,10 @@ module fhgw_ingress #(
     if (header_accept) begin
       section_slot <= slot_used;
       beats_left <= 8'((9'(section_count) + 9'({section_count, 1'b0}) + 9'd1) >> 1);
-      word_address <= {section_half, section_base};
+      word_offset <= 9'd0;
     end else if (data_push) begin
       beats_left <= beats_left - 8'd1;
-      word_address <= word_address + 11'd2;
+      word_offset <= word_offset + 9'd2;
     end
   end
 
@@ -466,7 +469,7 @@ module fhgw_ingress #(
 
   always_ff @(posedge clk) begin
     queue_layer <= section_layer;
-    queue_address <= word_address;
+    queue_address <= {section_half, section_base + 10'(word_offset)};
     queue_data <= head_data;
     queue_info <= {section_slot, section_shift, section_modulation};
     queue_pair <= !(expected_last && section_count[0]);

@@ -1,10 +1,10 @@
-// Weight stream parser, set ownership and in-order word counts.
+// Weight stream parser, owner of the two weight sets and in-order word counts.
 // Beats pass a pin register and a three-entry skid buffer. Each packet header
-// is judged against the set of its subframe, and each data word is written
-// only if it is its carrier's next expected (antenna, PRB) of that set. A sync
-// that starts a new subframe takes the set into use after every beat taken
-// before it has been parsed, and reports per carrier whether all 800 words of
-// the subframe are in.
+// is judged against the set of its subframe, and a data word is written only
+// if it is its carrier's next expected (antenna, PRB) of that set. A sync that
+// starts a new subframe takes the set into use once every beat of that
+// subframe taken before the sync has been parsed, and reports per carrier
+// whether all 800 words are in.
 `default_nettype none
 
 module fhgw_weight_loader #(
