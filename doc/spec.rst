@@ -7,7 +7,8 @@ for installed TD-LTE 8T8R radios fed over CPRI. One instance serves one radio:
 three 20 MHz carriers, eight antennas and two layers. Six identical instances
 stand in a column on the chip, so the block is an ASAP7 hard macro whose north
 and south edges abut. It runs at 1.0625 GHz (941 ps) at the SS corner
-(0.63 V, 100 C) and holds about 50,000 cells and seven SRAM macros.
+(0.63 V, 100 C) and holds about 73,000 cells and seven SRAM macros (see Size
+and floorplan for why the planned 50,000 was corrected).
 
 Every LTE symbol (75,900 core cycles) the block expands the sections that
 arrived during the previous symbol period into 24 frequency-domain vectors
@@ -403,3 +404,94 @@ reset of either side alone can neither replay nor lose an access.
 Scan uses eight chains (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``).
 Chain 7 holds the ``pclk`` flops and chains 0 to 6 the ``clk`` flops, so no
 chain crosses a domain. Clock gates take ``scan_en`` on their test enable.
+
+Size and floorplan
+==================
+
+The first synthesis gave 72,826 cells with ``CARRIERS = 3`` and 69,508 with
+``CARRIERS = 2`` (runs/, Trial synthesis for CARRIERS 2 and 3). Both are well
+above the planned 50,000, mostly because the transform takes 45,500 cells
+(its butterflies and delay-line staging were not in the plan's estimate) and
+the symbol buffer 11,000. Since neither value comes near the plan, the
+planned size is corrected here to about 73,000 cells, and ``CARRIERS`` stays
+at 3, which the statement of work's scope of three carriers per radio and its
+throughput target assume. Going to 2 would save 5% of the cells and a third
+of the function.
+
+The core area is (standard-cell area + macro area) / 0.53, as OpenROAD
+computes utilization, with height 1.6 times width. With 12,066 um\ :sup:`2`
+of cells after the scan flops are swapped in and 21,284 um\ :sup:`2` of
+macros, that gives a core of 198.3 x 317.3 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Macro row
+     - 151.7 x 166.6 um
+     - a 20 um west strip for ingress, five 20.33 um macros, and two 15 um
+       channels between the facing pairs
+   * - East strip
+     - 46.6 um wide beside the row
+     - the rest of the core width, for the APB and timing spines, the
+       register file and the egress
+   * - South part
+     - 198.3 x 150.7 um
+     - core height less the macro row, for the expander, the transform and
+       both delay-line macros
+   * - Delay lines
+     - 256x256 at x = 135.0 um, 64x256 at x = 81.8 um, both on the south edge
+     - 30 um east spine, 20 um channel between them, pins facing west
+
+The five 2048x39 macros stand upright along the north edge with their read
+ends to the south, nearest the expander. SB0 (MY) and SB1 (R0) face each
+other across a channel, as do WB0 and WB1, and WB2 faces the east strip.
+Backs that abut share one keep-out. Macros are R0 or MY only, because their
+pins are M4 stubs on one long edge. Every macro has a 2 um hard placement
+keep-out. Rows are cut there, and taps are placed every 25 um.
+
+Signals route on M1 to M7. West and east pins are on M4, north and south
+pins on M5, and every ``n_`` pin has its ``s_`` twin at the same x offset so
+that instances abut. Clock and scan pins sit at the centre of the west edge.
+The grid has rails on M1 and M2, straps on M5 and M6 over cells and macros,
+via stacks on M7 and a mesh on M8 and M9. The block's supply pins are its M9
+straps.
+
+Targets measured by the project's own scripts
+=============================================
+
+The sign-off command measures most targets itself. The rest are held by the
+project's scripts under ``scripts/own/`` and by ``scripts/check_floorplan.py``,
+with these limits from the statement of work (Targets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Script
+   * - Clock insertion delay, every register and macro clock pin, every
+       corner and mode
+     - 350 ps
+     - ``clock_tree.py``
+   * - Clock skew, same pins
+     - 80 ps
+     - ``clock_tree.py``
+   * - SLVT share of standard cells
+     - 32%
+     - ``vt_mix.py``
+   * - Control outputs known after reset, four-state simulation
+     - none unknown
+     - ``reset_x.py``
+   * - Scan flush through all eight chains
+     - every bit delivered
+     - ``scan_flush.py``
+   * - Utilization at the floorplan, pin sides and offsets, macro
+       orientation, keep-outs, routing layers
+     - 53%, as in Size and floorplan
+     - ``check_floorplan.py``
+
+The 350 ps and 80 ps let abutted instances match their neighbours' clocks at
+the north and south ports.

@@ -123,6 +123,12 @@ module fhgw_egress (
     end else if (load) begin
       iq_valid <= !empty;
       {iq_last, iq_first, iq_symbol, iq_antenna, iq_carrier, iq_q, iq_i} <= entries[read_pointer];
+      // An empty FIFO's head entry may never have been written, so the
+      // markers are cleared to keep them known with iq_valid low.
+      if (empty) begin
+        iq_first <= 1'b0;
+        iq_last <= 1'b0;
+      end
     end
   end
 
