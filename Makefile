@@ -94,3 +94,6 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Own sign-off checks
+include scripts/own/own.mk

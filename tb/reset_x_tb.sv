@@ -121,7 +121,10 @@ module reset_x_tb;
   // Clocks
   // pclk starts out of phase with clk, and the resets are released between
   // edges of both clocks.
-  always #(CLK_PERIOD / 2) clk = !clk;
+  always begin
+    #(CLK_PERIOD / 2) clk = 1'b1;
+    #(CLK_PERIOD - CLK_PERIOD / 2) clk = 1'b0;
+  end
 
   initial begin
     #(PCLK_PERIOD / 3);

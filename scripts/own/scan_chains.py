@@ -1,8 +1,4 @@
-"""Traces the scan chains of a database and writes its netlist for the flush simulation.
-
-Run with openroad -python. The chain report is JSON: for each chain its
-length, the number of inversions from scan_in to scan_out, and its flops.
-"""
+"""Scan chains of a database, traced from scan_in to scan_out (run with openroad -python)."""
 
 import argparse
 import json
@@ -10,7 +6,6 @@ import os
 import re
 import sys
 
-import odb
 import openroad
 
 CHAINS = 8
@@ -63,10 +58,12 @@ def trace(block, index, scan_flops):
     seen = set()
     while True:
         found = reach(net)
-        if len(found) != 1:
+        last = flops[-1] if flops else f"scan_in[{index}]"
+        if not found:
+            fail(f"chain {index} breaks after {last}: no scan input or scan_out reached")
+        if len(found) > 1:
             names = [entry[1] if entry[0] == "port" else entry[1].getName() for entry in found]
-            last = flops[-1] if flops else f"scan_in[{index}]"
-            fail(f"chain {index} forks or ends after {last}: {len(found)} scan inputs or ports reached {names[:4]}")
+            fail(f"chain {index} forks after {last} into {len(found)} scan inputs or ports, e.g. {names[:4]}")
         kind, target, hops = found[0]
         inversions += hops
         if kind == "port":
@@ -109,6 +106,7 @@ def main():
         fail("the database holds no scan flops")
     plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"^(DFF|DHL|DLL)", inst.getMaster().getName())]
 
+    # Chain report: length, inversions from scan_in to scan_out, and flops of each chain
     chains = [trace(block, index, scan_flops) for index in range(CHAINS)]
     on_chains = sum(chain["length"] for chain in chains)
     report = {
