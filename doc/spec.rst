@@ -290,10 +290,11 @@ Further rules settle the edges of these cases:
   is dropped later. Its PRBs stay unmarked.
 - A header always starts a new section. A section cut by a header counts one
   ``SEC_FRAMING``. A header beat with ``tlast`` is a framing fault that ends
-  on that beat.
+  on that beat and takes no slot.
 - Weight words count as they are taken. A later framing fault in the same
-  packet does not undo them. Words after a carrier's 800th count as
-  ``WGT_ORDER``.
+  packet does not undo them. A data beat whose ``tlast`` does not match its
+  place in the packet (early, or missing on the last beat) is itself dropped
+  and not counted. Words after a carrier's 800th count as ``WGT_ORDER``.
 - A section that arrives after its half was handed back with the same tag is
   added to it without an event, because the half is free and its tag
   matches. Its words are not read again.

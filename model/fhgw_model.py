@@ -316,9 +316,11 @@ class Sync:
         self.ignored = ignored
         self.subframe = subframe
         self.symbol = symbol
-        # transforms sent when the next sync cuts this symbol short
+        # transforms sent when the next sync cuts this symbol short; 0 for a
+        # symbol whose walk has not started by then
         self.transforms = transforms
-        # cycles without advance during the walk, which delay the hand-back
+        # cycles without advance until the last transform's reads are done,
+        # which delay the hand-back
         self.stall = stall
         # transform numbers whose samples are kept in full
         self.full = set(full)
@@ -485,6 +487,15 @@ class Converter:
             return "overflow"
         return "take"
 
+    def section_slot(self, fields):
+        """A section takes its slot when its header is accepted and keeps it
+        if it is dropped later."""
+        half = self.halves[fields["symbol"] & 1]
+        key = (fields["carrier"], fields["layer"])
+        slot = half.slots.get(key, 0)
+        half.slots[key] = slot + 1
+        return slot
+
     def section_done(self, fields, data, last_cycle, strobes):
         tag = (fields["subframe"], fields["symbol"])
         for strobe_cycle, strobe_tag in strobes:
@@ -493,8 +504,7 @@ class Converter:
                 return
         half = self.halves[fields["symbol"] & 1]
         key = (fields["carrier"], fields["layer"])
-        slot = half.slots.get(key, 0)
-        half.slots[key] = slot + 1
+        slot = fields["_slot"]
         half.scales[key + (slot,)] = (fields["mantissa"], fields["exponent"])
         indices = []
         for word in data:
@@ -558,8 +568,9 @@ class Converter:
             self.count("HALF_STALE")
         transforms = CARRIERS * ANTENNAS if sync.transforms is None else sync.transforms
         walk_end = strobe + WALK_START + transforms * NFFT + sync.stall + HANDBACK_DELAY
-        if sync.transforms is not None:
-            walk_end = min(walk_end, next_cycle + NFFT + HANDBACK_DELAY)
+        if sync.transforms == 0:
+            # dropped before its walk starts, so the next sync hands the half back at once
+            walk_end = next_cycle + 2
         half.free_at = walk_end
         if symbol == 13:
             weight_set.free_at = walk_end
@@ -737,6 +748,8 @@ def step_stream(model, stream, time, strobes, results):
                     raise RuntimeError("wait verdict on a free resource")
                 return
             fields["_header_cycle"] = time
+            if stream.kind == "section" and verdict == "take":
+                fields["_slot"] = model.section_slot(fields)
             parser.fields = fields
             parser.verdict = verdict
             parser.data = []

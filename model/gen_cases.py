@@ -14,7 +14,7 @@ from fhgw_model import (ApbOp, Chunk, Run, Sync, framed, section_beats,  # noqa:
 
 COMMAND = "python3 model/gen_cases.py"
 PERIOD = 53000
-START = 7000
+START = 5500
 POWER_ON = 400
 MIN_RESET = 137  # 16 pclk periods (128 ns) in whole clk cycles
 
@@ -169,8 +169,9 @@ def run_workload():
 
 
 def run_ready():
-    build = Builder("ready", 12, watchdog=140000, flags=FLAG_NOISE | FLAG_BUBBLES)
-    period = 64000
+    build = Builder("ready", 12, watchdog=134000, flags=FLAG_NOISE | FLAG_BUBBLES)
+    # the walk of the first symbol takes about 54,000 cycles at 91% ready
+    period = 58500
     times = [START, START + period]
     build.add_weights(build.subframe_weights(5), POWER_ON)
     build.add_sections(build.symbol_sections(5, 2), POWER_ON, deadline=times[0] - 1)
@@ -188,8 +189,8 @@ def run_ready():
 
 
 def run_errors():
-    build = Builder("errors", 13, watchdog=285000, flags=FLAG_NOISE | FLAG_BUBBLES)
-    times = [START + PERIOD * number for number in range(5)]
+    build = Builder("errors", 13, watchdog=232000, flags=FLAG_NOISE | FLAG_BUBBLES)
+    times = [START + PERIOD * number for number in range(4)]
     rng = build.rng
 
     # framing faults ahead of the first symbol
@@ -217,9 +218,22 @@ def run_errors():
     notail = build.section(3, 11, 0, 1, 76, 4)
     faults.append([(tuser, 0, word) for tuser, tlast, word in notail])
     faults.append(list(orphans))
-    skip = {(0, 1, prb) for prb in range(70, 80)}
-    sections = build.symbol_sections(3, 11, skip=skip)
-    mixed = sections[:10] + faults + sections[10:]
+    # a header always starts a new section: a section cut by a header, a header
+    # beat with tlast (alone, and followed by its data beats) and a section
+    # without tlast, each followed at once by a section of the symbol; PRBs 96
+    # to 99 of carrier 2 layer 0 stay unwritten
+    spare = build.section(3, 11, 2, 0, 96, 4)
+    header_last = [(1, 1, spare[0][2])]
+    restarts = [spare[:4], header_last, header_last + spare[1:],
+                [(tuser, 0, word) for tuser, tlast, word in spare]]
+    skip = {(0, 1, prb) for prb in range(70, 80)} | {(2, 0, prb) for prb in range(96, 100)}
+    # nine sections per range: carrier 0 layer 1 has 18 besides its three
+    # dropped ones, which keep their slots, so the last five overflow
+    sections = build.symbol_sections(3, 11, skip=skip, pieces=(9, 9))
+    mixed = sections[:10] + faults
+    for number, restart in enumerate(restarts):
+        mixed += [restart, sections[10 + number]]
+    mixed += sections[10 + len(restarts):]
     build.add_sections(mixed, POWER_ON, deadline=times[0] - 1)
 
     weight_faults = []
@@ -240,8 +254,21 @@ def run_errors():
             duplicate.append(build.weight_packet(3, 1, 3, 42, 58))
         else:
             duplicate.append(build.weight_packet(3, 1, antenna, 0, 100))
-    weights = build.subframe_weights(3, replace={1: duplicate})
-    build.add_weights(weights[:5] + weight_faults + weights[5:], POWER_ON, deadline=times[0] - 1)
+    # words count as they are taken: antenna 5 of carrier 0 is cut by a header
+    # after 60 words and resumed from PRB 60, so carrier 0 is complete
+    resumed = []
+    for antenna in range(model.ANTENNAS):
+        if antenna == 5:
+            resumed.append(build.weight_packet(3, 0, 5, 0, 100)[:61])
+            resumed.append(build.weight_packet(3, 0, 5, 60, 40))
+        else:
+            resumed.append(build.weight_packet(3, 0, antenna, 0, 100))
+    weight_faults.append([(1, 1, weight_header(3, 2, 0, 0, 1))])
+    weights = build.subframe_weights(3, replace={0: resumed, 1: duplicate})
+    # ten words after the 800th of carrier 2, which must not wrap to antenna 0 PRB 0
+    beyond = build.weight_packet(3, 2, 0, 0, 10)
+    build.add_weights(weights[:5] + weight_faults + weights[5:] + [beyond], POWER_ON,
+                      deadline=times[0] - 1)
     build.sync(times[0], 3, 11, full=(1,))
     build.check_all(times[0] + 51700)
 
@@ -260,30 +287,27 @@ def run_errors():
     build.add_sections([build.section(3, 12, 2, 1, 10, 10)], times[1] + 800)
     build.check_all(times[1] + 51700)
 
-    # symbol 13 gets no sections, so its half is stale
-    build.sync(times[2], 3, 13)
-    build.add_sections(build.symbol_sections(7, 0), times[2] + 1500, deadline=times[3] - 1)
+    # jump from subframe 3 to 7 at the next sync: set 1 goes back and into use
+    # again with subframe 3 in it, and (7, 0) gets no sections, so both its
+    # set and its half are stale
+    build.sync(times[2], 7, 0)
+    # subframe 8 goes to set 0, which no symbol has used yet
+    build.add_weights(build.subframe_weights(8), times[1] + 50500, deadline=times[3] - 1)
+    # symbol 0 of subframe 8 waits for half 0 until the walk of (7, 0) is done
+    build.add_sections(build.symbol_sections(8, 0), times[2] + 1500, deadline=times[3] - 1)
+    # subframe 9 is early: set 1 stays with subframe 7 until the sync of subframe 8
+    build.add_weights(build.subframe_weights(9, carriers=(0,)), times[2] + 20000)
     build.check_all(times[2] + 51700)
 
-    # jump from subframe 3 to 7: set 1 still holds subframe 3
-    build.sync(times[3], 7, 0)
-    # subframe 8 goes to set 0, free since subframe 3 ended
-    build.add_weights(build.subframe_weights(8), times[2] + 50500, deadline=times[4] - 1)
-    # symbol 0 of subframe 8 waits for half 0 until the walk of (7, 0) is done
-    build.add_sections(build.symbol_sections(8, 0), times[3] + 1500, deadline=times[4] - 1)
-    # subframe 9 is early: set 1 stays with subframe 7 until the sync of subframe 8
-    build.add_weights(build.subframe_weights(9, carriers=(0,)), times[3] + 20000)
+    build.sync(times[3], 8, 0, full=(0, 16))
+    build.add_weights([build.weight_packet(8, 2, 0, 0, 100)], times[3] + 800)
     build.check_all(times[3] + 51700)
-
-    build.sync(times[4], 8, 0, full=(0, 16))
-    build.add_weights([build.weight_packet(8, 2, 0, 0, 100)], times[4] + 800)
-    build.check_all(times[4] + 51700)
-    build.write(times[4] + 51800, "COUNT4", 0)
-    build.write(times[4] + 51800, "STATUS", 0x21)
-    build.check(times[4] + 51800, "COUNT4", "STATUS")
-    build.run.end = times[4] + 51950
+    build.write(times[3] + 51800, "COUNT4", 0)
+    build.write(times[3] + 51800, "STATUS", 0x21)
+    build.check(times[3] + 51800, "COUNT4", "STATUS")
+    build.run.end = times[3] + 51950
     # the early packet of subframe 9 must not delay subframe 8
-    build.run.latency_check = [(4, 1)]
+    build.run.latency_check = [(3, 1)]
     return build.run
 
 
@@ -343,20 +367,39 @@ def run_handover():
 
 
 def run_stall():
-    build = Builder("stall", 15, watchdog=125000)
-    times = [START, START + PERIOD + 600]
-    stall = 30000
-    build.add_weights(build.subframe_weights(6), POWER_ON)
+    build = Builder("stall", 15, watchdog=222000)
+    spacing = 52000
+    times = [START + spacing * number for number in range(4)]
+    transforms = model.CARRIERS * model.ANTENNAS
+    build.add_weights(build.subframe_weights(6), POWER_ON, deadline=times[0] - 200)
     build.add_sections(build.symbol_sections(6, 4), POWER_ON, deadline=times[0] - 1)
-    walk = times[1] - times[0] - stall
-    kept = walk // model.NFFT + 1
-    build.sync(times[0], 6, 4, transforms=kept, stall=stall, full=(kept - 1,))
-    build.ready(times[0] + 10000, READY_LOW)
-    build.ready(times[0] + 10000 + stall, READY_HIGH)
+
+    # iq_ready low from the middle of transform 4 of (6, 4) until well after
+    # the sync of (6, 6), so (6, 5) never starts and is dropped at that sync
+    low = times[0] + 9000
+    high = times[2] + 6713
+    walked = low - times[0] - model.WALK_START
+    kept = walked // model.NFFT + 1
+    build.ready(low, READY_LOW)
+    build.ready(high, READY_HIGH)
+    build.sync(times[0], 6, 4, transforms=kept, stall=high - low, full=(kept - 1,))
     build.add_sections(build.symbol_sections(6, 5), times[0] + 1500, deadline=times[1] - 1)
-    build.sync(times[1], 6, 5, full=(0,))
-    build.check_all(times[1] + 53500)
-    build.run.end = times[1] + 53700
+    build.sync(times[1], 6, 5, transforms=0)
+    build.check(times[1] + 500, "COUNT7", "COUNT6", "STATUS")
+
+    # (6, 6) waits for its half until the cut transform has been read, finds
+    # it stale and is cut in turn by (6, 7), whose sections need the half of
+    # (6, 5) back at once
+    start = high + kept * model.NFFT - walked
+    position = times[3] + 1 - start
+    if not 300 < position % model.NFFT < model.NFFT - 300 or position >= transforms * model.NFFT:
+        raise RuntimeError("the sync of (6, 7) comes too close to a transform boundary of (6, 6)")
+    build.sync(times[2], 6, 6, transforms=position // model.NFFT + 1,
+               stall=start - times[2] - 1 - model.WALK_START, full=(0,))
+    build.add_sections(build.symbol_sections(6, 7), times[2] + 1500, deadline=times[3] - 1)
+    build.sync(times[3], 6, 7, full=(0, 23))
+    build.check_all(times[3] + 53000)
+    build.run.end = times[3] + 53200
     return build.run
 
 

@@ -1089,6 +1089,25 @@ module fhgw_tb;
                                answers_seen - answers_before));
         end
 
+        // a dropped write followed at once by an access with another offset
+        // to another instance must not land on that offset
+        begin
+            int answers_before;
+            expect_write(dut_id, 'h004, 32'h2468ACE0, "set-up of the dropped write");
+            expect_write(dut_id, 'h008, 32'h2AA, "set-up of the dropped write");
+            answers_before = answers_seen;
+            apb_access(1'b1, register_address(dut_id, 'h004), 32'h13579BDF, data, error, 0, 0, 1);
+            expect_error(1'b0, neighbour_id[0], 'h008, "access after a dropped write");
+            #(20 * PCLK_PERIOD);
+            if (answers_seen != answers_before + 1)
+                fail($sformatf("dropped write: %0d answers for two accesses, expected one",
+                               answers_seen - answers_before));
+            expect_read(dut_id, 'h008, 32'h2AA, "IFFT_SCALE after a dropped write to SCRATCH");
+            apb_access(1'b0, register_address(dut_id, 'h004), 0, data, error);
+            if (error !== 1'b0 || (data != 32'h2468ACE0 && data != 32'h13579BDF))
+                fail($sformatf("SCRATCH %08x pslverr %0d after a dropped write", data, error));
+        end
+
         // each reset in each cycle of a write and of a read
         for (int which = 1; which <= 3; which++)
             for (int write = 1; write >= 0; write--)

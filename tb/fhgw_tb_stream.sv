@@ -27,6 +27,7 @@ module fhgw_tb_stream #(
     int           beat;
     int           idle;
     int           played;
+    logic         overdue;
 
     logic [191:0] current;
     int hold_cycle, window, deadline, beat_count, repeats;
@@ -55,6 +56,7 @@ module fhgw_tb_stream #(
         chunk = 0;
         beat = 0;
         played = 0;
+        overdue = 1'b0;
         idle = 0;
         errors = 0;
         tvalid = 1'b0;
@@ -75,7 +77,7 @@ module fhgw_tb_stream #(
                      NAME, chunk, at, hold_cycle, hold_cycle + window);
             errors <= errors + 1;
         end
-        if (deadline != 0 && at > deadline) begin
+        if (deadline != 0 && at > deadline && !overdue) begin
             $display("BENCH ERROR %s chunk %0d: last beat taken in cycle %0d, after its deadline %0d",
                      NAME, chunk, at, deadline);
             errors <= errors + 1;
@@ -115,6 +117,16 @@ module fhgw_tb_stream #(
             while (next_chunk < chunk_count && int'(chunk_table[next_chunk][191:160]) < abort_end)
                 next_chunk++;
         end
+
+        // a blocked stream would otherwise only show at the watchdog
+        if (!done && deadline != 0 && cycle == deadline + 1 && next_chunk == chunk) begin
+            $display("BENCH ERROR %s chunk %0d: last beat not taken by its deadline %0d", NAME, chunk,
+                     deadline);
+            errors <= errors + 1;
+            overdue <= 1'b1;
+        end
+        if (next_chunk != chunk)
+            overdue <= 1'b0;
 
         chunk <= next_chunk;
         beat <= next_beat;
