@@ -97,3 +97,20 @@ clean-flow:
 
 # Own sign-off checks
 include scripts/own/own.mk
+
+# Bench, cases and continuous integration
+SIGNOFF_JOBS ?= 8
+
+.PHONY: bench cases ci signoff
+
+bench:
+	signoff run signoff/fhgw.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# The test command: function checks on the RTL, then the flow through
+# placement with every check of the placed block, in folders of its own.
+ci:
+	signoff run signoff/fhgw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
+	$(MAKE) ci-flow FLOW_DIR=build/ci/flow

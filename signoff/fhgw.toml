@@ -16,6 +16,22 @@ sdc = ["constraints/fhgw_func.sdc"]
 name = "shift"
 sdc = ["constraints/fhgw_shift.sdc"]
 
+# Scan ports in the functional mode, where the chains are idle but timed as
+# in shift: half of the core period outside (scan_in[7] and scan_out[7] are
+# on pclk and have half of the 8 ns period, which is looser)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Every port in scan shift: half of the 10 ns shift period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/models/fakeram7_2048x39.v"]
