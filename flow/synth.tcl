@@ -52,7 +52,10 @@ synth -top fhgw -noabc -run :fine
 opt -fast -full
 memory_map
 opt -full
-techmap
+# Carry chains as Han-Carlson prefix trees: the default ripple map left the
+# 26- and 33-bit adds of the expander and the twiddle multipliers as the
+# longest paths after placement.
+techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -fast
 chformal -remove
 delete t:\$print

@@ -103,6 +103,10 @@ module fhgw #(
   );
 
   // Timing bus hop
+  // The hop register drives the south pins alone, so that it can sit at
+  // mid-height between the pins with a light load. A second register of the
+  // same inputs feeds the block's own logic. Both keep their own instance,
+  // which stops synthesis merging them.
   logic       tim_sync;
   logic [3:0] tim_symbol;
   logic [3:0] tim_subframe;
@@ -112,14 +116,20 @@ module fhgw #(
     .n_tim_sync(n_tim_sync),
     .n_tim_symbol(n_tim_symbol),
     .n_tim_subframe(n_tim_subframe),
+    .tim_sync(s_tim_sync),
+    .tim_symbol(s_tim_symbol),
+    .tim_subframe(s_tim_subframe)
+  );
+
+  fhgw_timing_hop u_timing_local (
+    .clk(clk),
+    .n_tim_sync(n_tim_sync),
+    .n_tim_symbol(n_tim_symbol),
+    .n_tim_subframe(n_tim_subframe),
     .tim_sync(tim_sync),
     .tim_symbol(tim_symbol),
     .tim_subframe(tim_subframe)
   );
-
-  assign s_tim_sync = tim_sync;
-  assign s_tim_symbol = tim_symbol;
-  assign s_tim_subframe = tim_subframe;
 
   // APB hop, target and registers
   logic [31:0] answer_rdata;
