@@ -5,8 +5,38 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir $flow_dir/place
 file mkdir $stage_dir
 
+# Timing-bus hop
+# The hop registers are held at mid-height, in line with the timing pins,
+# through global placement, so that the paths from the north pins and to the
+# south pins each keep half the column. Detailed placement legalizes them.
+# A placement region for them made the placer diverge (GPL-0304).
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set pin_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match n_tim_* [$bterm getName]]} {
+    lappend pin_x [[$bterm getBBox] xMin]
+  }
+}
+set hop_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+set hop_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set hop_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_timing_hop/* [$inst getName]]} {
+    $inst setLocation $hop_x $hop_y
+    $inst setPlacementStatus FIRM
+    lappend hop_cells $inst
+  }
+}
+if {![llength $hop_cells]} {
+  error "place: no timing-bus hop registers found"
+}
+
 # Global placement
 global_placement -density 0.6 -timing_driven
+foreach inst $hop_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Scan chains
 # Chains are stitched by location once the flops have their places: seven

@@ -35,14 +35,8 @@ proc clock_source {iterm} {
         return [$bterm getName]
       }
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-        break
-      }
-    }
-    if {$driver eq ""} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
@@ -56,34 +50,44 @@ proc clock_source {iterm} {
   return ""
 }
 
-# A first synchronizer stage takes its D, through at most two buffers or
-# inverters, from a register of the other clock or from a reset port.
-proc is_first_stage {flop domain} {
-  set net [[$flop findITerm D] getNet]
-  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in {rst_n presetn}} {
-        return 1
+# A first synchronizer stage has a D cone that starts, within a few gates, at
+# a reset port or at a register of the other clock. Buffers and inverters
+# count as no gate, since repair builds trees of them on the resets. Held data
+# captured across the clocks matches too, which only keeps it off a chain's end.
+proc is_first_stage {flop domain {depth 4}} {
+  set nets [list [[$flop findITerm D] getNet]]
+  set level 0
+  for {set step 0} {$step < 64 && $level <= $depth && [llength $nets]} {incr step} {
+    set following {}
+    set gates 0
+    foreach net $nets {
+      if {$net eq "NULL"} continue
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {rst_n presetn}} {
+          return 1
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        if {[clock_source [$inst findITerm CLK]] ne $domain} {
+          return 1
+        }
+        continue
+      }
+      if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set gates 1
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend following [$iterm getNet]
+        }
       }
     }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDF)} $master]} {
-      return [expr {[clock_source [$inst findITerm CLK]] ne $domain}]
-    }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
-      return 0
-    }
-    set net [[$inst findITerm A] getNet]
+    incr level $gates
+    set nets $following
   }
   return 0
 }
@@ -137,9 +141,9 @@ proc link_chain {index flops report} {
 
 # A chain must not end on a first synchronizer stage, so the last flop that
 # is none moves to the end.
-proc settle_end {flops firsts} {
+proc settle_end {flops domain} {
   for {set i [expr {[llength $flops] - 1}]} {$i >= 0} {incr i -1} {
-    if {[lindex $flops $i] ni $firsts} {
+    if {![is_first_stage [lindex $flops $i] $domain]} {
       set last [lindex $flops $i]
       return [concat [lreplace $flops $i $i] [list $last]]
     }
@@ -151,7 +155,6 @@ proc scan_stitch {report_file core_chains} {
   set block [ord::get_db_block]
   set core_flops {}
   set apb_flops {}
-  set firsts {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set domain [clock_source [$inst findITerm CLK]]
@@ -161,12 +164,9 @@ proc scan_stitch {report_file core_chains} {
       pclk { lappend apb_flops [list $inst $x $y] }
       default { error "scan: no clock port found behind [$inst getName]" }
     }
-    if {[is_first_stage $inst $domain]} {
-      lappend firsts $inst
-    }
   }
   set report [open $report_file w]
-  puts $report "core flops [llength $core_flops] apb flops [llength $apb_flops] first synchronizer stages [llength $firsts]"
+  puts $report "core flops [llength $core_flops] apb flops [llength $apb_flops]"
 
   # Core chains: bands of equal count from south to north, each a loop that
   # runs east along its upper half and back west along its lower half, so both
@@ -184,7 +184,7 @@ proc scan_stitch {report_file core_chains} {
     foreach entry [concat $upper $lower] {
       lappend flops [lindex $entry 0]
     }
-    link_chain $chain [settle_end $flops $firsts] $report
+    link_chain $chain [settle_end $flops clk] $report
     set start $end
   }
 
@@ -210,6 +210,6 @@ proc scan_stitch {report_file core_chains} {
     lassign $entry inst here_x here_y
     set left [lreplace $left $best $best]
   }
-  link_chain $core_chains [settle_end $flops $firsts] $report
+  link_chain $core_chains [settle_end $flops pclk] $report
   close $report
 }

@@ -1,7 +1,4 @@
-"""Holds the placed block and the flow's settings to the floorplan and scan targets.
-
-Run with openroad -python. Exits nonzero and names every fault it finds.
-"""
+"""Floorplan and scan checks of the placed block, run with openroad -python."""
 
 import argparse
 import fnmatch
@@ -209,10 +206,7 @@ def check_layers(check, settings_file):
 
 
 def driver(net):
-    for iterm in net.getITerms():
-        if iterm.isOutputSignal():
-            return iterm
-    return None
+    return net.getFirstOutput()
 
 
 def clock_source(iterm):
@@ -237,23 +231,38 @@ def clock_source(iterm):
     return None
 
 
-def is_first_stage(flop, domain):
-    net = flop.findITerm("D").getNet()
-    for _ in range(3):
-        if net is None:
-            return False
-        if any(bterm.getName() in ASYNC_PORTS for bterm in net.getBTerms()):
-            return True
-        source = driver(net)
-        if source is None:
-            return False
-        inst = source.getInst()
-        master = inst.getMaster().getName()
-        if re.match(r"^(DFF|SDF)", master):
-            return clock_source(inst.findITerm("CLK")) != domain
-        if not re.match(r"^(BUF|INV|HB)", master):
-            return False
-        net = inst.findITerm("A").getNet()
+def is_first_stage(flop, domain, depth=4):
+    """A flop whose D cone, within a few gates, starts at a reset port or a register of the other clock.
+
+    Buffers and inverters count as no gate, since repair builds trees of them on the resets.
+    """
+    nets = [flop.findITerm("D").getNet()]
+    level = 0
+    for _ in range(64):
+        if level > depth or not nets:
+            break
+        following = []
+        gates = 0
+        for net in nets:
+            if net is None:
+                continue
+            if any(bterm.getName() in ASYNC_PORTS for bterm in net.getBTerms()):
+                return True
+            source = driver(net)
+            if source is None:
+                continue
+            inst = source.getInst()
+            master = inst.getMaster().getName()
+            if re.match(r"^(DFF|SDF)", master):
+                if clock_source(inst.findITerm("CLK")) != domain:
+                    return True
+                continue
+            if not re.match(r"^(BUF|INV|CKINV|HB)", master):
+                gates = 1
+            following += [iterm.getNet() for iterm in inst.getITerms()
+                          if iterm.isInputSignal() and iterm.getNet() is not None]
+        level += gates
+        nets = following
     return False
 
 
