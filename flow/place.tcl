@@ -6,7 +6,7 @@ set stage_dir $flow_dir/place
 file mkdir $stage_dir
 
 # Timing-bus hop
-# The hop registers are held at mid-height, in line with the timing pins,
+# The hop registers are held between the north and south pins, in line with them,
 # through global placement, so that the paths from the north pins and to the
 # south pins each keep half the column. Detailed placement legalizes them.
 # A placement region for them made the placer diverge (GPL-0304).
@@ -19,7 +19,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 set hop_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
-set hop_y [expr {([$die yMin] + [$die yMax]) / 2}]
+# The south leg carries the QN inverter and the output buffer, so the hop
+# sits at 40% of the height from the south edge, not at the middle: there
+# run place-d kept 152 ps on the north leg and missed the south one by 31 ps.
+set hop_y [expr {round([$die yMin] + 0.4 * ([$die yMax] - [$die yMin]))}]
 set hop_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_timing_hop/* [$inst getName]]} {

@@ -52,9 +52,8 @@ synth -top fhgw -noabc -run :fine
 opt -fast -full
 memory_map
 opt -full
-# Carry chains as Han-Carlson prefix trees: the default ripple map left the
-# 26- and 33-bit adds of the expander and the twiddle multipliers as the
-# longest paths after placement.
+# Carry chains as Han-Carlson prefix trees, as the starting structure that
+# ABC then maps
 techmap -map +/techmap.v -map +/choices/han-carlson.v
 opt -fast
 chformal -remove
@@ -87,7 +86,9 @@ set liberty_args {}
 foreach lib [lsearch -all -inline $cell_libs *_LVT_*] {
   lappend liberty_args -liberty $lib
 }
-abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D 941
+# ABC's delay target leaves out clock-to-output, setup, uncertainty, OCV and
+# wires: 941 - 28 - 70 - 30 - 47 - about 65 of wire gives 700 ps.
+abc {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D 700
 
 splitnets
 opt_clean -purge
