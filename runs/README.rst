@@ -1,0 +1,125 @@
+====
+Runs
+====
+
+Each run that decided something. Setup figures are at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV, 10% on the SRAM macros and 28 ps uncertainty,
+from placement-estimated parasitics and ideal clocks until a tree is built.
+Hold is at the same corner and says little before the tree. Every path
+through an SRAM rests on the typical-only fakeram views, so those figures are
+estimates. Cells exclude taps. ``01dd099+`` is a working copy between
+commits 01dd099 and e0e0266.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Record
+   * - synth, C=3 / C=2
+     - e0e0266
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 72,826 / 69,508
+     - 10,631 / 10,008
+     - Trial synthesis for CARRIERS 2 and 3
+   * - place 1
+     - 01dd099+
+     - placement
+     - -380.6
+     - -171,139
+     - +9.0
+     - not run
+     - not run
+     -
+     -
+     - First placement of the complete RTL
+   * - place 2
+     - 01dd099+
+     - placement
+     - -217.7
+     - -93,046
+     - +9.0
+     - not run
+     - not run
+     - 78,340
+     - 12,568
+     - First placement of the complete RTL
+   * - place 3
+     - e0e0266
+     - placement
+     - -118.2
+     - -9,923
+     - +8.9
+     - not run
+     - not run
+     - 72,388
+     - 12,189
+     - First placement of the complete RTL
+   * - place 4
+     - db969c6
+     - placement
+     - -41.9
+     - -300
+     - +9.0
+     - not run
+     - not run
+     -
+     -
+     - First placement of the complete RTL
+   * - place 5
+     - db969c6
+     - placement
+     - -43.6
+     - -1,163
+     - +8.9
+     - not run
+     - not run
+     - 72,025
+     - 12,244
+     - First placement of the complete RTL
+   * - place 6
+     - 2a9e5bd
+     - placement
+     - -143.3
+     - -696
+     - +9.0
+     - not run
+     - not run
+     - 72,105
+     - 12,334
+     - Placement runs 6 to 8
+   * - place 7
+     - 82cbd83
+     - placement
+     - -50.0
+     - -367
+     - +6.1
+     - not run
+     - not run
+     - 72,008
+     - 12,324
+     - Placement runs 6 to 8
+   * - place 8
+     - a827ca1
+     - placement
+     - -44.1
+     - -368
+     - +9.0
+     - not run
+     - not run
+     - 72,033
+     - 12,327
+     - Placement runs 6 to 8
