@@ -417,12 +417,12 @@ the symbol buffer 11,000. Since neither value comes near the plan, the
 planned size is corrected here to about 73,000 cells, and ``CARRIERS`` stays
 at 3, which the statement of work's scope of three carriers per radio and its
 throughput target assume. Going to 2 would save 5% of the cells and a third
-of the function.
+of the function. The RTL of commit a827ca1 synthesizes to 73,174 cells.
 
 The core area is (standard-cell area + macro area) / 0.53, as OpenROAD
-computes utilization, with height 1.6 times width. With 12,066 um\ :sup:`2`
-of cells after the scan flops are swapped in and 21,284 um\ :sup:`2` of
-macros, that gives a core of 198.3 x 317.3 um.
+computes utilization, with height 1.6 times width. With 12,256 um\ :sup:`2`
+of cells after the scan flops are swapped in (commit a827ca1) and
+21,284 um\ :sup:`2` of macros, that gives a core of 198.8 x 318.1 um.
 
 .. list-table::
    :header-rows: 1
@@ -435,15 +435,15 @@ macros, that gives a core of 198.3 x 317.3 um.
      - a 20 um west strip for ingress, five 20.33 um macros, and two 15 um
        channels between the facing pairs
    * - East strip
-     - 46.6 um wide beside the row
+     - 47.2 um wide beside the row
      - the rest of the core width, for the APB and timing spines, the
        register file and the egress
    * - South part
-     - 198.3 x 150.7 um
+     - 198.8 x 151.5 um
      - core height less the macro row, for the expander, the transform and
        both delay-line macros
    * - Delay lines
-     - 256x256 at x = 135.0 um, 64x256 at x = 81.8 um, both on the south edge
+     - 256x256 at x = 135.6 um, 64x256 at x = 82.3 um, both on the south edge
      - 30 um east spine, 20 um channel between them, pins facing west
 
 The five 2048x39 macros stand upright along the north edge with their read

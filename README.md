@@ -13,11 +13,44 @@ doc/interface.rst, and the review of the plan doc/design_review.rst.
 
 ## Status
 
-STATUS_TABLE
+The RTL, the testbench and the flow through placement are in place. The
+block is **not signed off**: the clock tree, routing, GDS and the full
+`signoff` run are still open, so only the checks below have been run.
+Figures name the run and the commit that made them; runs/ has the records.
+
+| Target | Limit | Measured | Run, commit | State |
+|---|---|---|---|---|
+| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | bench `workload`, 82cbd83 | met |
+| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | bench `workload`, 82cbd83 | met |
+| Testbench | every run passes | 8 of 8 runs | `signoff run --only bench`, 82cbd83 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `--only mutants`, 63c3c90 | met |
+| Coverage | 90% of lines and branches | COVERAGE | `--only coverage`, COVCOMMIT | met |
+| Setup at the slow corner, placed, ideal clocks | within 5% (-47 ps) | WNS -44.1 ps, TNS -368 ps | placement 8, a827ca1 | met for placement |
+| Setup and hold, routed, every corner and mode | no negative slack | not run | | open |
+| Cells | about 50,000 (corrected to 73,000 in the specification) | 73,174 after synthesis | placement 8, a827ca1 | over the statement of work |
+| Outline | 1:1.6 at 53% utilization | core 198.8 x 318.1 um, 53.04% | placement 8, a827ca1 | met, not yet frozen |
+| SLVT share | at most 32% of cells | 0% | placement 8, a827ca1 | met before repair |
+| Clock insertion and skew | 350 ps and 80 ps | no tree built yet | | open |
+| Static IR drop | 3% per rail | not run | | open |
+| Routing layers | signals on M1 to M7 | not routed | | open |
+| Liberty views against the block | 10 ps | not built | | open |
+
+Two figures rest on choices made at the first synthesis. The cell count
+came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
+statement of work's 50,000, so the specification corrects the planned size
+and keeps three carriers (Size and floorplan). Timing through the SRAM
+macros rests on their typical-only views and is an estimate.
+
+There is one level, `fhgw`, so flat timing across a hierarchy does not
+apply.
 
 ## Layout
 
-LAYOUT
+![Placement 8: standard cells coloured by unit, SRAM macros grey with their pin edge red](runs/place_8.png)
+
+The five 2048x39 buffers stand along the north edge with their read ends
+south, the transform (orange) fills the south part around its two delay-line
+macros, ingress sits in the west strip and the egress on the east edge.
 
 ## Building and testing
 
