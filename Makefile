@@ -98,6 +98,9 @@ clean-flow:
 # Own sign-off checks
 include scripts/own/own.mk
 
+# Clock tree to GDS
+include flow/backend.mk
+
 # Bench, cases and continuous integration
 SIGNOFF_JOBS ?= 8
 

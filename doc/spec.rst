@@ -18,7 +18,7 @@ weights enter on the west edge. The APB chain and the frame-timing bus pass
 from north to south through every instance.
 
 This document is the specification. What is seen at the ports and registers is
-specified in the interface specification (doc/interface.rst), which the
+specified in the interface specification, which the
 testbench is written from. The reference model in ``model/`` follows both
 documents bit for bit.
 

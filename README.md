@@ -8,8 +8,8 @@ and sends 15-bit I/Q samples to the CPRI mapper. It is hardened as an ASAP7
 macro for 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C, with seven SRAM macros,
 and six instances stand in a column on the chip.
 
-The specification is doc/spec.rst, the port and register view
-doc/interface.rst, and the review of the plan doc/design_review.rst.
+The specification, the interface specification (what is seen at the ports
+and registers) and the design review of the plan are in doc/.
 
 ## Status
 
