@@ -20,11 +20,11 @@ Figures name the run and the commit that made them; runs/ has the records.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | bench `workload`, 82cbd83 | met |
-| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | bench `workload`, 82cbd83 | met |
-| Testbench | every run passes | 8 of 8 runs | `signoff run --only bench`, 82cbd83 | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `--only mutants`, 63c3c90 | met |
-| Coverage | 90% of lines and branches | COVERAGE | `--only coverage`, COVCOMMIT | met |
+| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | bench `workload` in `make ci`, 6fad1d0 | met |
+| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | bench `workload` in `make ci`, 6fad1d0 | met |
+| Testbench | every run passes | 8 of 8 runs, 23 s | `make ci`, 6fad1d0 | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `make ci`, 6fad1d0 | met |
+| Coverage | 90% of lines and branches | 99.4% of lines, 99.5% of branches | `make ci`, 6fad1d0 | met |
 | Setup at the slow corner, placed, ideal clocks | within 5% (-47 ps) | WNS -44.1 ps, TNS -368 ps | placement 8, a827ca1 | met for placement |
 | Setup and hold, routed, every corner and mode | no negative slack | not run | | open |
 | Cells | about 50,000 (corrected to 73,000 in the specification) | 73,174 after synthesis | placement 8, a827ca1 | over the statement of work |
