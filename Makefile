@@ -98,8 +98,6 @@ clean-flow:
 # Own sign-off checks
 include scripts/own/own.mk
 
-# Clock tree to GDS
-include flow/backend.mk
 
 # Bench, cases and continuous integration
 SIGNOFF_JOBS ?= 8
@@ -113,7 +111,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # The test command: function checks on the RTL, then the flow through
-# placement with every check of the placed block, in folders of its own.
+# placement with every check of the placed block.
 ci:
 	signoff run signoff/fhgw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
-	$(MAKE) ci-flow FLOW_DIR=build/ci/flow
+	$(MAKE) ci-flow
