@@ -98,6 +98,8 @@ clean-flow:
 # Own sign-off checks
 include scripts/own/own.mk
 
+# Clock tree to GDS
+include flow/backend.mk
 
 # Bench, cases and continuous integration
 SIGNOFF_JOBS ?= 8

@@ -123,3 +123,36 @@ commits 01dd099 and e0e0266.
      - 72,033
      - 12,327
      - Placement runs 6 to 8
+   * - cts-1, tree D
+     - 2a9e5bd
+     - clock tree
+     - -0.5
+     - -0.6
+     - -92.8 (FF)
+     - not run
+     - not run
+     - 90,317
+     - 14,011
+     - Clock tree for clk and pclk
+   * - cts-2, tree E
+     - 2a9e5bd
+     - global route
+     - -23.1
+     - -476
+     - -31.9 (FF)
+     - 0
+     - stopped
+     - 98,537
+     - 14,670
+     - Routing of the first full block
+   * - cts-3, tree E, split trunk
+     - 2a9e5bd
+     - global route
+     - -29.7
+     - -432
+     - -26.0 (FF)
+     - 0
+     - 21,669 at half of the second pass, not finished
+     - 98,464
+     - 14,675
+     - Routing of the first full block

@@ -1,0 +1,46 @@
+# Clock tree, routing, finishing and GDS
+
+BACKEND = flow/setup.tcl flow/backend.tcl $(FUNC_SDC)
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: cts global-route detail-route finish gds backend picture
+
+cts: place
+	@$(STAGE) --name cts --dir $(FLOW_DIR)/cts $(STA_FATAL) \
+	  --inputs flow/cts.tcl $(BACKEND) $(FLOW_DIR)/place/fhgw.odb \
+	  --outputs $(FLOW_DIR)/cts/fhgw.odb \
+	  -- $(OPENROAD) flow/cts.tcl
+	@cat $(FLOW_DIR)/cts/tree.rpt $(FLOW_DIR)/cts/cts.rpt
+
+global-route: cts
+	@$(STAGE) --name global_route --dir $(FLOW_DIR)/global_route $(STA_FATAL) \
+	  --inputs flow/global_route.tcl $(BACKEND) $(FLOW_DIR)/cts/fhgw.odb \
+	  --outputs $(FLOW_DIR)/global_route/fhgw.odb \
+	  -- $(OPENROAD) flow/global_route.tcl
+	@cat $(FLOW_DIR)/global_route/global_route.rpt
+
+detail-route: global-route
+	@$(STAGE) --name detail_route --dir $(FLOW_DIR)/detail_route $(STA_FATAL) \
+	  --inputs flow/detail_route.tcl $(BACKEND) $(FLOW_DIR)/global_route/fhgw.odb \
+	  --outputs $(FLOW_DIR)/detail_route/fhgw.odb \
+	  -- $(OPENROAD) flow/detail_route.tcl
+	@cat $(FLOW_DIR)/detail_route/detail_route.rpt
+
+finish: detail-route
+	@$(STAGE) --name finish --dir $(FLOW_DIR)/final $(STA_FATAL) \
+	  --inputs flow/finish.tcl $(BACKEND) $(FLOW_DIR)/detail_route/fhgw.odb \
+	  --outputs $(FLOW_DIR)/final/fhgw.odb $(FLOW_DIR)/final/fhgw.def $(FLOW_DIR)/final/fhgw.v \
+	  -- $(OPENROAD) flow/finish.tcl
+	@cat $(FLOW_DIR)/final/final.rpt
+
+gds: finish
+	@$(STAGE) --name gds --dir $(FLOW_DIR)/final \
+	  --inputs flow/gds.py $(FLOW_DIR)/final/fhgw.def \
+	  --outputs $(FLOW_DIR)/final/fhgw.gds \
+	  -- $(KLAYOUT_PYTHON) flow/gds.py $(FLOW_DIR)/final/fhgw.def $(FLOW_DIR)/final/fhgw.gds
+
+backend: gds
+
+# Layout picture for runs/ and the README
+picture: gds
+	$(KLAYOUT_PYTHON) flow/picture.py $(FLOW_DIR)/final/fhgw.gds runs/layout.png

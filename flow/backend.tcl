@@ -1,0 +1,89 @@
+# Shared settings of the stages after placement
+
+set clock_buffer BUFx12_ASAP7_75t_SL
+set filler_masters {}
+foreach vt {L R SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Hold margin of the repair, in ps
+# The SRAM inputs want about 50 ps of hold at every corner, and the views
+# are typical only, so repair aims a little past zero.
+set hold_margin 15
+
+# Slow and fast corners
+# Setup is repaired at the slow corner and hold at the fast one. The macros
+# have only typical views, which stand in at both.
+proc read_corners {} {
+  global kit_libs macro_masters
+  suppress_message STA 1212
+  # The kit's RVT fast library is a later release than the slow one, and a
+  # few of its cells have arcs that the slow view lacks.
+  suppress_message STA 1111
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach vt {L R SL} {
+      foreach pattern [list AO_${vt}VT_${tag}_nldm_211120 INVBUF_${vt}VT_${tag}_nldm_220122 \
+                         OA_${vt}VT_${tag}_nldm_211120 SIMPLE_${vt}VT_${tag}_nldm_211120 \
+                         SEQ_${vt}VT_${tag}_nldm_220123] {
+        set found [glob $kit_libs/asap7sc7p5t_${pattern}.lib*]
+        if {[llength $found] != 1} {
+          error "library $pattern found [llength $found] times"
+        }
+        read_liberty -corner $corner [lindex $found 0]
+      }
+    }
+    foreach master $macro_masters {
+      read_liberty -corner $corner $kit_libs/$master.lib
+    }
+  }
+}
+
+# Checkpoint with a built clock tree
+# The SDC is read once the tree exists, so that its port budgets count from
+# the registers' mean clock arrival.
+proc load_built_stage {name} {
+  global flow_dir func_sdc
+  read_corners
+  read_db $flow_dir/$name/fhgw.odb
+  set_dont_use $::dont_use
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Stage figures
+# Setup at the slow corner, hold at the fast one, in ps.
+proc write_stage_report {stage_dir name} {
+  set report $stage_dir/$name.timing.rpt
+  report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
+  report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded >> $report
+  report_checks -path_delay max -corner slow -group_path_count 50 -format end >> $report
+  report_checks -path_delay min -corner fast -group_path_count 50 -format end >> $report
+  report_clock_skew >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout >> $report
+  report_design_area >> $report
+
+  set summary $stage_dir/$name.rpt
+  set handle [open $summary w]
+  puts $handle [format "setup_wns_ps %.1f" [sta::worst_slack -max -corner slow]]
+  puts $handle [format "setup_tns_ps %.1f" [sta::total_negative_slack -max -corner slow]]
+  puts $handle [format "hold_wns_ps %.1f" [sta::worst_slack -min -corner fast]]
+  puts $handle [format "hold_tns_ps %.1f" [sta::total_negative_slack -min -corner fast]]
+  close $handle
+  write_area $summary
+  puts [exec cat $summary]
+}
+
+# Extracted parasitics at both corners
+# The kit has one set of extraction rules, read once for each corner. The
+# router's patches are lost by extraction, so the database is written first.
+proc extract_corners {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}

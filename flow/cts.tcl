@@ -1,0 +1,350 @@
+source flow/setup.tcl
+source flow/backend.tcl
+read_corners
+read_db $flow_dir/place/fhgw.odb
+set_dont_use $dont_use
+read_sdc $func_sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set stage_dir $flow_dir/cts
+file mkdir $stage_dir
+set block [ord::get_db_block]
+
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um. The tree runs on M5, which
+# has 19.
+set_wire_rc -clock -layer M5
+
+# SRAM clocks off the tree
+# The tree builder would put the macros on a tree of their own, clocked well
+# before the registers, and every macro input would then need more hold
+# buffers. The clock pins join the register tree once it is built.
+set sram_clocks {}
+foreach macro [find_macros] {
+  set pin [$macro findITerm clk]
+  lappend sram_clocks $pin
+  $pin disconnect
+}
+
+# Trees from the clock pin
+# The builder would hang every clock gate on one tree and start each gate's
+# own tree where that one ends, about 250 ps after the pin, which leaves no
+# room for the 8,700 registers behind u_datapath_gate. So the clk pin gets
+# three trees of its own: the ungated registers, the datapath gate's
+# registers, and a feed to the other 238 gates, whose trees are short. The
+# datapath gate and the feed's first buffer sit at the pin. Each is taken off
+# the clk net while the trees are built and named as a source by a generated
+# clock that lives only in this session.
+set clock_net [$block findNet clk]
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set pin_rows {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box xMin] <= [[$block getCoreArea] xMin] + [dbu 10] && abs([$row_box yMin] - $pin_y) < [dbu 2]} {
+    lappend pin_rows $row
+  }
+}
+
+set datapath_gate [$block findInst u_datapath_gate/u_icg]
+[$datapath_gate findITerm CLK] disconnect
+
+set gate_feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_gate_feed]
+set feed_net [odb::dbNet_create $block clock_gate_feed]
+$feed_net setSigType CLOCK
+[$gate_feed findITerm Y] connect $feed_net
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $datapath_gate} {
+    set pin [$inst findITerm CLK]
+    $pin disconnect
+    $pin connect $feed_net
+  }
+}
+
+foreach inst [list $datapath_gate $gate_feed] row [lrange $pin_rows 0 1] {
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {[[$row getBBox] xMin] + [dbu 4]}] [[$row getBBox] yMin]
+  $inst setPlacementStatus PLACED
+}
+
+create_generated_clock -name datapath_gclk -source [get_ports clk] -divide_by 1 [get_pins u_datapath_gate/u_icg/GCLK]
+create_generated_clock -name gate_feed -source [get_ports clk] -divide_by 1 [get_pins clock_gate_feed/Y]
+
+# Trees
+# With -no_insertion_delay a clock gate is a sink like a register, in place
+# of a gate tree that the builder balances late.
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -no_insertion_delay
+
+[$datapath_gate findITerm CLK] connect $clock_net
+[$gate_feed findITerm A] connect $clock_net
+delete_generated_clock datapath_gclk
+delete_generated_clock gate_feed
+set_propagated_clock [all_clocks]
+
+# Balancing
+# The pclk registers at the north and south edges end later than those beside
+# the bridge. Each late or early leaf buffer is moved to the pclk net whose
+# arrival brings its registers nearest their mean, within a short distance.
+# Times are taken without the SDC's derates.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] ne $::clock_buffer} continue
+      set net [[[$iterm getInst] findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+proc arrival {iterm} {
+  return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
+}
+
+proc register_clocks {net} {
+  set pins {}
+  foreach tree_net [tree_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc drives_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::clock_buffer} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Branches of a tree, each an input pin with the registers below it: clock
+# gates, and leaf buffers where asked for
+proc branches {root with_leaves} {
+  set found {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        lappend found [list $iterm [register_clocks [[$inst findITerm GCLK] getNet]]]
+      } elseif {$with_leaves && $master eq $::clock_buffer} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL" && ![drives_buffer $out]} {
+          lappend found [list $iterm [register_clocks $out]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Hook points: the tree's nets that drive buffers, or every net but the root
+proc hook_points {root with_leaves} {
+  set found {}
+  foreach net [lrange [tree_nets $root] 1 end] {
+    if {!$with_leaves && ![drives_buffer $net]} continue
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    lappend found [list $net $x $y [arrival $driver]]
+  }
+  return $found
+}
+
+# A hook net keeps a small fanout, so that its slew and its other sinks hold.
+set hook_fanout 10
+
+proc best_hook {iterm points wanted radius} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_cost 1e9
+  foreach point $points {
+    lassign $point net hook_x hook_y hook_arrival
+    if {[llength [$net getITerms]] >= $::hook_fanout} continue
+    set distance [microns [expr {abs($hook_x - $x) + abs($hook_y - $y)}]]
+    if {$distance > $radius} continue
+    # About 0.1 ps per micron of M5 from the hook to the branch
+    set estimate [expr {$hook_arrival + 0.1 * $distance}]
+    set cost [expr {abs($estimate - $wanted) + 0.05 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $estimate]
+    }
+  }
+  return $best
+}
+
+proc balance {root with_leaves target tolerance radius} {
+  set points [hook_points $root 0]
+  set moved 0
+  foreach branch [branches $root $with_leaves] {
+    lassign $branch pin sinks
+    if {![llength $sinks]} continue
+    set input [arrival $pin]
+    set times [lmap sink $sinks {arrival $sink}]
+    set late [expr {[tcl::mathfunc::max {*}$times] - $input}]
+    set early [expr {[tcl::mathfunc::min {*}$times] - $input}]
+    if {$input + $late <= $target + $tolerance && $input + $early >= $target - $tolerance} continue
+    set wanted [expr {$target - ($late + $early) / 2}]
+    set hook [best_hook $pin $points $wanted $radius]
+    if {![llength $hook] || abs([lindex $hook 1] - $wanted) > abs($input - $wanted) - 3} continue
+    set net [lindex $hook 0]
+    set output [[$pin getInst] findITerm Y]
+    if {$net eq [$pin getNet] || ($output ne "NULL" && $net in [tree_nets [$output getNet]])} continue
+    $pin disconnect
+    $pin connect $net
+    incr moved
+  }
+  return $moved
+}
+
+# Clock buffers placed by hand
+proc add_clock_buffer {name input x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Mean arrival of the registers below a gate's clock pin, or of an SRAM's
+# own clock pin
+proc branch_arrival {pin} {
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    return [arrival $pin]
+  }
+  return [mean_arrival [register_clocks [[[$pin getInst] findITerm GCLK] getNet]]]
+}
+
+unset_timing_derate
+estimate_parasitics -placement
+set clk_target [mean_arrival [register_clocks [[$datapath_gate findITerm GCLK] getNet]]]
+
+# Chains from the pin
+# Gates whose own trees are deep (the PRB map rows, the slot tables, the
+# delay-line staging) end up to 100 ps after the datapath registers when fed
+# from the gate feed. They and the SRAM clock pins, which sit at the far
+# ends of the macros, each get a chain of their own from a trunk buffer at
+# the clock pin, with one buffer every 60 um along the way. A chain that then
+# ends early gets more buffers at the pin, one for every 22 ps.
+set pin_x [expr {[[[lindex $pin_rows 0] getBBox] xMin] + [dbu 6]}]
+set pin_row_y [[[lindex $pin_rows 2] getBBox] yMin]
+set chained $sram_clocks
+foreach net [tree_nets $feed_net] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] && [branch_arrival $iterm] > $clk_target + 20} {
+      lappend chained $iterm
+    }
+  }
+}
+# Trunk buffers at the pin, one for every 24 chains, keep each net's fanout
+# small.
+set trunks {}
+for {set i 0} {$i < ([llength $chained] + 23) / 24} {incr i} {
+  lappend trunks [add_clock_buffer clock_trunk_$i $clock_net $pin_x $pin_row_y]
+}
+estimate_parasitics -placement
+
+set chain 0
+foreach pin $chained {
+  set trunk_net [lindex $trunks [expr {$chain / 24}]]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    # Outside the macro's keep-out, beside its clock pin
+    set x [expr {$x + ([$box xMin] <= [[[$pin getInst] getBBox] xMin] ? -[dbu 3] : [dbu 3])}]
+  }
+  set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_row_y)}]]
+  set route [expr {max(1, int(ceil($distance / 60.0)))}]
+  set net $trunk_net
+  incr chain
+  for {set i 1} {$i <= $route} {incr i} {
+    set net [add_clock_buffer clock_chain_${chain}_$i $net \
+      [expr {$pin_x + ($x - $pin_x) * $i / $route}] [expr {$pin_row_y + ($y - $pin_row_y) * $i / $route}]]
+  }
+  $pin disconnect
+  $pin connect $net
+}
+estimate_parasitics -placement
+
+set chain 0
+set slowed 0
+foreach pin $chained {
+  incr chain
+  set count [expr {int(($clk_target - [branch_arrival $pin]) / 22.0 + 0.5)}]
+  if {$count <= 0} continue
+  set first [[$block findInst clock_chain_${chain}_1] findITerm A]
+  set net [$first getNet]
+  for {set i 1} {$i <= $count} {incr i} {
+    set net [add_clock_buffer clock_chain_${chain}_delay_$i $net $pin_x $pin_row_y]
+  }
+  $first disconnect
+  $first connect $net
+  incr slowed
+}
+estimate_parasitics -placement
+puts "clock chains: [llength $chained], $slowed of them slowed at the pin"
+foreach pin $sram_clocks {
+  puts [format "%s clock at %.1f ps, target %.1f ps" [[$pin getInst] getName] [arrival $pin] $clk_target]
+}
+
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_target [mean_arrival [register_clocks $pclk_net]]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved [balance $pclk_net 1 $pclk_target 20 60]
+  puts "balancing pass $pass: $moved branches moved"
+}
+
+# Legal places for the tree and the moved gates
+detailed_placement
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_stage_report $stage_dir tree
+
+# Timing repair
+# Setup is repaired in functional mode. For hold the scan enable and test
+# mode are freed, so that shift paths are repaired as well.
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+global_connect
+
+estimate_parasitics -placement
+write_stage_report $stage_dir cts
+save_stage cts

@@ -1,0 +1,60 @@
+source flow/setup.tcl
+source flow/backend.tcl
+load_built_stage cts
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set stage_dir $flow_dir/global_route
+file mkdir $stage_dir
+
+# Global route
+# A quarter of every layer's tracks is held back for the detailed router,
+# which needs room at the pin fields of the SRAMs.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $stage_dir/congestion.rpt
+
+# Antennas
+# The kit's LEF has no antenna rules, so this is expected to find nothing.
+check_antennas -report_file $stage_dir/antenna.rpt
+
+# Timing on routed estimates
+estimate_parasitics -global_routing
+write_stage_report $stage_dir routed_estimate
+
+# Repair on routed estimates
+# Setup is repaired on routed estimates. A hold repair on routed estimates
+# took over a quarter of an hour here without finishing its first pass, so
+# hold gets a second pass on placement estimates instead, with the scan
+# enable and test mode freed as after the tree. The repaired block is then
+# routed again from scratch, since the incremental router stopped on
+# GRT-0228.
+repair_design
+repair_timing -setup -repair_tns 100
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $stage_dir/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+write_stage_report $stage_dir global_route
+
+# Overflow
+# Each marker in the congestion report is one global cell over capacity.
+set overflow 0
+if {[file exists $stage_dir/congestion_repaired.rpt]} {
+  set handle [open $stage_dir/congestion_repaired.rpt]
+  set overflow [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+set handle [open $stage_dir/global_route.rpt a]
+puts $handle "congested_gcells $overflow"
+close $handle
+puts "congested_gcells $overflow"
+
+save_stage global_route

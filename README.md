@@ -13,9 +13,11 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-The RTL, the testbench and the flow through placement are in place. The
-block is **not signed off**: the clock tree, routing, GDS and the full
-`signoff` run are still open, so only the checks below have been run.
+The RTL, the testbench and the flow through placement are in place, and the
+back-end scripts (clock tree, routing, finishing, GDS) have run as far as
+global routing. The block is **not signed off**: the clock-tree targets are
+missed, detailed routing has not finished, and neither the GDS nor the full
+`signoff` run exists yet, so only the checks below have been run.
 Figures name the run and the commit that made them; runs/ has the records.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -30,9 +32,9 @@ Figures name the run and the commit that made them; runs/ has the records.
 | Cells | about 50,000 (corrected to 73,000 in the specification) | 73,174 after synthesis | placement 8, a827ca1 | over the statement of work |
 | Outline | 1:1.6 at 53% utilization | core 198.8 x 318.1 um, 53.04% | placement 8, a827ca1 | met, not yet frozen |
 | SLVT share | at most 32% of cells | 0% | placement 8, a827ca1 | met before repair |
-| Clock insertion and skew | 350 ps and 80 ps | no tree built yet | | open |
+| Clock insertion and skew | 350 ps and 80 ps | clk 507 ps and 192 ps, pclk 355 ps and 66 ps, trial tree on placement 6, estimated parasitics | cts-3, 2a9e5bd | not met |
 | Static IR drop | 3% per rail | not run | | open |
-| Routing layers | signals on M1 to M7 | not routed | | open |
+| Routing | M1 to M7, no violations | global route without overflow; detailed route not finished | cts-3, 2a9e5bd | open |
 | Liberty views against the block | 10 ps | not built | | open |
 
 Two figures rest on choices made at the first synthesis. The cell count
