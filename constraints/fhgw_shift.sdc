@@ -52,6 +52,13 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # held data still cross, with the same bound as in functional mode.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# The APB bridge's synchronizer of the core reset (pclk domain) takes the
+# core reset as data. With the reset synchronizers bypassed, that reset is
+# the rst_n input itself, which the tester drives like every other input of
+# the clk domain. The tester's clocks share one period and phase, so the path
+# has the shift period that any other tester input has, in place of the bound
+# between the functional clocks.
+set_max_delay 10000 -from [get_ports rst_n] -to [get_clocks pclk]
 # Hold between the unrelated clocks has no meaning for synchronized or held data.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -3,11 +3,11 @@
 BACKEND = flow/setup.tcl flow/backend.tcl $(FUNC_SDC)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: cts global-route detail-route finish gds backend picture
+.PHONY: cts global-route detail-route eco finish gds backend picture
 
 cts: place
 	@$(STAGE) --name cts --dir $(FLOW_DIR)/cts $(STA_FATAL) \
-	  --inputs flow/cts.tcl $(BACKEND) $(FLOW_DIR)/place/fhgw.odb \
+	  --inputs flow/cts.tcl flow/scan.tcl $(BACKEND) $(FLOW_DIR)/place/fhgw.odb \
 	  --outputs $(FLOW_DIR)/cts/fhgw.odb \
 	  -- $(OPENROAD) flow/cts.tcl
 	@cat $(FLOW_DIR)/cts/tree.rpt $(FLOW_DIR)/cts/cts.rpt
@@ -26,9 +26,16 @@ detail-route: global-route
 	  -- $(OPENROAD) flow/detail_route.tcl
 	@cat $(FLOW_DIR)/detail_route/detail_route.rpt
 
-finish: detail-route
+eco: detail-route
+	@$(STAGE) --name eco --dir $(FLOW_DIR)/eco $(STA_FATAL) \
+	  --inputs flow/eco.tcl $(BACKEND) $(FLOW_DIR)/detail_route/fhgw.odb $(FLOW_DIR)/detail_route/fhgw.spef \
+	  --outputs $(FLOW_DIR)/eco/fhgw.odb \
+	  -- $(OPENROAD) flow/eco.tcl
+	@cat $(FLOW_DIR)/eco/eco.rpt
+
+finish: eco
 	@$(STAGE) --name finish --dir $(FLOW_DIR)/final $(STA_FATAL) \
-	  --inputs flow/finish.tcl $(BACKEND) $(FLOW_DIR)/detail_route/fhgw.odb \
+	  --inputs flow/finish.tcl $(BACKEND) $(FLOW_DIR)/eco/fhgw.odb \
 	  --outputs $(FLOW_DIR)/final/fhgw.odb $(FLOW_DIR)/final/fhgw.def $(FLOW_DIR)/final/fhgw.v \
 	  -- $(OPENROAD) flow/finish.tcl
 	@cat $(FLOW_DIR)/final/final.rpt

@@ -7,9 +7,13 @@ foreach vt {L R SL} {
 }
 
 # Hold margin of the repair, in ps
-# The SRAM inputs want about 50 ps of hold at every corner, and the views
-# are typical only, so repair aims a little past zero.
-set hold_margin 15
+# The first pass repaired to 15 ps and inserted 24,542 hold buffers, a
+# quarter of the block's cells. The margin, not the misses, set most of that
+# count: in a trial of the tree stage on the first pass's placement, 3,902
+# endpoints missed hold at the fast corner and 15,470 missed it by 15 ps.
+# Repair now aims 5 ps past zero, and the ECO stage repairs what the routed
+# block's extraction shows.
+set hold_margin 5
 
 # Slow and fast corners
 # Setup is repaired at the slow corner and hold at the fast one. The macros

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/backend.tcl
+source flow/scan.tcl
 read_corners
 read_db $flow_dir/place/fhgw.odb
 set_dont_use $dont_use
@@ -369,6 +370,87 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts "balancing pass $pass: $moved branches moved"
 }
 
+# The datapath gate's tree
+# The builder left some of its leaves far from their taps: in the first pass
+# a leaf at (47, 260) um hung on a sixth-level tap at (96, 150) um, and the
+# latest registers of the block were behind such leaves. Each leaf whose
+# registers lie outside 20 ps of the tree's mean is moved to the tap within
+# 80 um that brings it nearest the mean.
+set gclk_net [[$datapath_gate findITerm GCLK] getNet]
+estimate_parasitics -placement
+set gclk_target [mean_arrival [register_clocks $gclk_net]]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved [balance $gclk_net 1 $gclk_target 20 80]
+  puts "datapath tree balancing pass $pass: $moved leaves moved"
+}
+
+# Long clock nets
+# The first pass's tree had 32 nets with a load over 80 um from its driver:
+# the datapath gate's sixth level up to 202 um, and pclk leaves whose
+# registers lay up to 208 um apart. Their far loads saw clock slews of up to
+# 176 ps and arrived late at the slow corner but not at the fast one. Such a
+# net's loads are split into squares of 40 um; each square more than 30 um
+# from the driver gets a chain of clock buffers from the driver to its centre,
+# one every 60 um at most. The hand-built root, trunk and chain nets are long
+# by design and keep their buffers every 60 um.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set split_count 0
+proc split_long_nets {root limit_um square_um step_um} {
+  set split 0
+  foreach net [clock_nets $root] {
+    if {[regexp {^clock_(root|trunk|chain)} [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [pin_centre $driver] driver_x driver_y
+    set loads {}
+    set farthest 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [pin_centre $iterm] x y
+      set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      set farthest [expr {max($farthest, $distance)}]
+      lappend loads [list $iterm $x $y]
+    }
+    if {$farthest <= $limit_um} continue
+    set squares [dict create]
+    foreach load $loads {
+      lassign $load iterm x y
+      dict lappend squares [list [expr {int([microns $x] / $square_um)}] [expr {int([microns $y] / $square_um)}]] $load
+    }
+    dict for {key members} $squares {
+      set sum_x 0
+      set sum_y 0
+      foreach load $members {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set centre_x [expr {$sum_x / [llength $members]}]
+      set centre_y [expr {$sum_y / [llength $members]}]
+      set distance [microns [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]]
+      if {$distance <= $square_um * 0.75} continue
+      set steps [expr {max(1, int(ceil($distance / $step_um)))}]
+      incr ::split_count
+      set feed $net
+      for {set i 1} {$i <= $steps} {incr i} {
+        set feed [add_clock_buffer clock_split_${::split_count}_$i $feed \
+          [expr {$driver_x + ($centre_x - $driver_x) * $i / $steps}] [expr {$driver_y + ($centre_y - $driver_y) * $i / $steps}]]
+      }
+      foreach load $members {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $feed
+      }
+    }
+    incr split
+  }
+  return $split
+}
+
 # Leaf padding
 # A leaf is a tree net whose loads are register or macro clock pins, and
 # perhaps the builder's dummy loads. A leaf whose registers arrive early gets
@@ -435,6 +517,12 @@ proc percentile {values fraction} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
+
+# Long nets are split before the leaves are padded.
+foreach root [list $clock_net $pclk_net] {
+  puts "long clock nets split under [$root getName]: [split_long_nets $root 80 40 60]"
+}
+estimate_parasitics -placement
 
 set pad_count 0
 proc pad {root target margin} {
@@ -512,6 +600,19 @@ foreach root [list $clock_net $pclk_net] {
     puts [format "early leaf %.1f ps: %s" $time [driver_chain $sink]]
   }
 }
+
+# Scan chains in clock order
+# The chains are relinked from the latest-clocked registers to the earliest
+# (see scan_restitch), and the new links are buffered for slew and load with
+# the scan enable and test mode freed.
+scan_restitch $stage_dir/scan_chains.rpt 7 15
+puts [exec cat $stage_dir/scan_chains.rpt]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # The tree before repair, for the clock-tree record
 write_db $stage_dir/tree.odb

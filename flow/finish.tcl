@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/backend.tcl
-load_built_stage detail_route
+load_built_stage eco
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir $flow_dir/final
 file mkdir $stage_dir

@@ -213,3 +213,183 @@ proc scan_stitch {report_file core_chains} {
   link_chain $core_chains [settle_end $flops pclk] $report
   close $report
 }
+
+# Restitching by clock arrival, once the clock tree is built
+# Chains stitched by location alone link registers of early and late branches
+# of the tree, and each link whose capturing register is clocked later than
+# its launching one needs hold buffers. The first pass carried 16,316 hold
+# buffers after the tree, most of them on such links. Each chain keeps its
+# band of registers, but runs from the latest-clocked to the earliest: the
+# registers are taken in bins of bin_ps of clock arrival, latest bin first,
+# and each bin in nearest-neighbour order from where the chain stands.
+# A link inside a bin has at most bin_ps of adverse skew, and a link between
+# bins has none. Buffers that drove only scan inputs are removed, and the
+# scan ports' own buffers are kept.
+proc clock_arrival {flop} {
+  return [get_property [get_pins [[$flop findITerm CLK] getName /]] arrival_max_rise]
+}
+
+proc nearest_order {entries here_x here_y} {
+  set left $entries
+  set ordered {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 1] - $here_x) + abs([lindex $entry 2] - $here_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set entry [lindex $left $best]
+    lappend ordered $entry
+    lassign $entry inst here_x here_y
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
+# Entries are {inst x y arrival}; the result is the chain's flops in order.
+proc arrival_order {entries bin_ps here_x here_y} {
+  if {![llength $entries]} {
+    return {}
+  }
+  set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 3}]]
+  set bins [dict create]
+  foreach entry $entries {
+    dict lappend bins [expr {int(($latest - [lindex $entry 3]) / $bin_ps)}] $entry
+  }
+  set flops {}
+  foreach bin [lsort -integer [dict keys $bins]] {
+    set ordered [nearest_order [dict get $bins $bin] $here_x $here_y]
+    lassign [lindex $ordered end] inst here_x here_y
+    foreach entry $ordered {
+      lappend flops [lindex $entry 0]
+    }
+  }
+  return $flops
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# The net that a scan port's own buffer, if any, leaves on the core side
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+      return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    return $net
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    return [[$driver getInst] findITerm A]
+  }
+  return $bterm
+}
+
+proc relink_chain {index flops report} {
+  set previous [port_net "scan_in\[$index\]"]
+  set position 0
+  foreach flop $flops {
+    set scan_input [$flop findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+    set previous [output_net $flop "scan_chain${index}_$position"]
+    incr position
+  }
+  # The scan output: the input of its port buffer, or the port itself
+  set end [port_net "scan_out\[$index\]"]
+  if {[$end getNet] ne "NULL"} {
+    $end disconnect
+  }
+  $end connect $previous
+  puts $report "chain $index flops [llength $flops] first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
+}
+
+# Buffers whose outputs drive nothing, repeated until none is left
+proc sweep_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![is_buffer $inst]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || [$out getSigType] eq "CLOCK" || [llength [$out getBTerms]]} continue
+      set loads 0
+      foreach iterm [$out getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {!$loads} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} {
+      return $removed
+    }
+    foreach inst $dead {
+      set out [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {[llength [$out getITerms]] == 0 && [llength [$out getBTerms]] == 0} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+    }
+  }
+}
+
+proc scan_restitch {report_file core_chains bin_ps} {
+  set block [ord::get_db_block]
+  set core_flops {}
+  set apb_flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set domain [clock_source [$inst findITerm CLK]]
+    lassign [$inst getLocation] x y
+    set entry [list $inst $x $y [clock_arrival $inst]]
+    switch $domain {
+      clk { lappend core_flops $entry }
+      pclk { lappend apb_flops $entry }
+      default { error "scan: no clock port found behind [$inst getName]" }
+    }
+  }
+  set report [open $report_file w]
+  puts $report "core flops [llength $core_flops] apb flops [llength $apb_flops] arrival bin $bin_ps"
+
+  # Core chains: the same bands of equal count from south to north
+  set core_flops [lsort -integer -index 2 $core_flops]
+  set total [llength $core_flops]
+  set start 0
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set end [expr {($chain + 1) * $total / $core_chains}]
+    set band [lrange $core_flops $start [expr {$end - 1}]]
+    set port [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+    set flops [arrival_order $band $bin_ps [$port xMin] [$port yMin]]
+    relink_chain $chain [settle_end $flops clk] $report
+    set start $end
+  }
+
+  set port [[lindex [[$block findBTerm "scan_in\[$core_chains\]"] getBPins] 0] getBBox]
+  set flops [arrival_order $apb_flops $bin_ps [$port xMin] [$port yMin]]
+  relink_chain $core_chains [settle_end $flops pclk] $report
+  puts $report "dead buffers removed [sweep_dead_buffers]"
+  close $report
+}
