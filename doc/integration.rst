@@ -14,19 +14,22 @@ Supply
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner.
 Its supply pins are the M9 straps of its grid, which run north to south
-across the full height at a pitch of 21.6 um per net. Each VDD strap is
-1.6 um wide and lies 2 um east of a VSS strap. The M9 straps end 1.2 um inside
-the die, so the grids of neighbouring instances are not joined and every
-instance is fed by its own bumps.
+across the full height. Each net has one strap every 6 um; the straps are
+1.8 um wide, and each VDD strap lies 3 um east of a VSS strap (the first VSS
+strap spans x = 1.18 to 2.98 um, the first VDD strap 4.18 to 5.98 um). The
+M8 straps below them run east to west at the same pitch and width. The M9
+straps end 1.2 um inside the die, so the grids of neighbouring instances are
+not joined and every instance is fed by its own bumps.
 
 Bump map
 --------
 
 The block assumes that the chip's bumps land on its M9 straps through pads of
 16 um at a pitch of 50 um. Each instance carries the same 24 bumps, in four
-columns and six rows. The columns alternate between VDD and VSS, because the
-21.6 um strap pitch is no divisor of 50 um and only this arrangement puts a
-strap of the pad's own net wholly under every pad.
+columns and six rows, and the columns alternate between VDD and VSS. A 16 um
+pad wholly covers every strap whose centre lies within 7.1 um of its own, so
+at the 6 um strap pitch each pad covers two or three straps of its net
+wherever it lands. The map centres the columns on the die.
 
 .. list-table::
    :header-rows: 1
@@ -35,16 +38,16 @@ strap of the pad's own net wholly under every pad.
      - x of the bump centres
      - Net
    * - 1
-     - 20.280 um
+     - 25.520 um
      - VDD
    * - 2
-     - 70.280 um
+     - 75.520 um
      - VSS
    * - 3
-     - 120.280 um
+     - 125.520 um
      - VDD
    * - 4
-     - 170.280 um
+     - 175.520 um
      - VSS
 
 The rows are at y = 35.181 um and then every 50 um up to 285.181 um, in the
@@ -52,10 +55,7 @@ block's own coordinates. In the column the bump rows therefore repeat with
 the instance pitch of 320.362 um, and the last row of one instance and the
 first row of the next are 70.362 um apart. A chip-wide array at a uniform
 50 um pitch does not meet this map, because the block's height is no multiple
-of the pitch. Note that the columns fit the straps only for first-column
-centres from 19.48 to 20.28 um. The map uses 20.28 um, nearest the die's
-centre line, so a pad shifted east by any amount no longer covers its strap
-wholly.
+of the pitch.
 
 The feed points of the drop analysis are generated from the layout by
 ``scripts/bump_sources.py`` into ``signoff/fhgw.bumps.toml``, which the

@@ -456,8 +456,9 @@ keep-out. Rows are cut there, and taps are placed every 25 um.
 Signals route on M1 to M7. West and east pins are on M4, north and south
 pins on M5, and every ``n_`` pin has its ``s_`` twin at the same x offset so
 that instances abut. Clock and scan pins sit at the centre of the west edge.
-The grid has rails on M1 and M2, straps on M5 and M6 over cells and macros,
-via stacks on M7 and a mesh on M8 and M9. The block's supply pins are its M9
+The grid has rails on M1 and M2, straps on M5, M6 and M7 over cells and
+macros, each joined to the next layer up, and a mesh on M8 and M9 with one
+1.8 um strap of each net every 6 um. The block's supply pins are its M9
 straps.
 
 RTL freeze
