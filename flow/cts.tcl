@@ -370,22 +370,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts "balancing pass $pass: $moved branches moved"
 }
 
-# The datapath gate's tree
-# The builder left some of its leaves far from their taps: in the first pass
-# a leaf at (47, 260) um hung on a sixth-level tap at (96, 150) um, and the
-# latest registers of the block were behind such leaves. Each leaf whose
-# registers lie outside 20 ps of the tree's mean is moved to the tap within
-# 150 um that brings it nearest the mean; a trial with 80 um left the six
-# latest leaves, at (100, 290) um, on a tap at (159, 150) um.
-set gclk_net [[$datapath_gate findITerm GCLK] getNet]
-estimate_parasitics -placement
-set gclk_target [mean_arrival [register_clocks $gclk_net]]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -placement
-  set moved [balance $gclk_net 1 $gclk_target 20 150]
-  puts "datapath tree balancing pass $pass: $moved leaves moved"
-}
-
 # Long clock nets
 # The first pass's tree had 32 nets with a load over 80 um from its driver:
 # the datapath gate's sixth level up to 202 um, and pclk leaves whose

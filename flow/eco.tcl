@@ -56,14 +56,57 @@ if {$setup_before < 0 || $hold_before < 0} {
   check_placement -verbose
   global_connect
 
-  # The nets on every new, resized or moved cell are routed again.
+  # The nets on every new, resized or moved cell are routed again. A
+  # threshold voltage swap keeps the cell's footprint and pins, so its wires
+  # stand. So are the nets on the cells beside a new or moved one: a first
+  # trial on the first pass's routed block stopped on a pin without an access
+  # point (DRT-1231) on an untouched register beside new hold buffers.
+  proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} footprint
+    return $footprint
+  }
   set touched [dict create]
+  set moved_boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $standing $name] && [dict get $standing $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+    set master [[$inst getMaster] getName]
+    if {[dict exists $standing $name]} {
+      lassign [dict get $standing $name] old_master old_x old_y
+      if {[footprint $old_master] eq [footprint $master] && [list $old_x $old_y] eq [$inst getLocation]} continue
+    }
+    lappend moved_boxes [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  set margin [dbu 1]
+  # Neighbours by a grid of rows: cells whose boxes come within 1 um
+  set near [dict create]
+  foreach box $moved_boxes {
+    dict lappend near [expr {[$box yMin] / [dbu 0.27]}] $box
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / [dbu 0.27]}]
+    set hit 0
+    foreach r [list [expr {$row - 4}] [expr {$row - 3}] [expr {$row - 2}] [expr {$row - 1}] $row [expr {$row + 1}] [expr {$row + 2}] [expr {$row + 3}] [expr {$row + 4}]] {
+      if {![dict exists $near $r]} continue
+      foreach other [dict get $near $r] {
+        if {[$box xMax] + $margin >= [$other xMin] && [$other xMax] + $margin >= [$box xMin] &&
+            [$box yMax] + $margin >= [$other yMin] && [$other yMax] + $margin >= [$box yMin]} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} break
+    }
+    if {!$hit} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
       dict set touched [$net getName] $net
     }
   }
@@ -75,7 +118,25 @@ if {$setup_before < 0 || $hold_before < 0} {
     incr changed_nets
   }
   global_route -end_incremental
-  detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Should the router stop, the routed block goes on unchanged, and the
+  # report says so.
+  if {[catch {detailed_route -output_drc $stage_dir/drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "eco: detailed route stopped: $message"
+    file copy -force $flow_dir/detail_route/fhgw.odb $stage_dir/fhgw.odb
+    file copy -force $flow_dir/detail_route/fhgw.spef $stage_dir/fhgw.spef
+    file copy -force $stage_dir/before.rpt $stage_dir/eco.rpt
+    file copy -force $stage_dir/before.timing.rpt $stage_dir/eco.timing.rpt
+    set handle [open $stage_dir/eco.rpt a]
+    puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
+    puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
+    puts $handle "nets_rerouted [dict size $touched]"
+    puts $handle "eco_applied 0"
+    puts $handle "eco_failure [string map {\n { }} $message]"
+    close $handle
+    puts [exec cat $stage_dir/eco.rpt]
+    exit 0
+  }
 }
 
 # Violations left by the router
@@ -109,5 +170,6 @@ puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
 puts $handle "cells_added $added"
 puts $handle "nets_rerouted $changed_nets"
 puts $handle "router_violations $violations"
+puts $handle "eco_applied [expr {$setup_before < 0 || $hold_before < 0}]"
 close $handle
 puts [exec cat $stage_dir/eco.rpt]
