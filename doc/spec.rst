@@ -405,6 +405,12 @@ reset of either side alone can neither replay nor lose an access.
 Scan uses eight chains (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``).
 Chain 7 holds the ``pclk`` flops and chains 0 to 6 the ``clk`` flops, so no
 chain crosses a domain. Clock gates take ``scan_en`` on their test enable.
+The core chains each take a band of the block's registers of equal count,
+south to north. Once the clock tree is built, each chain runs from its
+latest-clocked registers to its earliest, in bins of 15 ps of clock
+arrival and in nearest-neighbour order within a bin, so that no shift link
+sees more than a bin of adverse skew. No chain ends on a synchronizer's
+first stage.
 
 Size and floorplan
 ==================
