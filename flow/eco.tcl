@@ -24,6 +24,24 @@ foreach inst [$block getInsts] {
   dict set standing [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# ECO_SKIP=1 passes the routed block on unchanged, for a run that cannot
+# wait for the router; the report then says so.
+set skip [expr {[info exists ::env(ECO_SKIP)] && $::env(ECO_SKIP) eq "1"}]
+if {$skip} {
+  file copy -force $flow_dir/detail_route/fhgw.odb $stage_dir/fhgw.odb
+  file copy -force $flow_dir/detail_route/fhgw.spef $stage_dir/fhgw.spef
+  file copy -force $stage_dir/before.rpt $stage_dir/eco.rpt
+  file copy -force $stage_dir/before.timing.rpt $stage_dir/eco.timing.rpt
+  set handle [open $stage_dir/eco.rpt a]
+  puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
+  puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
+  puts $handle "eco_applied 0"
+  puts $handle "eco_failure skipped by ECO_SKIP=1"
+  close $handle
+  puts [exec cat $stage_dir/eco.rpt]
+  exit 0
+}
+
 set changed_nets 0
 if {$setup_before < 0 || $hold_before < 0} {
   # The router keeps track of the changes from here.
