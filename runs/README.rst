@@ -179,3 +179,25 @@ commits 01dd099 and e0e0266.
      - 102,606
      - 15,331
      - First full pass to GDS
+   * - second pass, global route
+     - ca07274
+     - global route
+     - -12.0
+     - -100
+     - -15.0 (FF)
+     - 0
+     -
+     - 88,728
+     - 14,332
+     - Second full pass: make signoff from a clean checkout
+   * - second pass, detailed route
+     - ca07274
+     - detailed route (RCX)
+     - -4.5
+     - -4.5
+     - -27.0 (FF)
+     - 0
+     - 0 from the router
+     - 88,728
+     - 14,332
+     - Second full pass: make signoff from a clean checkout

@@ -130,3 +130,130 @@ corners)::
     cells 88728
     utilization_pct 56.74
     router_violations 0
+
+ECO stage
+---------
+
+The ECO stage (flow/eco.tcl, commit ca07274) read the routed block's own
+extraction at both corners, repaired setup with three threshold voltage
+swaps and two pin swaps, and hold with 54 buffers, which closed all 1,686
+endpoints below its 5 ps margin on the resizer's estimates::
+
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+    [INFO RSZ-0046] Found 1686 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 54 hold buffers.
+
+Its router did not stay incremental. Track assignment took every net of the
+block (405,774 vertical and 293,880 horizontal wires), since every net still
+had its global-route guides, and the first iteration stood at 10,483
+violations at 90% after 38 minutes, with the wires of the new cells' nets
+and of every net on their neighbours destroyed. A full reroute of that kind
+takes about two hours here, so the stage was stopped, and ``make signoff``
+was run again with ``ECO_SKIP=1`` (commit 8a96f87), which passes the routed
+block to finishing unchanged and says so in build/flow/eco/eco.rpt::
+
+    eco_applied 0
+    eco_failure skipped by ECO_SKIP=1
+
+The routed block therefore goes to sign-off with the misses of its own
+extraction: setup -4.5 ps at SS and hold -27.0 ps at FF.
+
+Finishing, GDS and views
+------------------------
+
+Finishing placed the fillers; the final report, on the block's own
+extraction, is that of the routed block (setup -4.5 ps, hold -27.0 ps at
+FF). The GDS, the layout picture (runs/layout.png, M3 to M7 only) and the
+views at SS, TT and FF followed in the same ``make signoff``.
+
+Sign-off run
+------------
+
+``signoff run signoff/fhgw.toml -j 8 --record``, as ``make signoff`` calls
+it, on the finished block. It ended::
+
+    SIGNOFF FAIL fhgw (not signed off): 21 passed; failed: ir, drc, slack, clocks, sdc;
+    open: rtl, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Three of the failures are the first pass's pending rows, which now have
+nothing under them: drc (the M6.W.2 and V7.M7.EN.1 markers are gone; the
+deck ran on 139 of the die's 693 windows, and 117,474 markers lie in the 18
+rules that stock blocks break too), ir and the clock slew item of clocks.
+Those rows are removed. The static drop is now::
+
+    VDD  Worstcase IR drop: 1.43e-02 V   Percentage drop: 2.28 %
+    VSS  Worstcase IR drop: 1.33e-02 V   Percentage drop: 2.11 %
+    Total power: 1.09e-01 W (estimate, typical-only SRAM views)
+
+The misses that remain, from the run's own lines::
+
+    FAIL  slack        29 of 37 items passed
+      fail setup/func/SS: -0.004547 ns, u_scheduler/s5_prb[3]_reg/QN to u_symbol_buffer/layer_present[1]_reg/D; 1 of 34725 endpoints
+      fail hold/func/SS: -0.015375 ns, 94 of 34716 endpoints miss, by 0.4221 ns in all
+      fail hold/func/TT: -0.012867 ns, 142 of 34716 endpoints
+      fail hold/func/FF: -0.026987 ns, u_symbol_buffer/memory_address[0][15]_reg/QN to u_symbol_buffer/u_sb1/u_mem/addr_in[4]; 820 of 34716 endpoints, 4.702 ns in all
+      fail hold/shift/SS: -0.041347 ns, presetn to u_reset_sync_apb/stages[0]_reg/D; 96 of 34718 endpoints
+      fail hold/shift/TT: -0.035448 ns, 144 of 34718 endpoints
+      fail hold/shift/FF: -0.036551 ns, 822 of 34718 endpoints, 4.762 ns in all
+    OPEN  electrical   9 of 13 items passed
+      fail slew/func/SS: 3 pins over; worst u_weight_loader/_1322_/A 0.3727 ns (at most 0.32)
+    FAIL  clocks       13 of 17 items passed
+      fail port_skew/func/SS/clk: 0.11337 ns (at most 0.04705), u_scheduler/s4_symbol[0]_reg/CLK at 0.4215, mean 0.3081; 2 of 186 port registers over
+    FAIL  sdc          22 of 23 items passed
+      fail limits/shift: set_max_delay: 10 (at most 0.941)
+    OPEN  rtl          4 of 6 items passed
+      fail registers: 5936 of 15256 registers' next states differ from the RTL
+      fail macros: 47 of 797 macro inputs differ from the RTL
+
+The shift setup miss of the first pass is gone, but the bound that closed
+it (10 ns for rst_n into the pclk domain) breaks the locked limit on
+``set_max_delay`` (0.941 ns). Commit 04a9d59 times rst_n and presetn in
+shift mode as the functional constraints do; on a clean clone's placed
+block ``make early`` then passed sdc (23 of 23), constrained (19 of 19) and
+exceptions (3 of 3). The whole run has not been repeated with it. The same
+change takes the hold checks off the reset ports in shift mode, where the
+worst hold miss above starts.
+
+Passes: lock, size, structure, design, bench, equiv, crossings, coverage,
+lvs (metal traced to the cells' pins; the kit has no LVS deck), gatesim (16
+of 16), parasitics, corners, grid, power, mutants, constrained, exceptions,
+placement, macros, routing, goals. runs/signoff.csv holds the run's 15
+recorded figures.
+
+Diagnosis
+---------
+
+The supply grid is closed: each layer joined to the next and a dense M8
+and M9 mesh took away both DRC rules and brought the drop from 10% to
+2.3%. With the 5 ps hold margin the block came down from 102,606 to
+88,728 cells, detailed routing from 143 to 124 minutes, and the setup miss
+from -29.6 to -4.5 ps (the other changes of this pass ran at the same
+time, so the shares are not separated); hold now misses by 27 ps at FF on the block's own extraction, which is what
+the ECO stage was for. The ECO's repair worked (3 Vt swaps, 54 buffers for
+1,686 endpoints below 5 ps, on estimates), but its router did a full
+reroute: every net kept its global-route guides, so track assignment and
+the first iteration ran over the whole block, and destroying the wires of
+the new cells' neighbours as well gave it 10,483 violations to repair.
+
+The clock tree is the other open front. The datapath gate's tree, built by
+the tool, has all its taps near the middle of the block, so the north
+strip's registers hang on leaves 100 to 200 um from their taps, now behind
+chains of split buffers. Those leaves set the latest arrival (450.9 ps
+before padding, estimated), the skew, and the two port registers that miss
+the port-skew limit. Relinking the chains in clock order saved few hold
+buffers by itself: the margin, not the chain order, set most of the count.
+
+Next fixes
+----------
+
+* ECO routing that stays incremental: keep global-route guides only on the
+  nets whose pins changed, reroute only those, and on DRT-1231 destroy the
+  named pin's net and run again; add repair_design for the three slew pins.
+* A datapath tree with taps over the whole block: an own trunk with taps on
+  a grid over the registers' spread, and the tool's trees below them
+  (clock_tree_synthesis -clk_nets on the tap nets).
+* Port registers kept off late leaves, or their leaves padded to the mean.
+* A whole run with the shift constraints of 04a9d59.
+* The register matching of the RTL check read, starting with the registers
+  behind the RTL's ICG instances.

@@ -13,35 +13,44 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-The RTL is frozen, and the first full pass (run first-pass in runs/) took
-it through every stage to GDS and a whole `signoff run` in both modes. The
-block is **not signed off**: that run ended in SIGNOFF FAIL with 20 checks
-passed and 8 failed. Two of the failures were gaps in the configuration
-(an unused part of the weight beat, the APB bridge's crossings), closed
-since and passed in a run of their own. The rest are open and listed with
-their figures in signoff/pending. Figures name the run and the commit that
-made them, and runs/first_pass.rst has the diagnosis and the next fixes.
-The test command, `make ci`, passed on a clean clone of commit c2396b0.
+The RTL is frozen. The second full pass (run second-pass in runs/) rebuilt
+every result from a clean checkout with one command, `make signoff`, to GDS,
+the hand-off views, a whole `signoff run` in both modes and the own checks.
+The block is **not signed off**: the run ended in SIGNOFF FAIL. Its routed
+block went to sign-off without the ECO stage, whose reroute did not stay
+incremental and was stopped for time (runs/second_pass.rst). The supply
+grid's DRC markers and the static drop of the first pass are closed; setup
+misses by 4.5 ps on one endpoint, hold by 27.0 ps at FF, and the other open
+items are listed with their figures in signoff/pending. Figures name the run
+and the commit that made them.
+
+`make ci` ran on a clean clone of 8a96f87: the function checks, the flow
+through placement, the audit and the floorplan check passed, and its early
+sign-off run failed on the shift constraints' 10 ns reset bound, which
+commit 04a9d59 replaced; `make early` then passed in that clone. The last
+full `make ci` pass is on a clean clone of c2396b0.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | first pass, b4bec8f | met |
-| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | first pass, b4bec8f | met |
-| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | first pass, b4bec8f | met |
-| Mutants, coverage | as in the specification; 90% of lines and branches | mutants and coverage checks pass | first pass, b4bec8f | met |
-| Setup, every corner and mode | no negative slack | -29.6 ps at SS in func (36 endpoints); -4.87 ns on rst_n in shift | first pass, b4bec8f | open |
-| Hold, every corner and mode | no negative slack | -31.2 ps at FF (202 endpoints) | first pass, b4bec8f | open |
-| Data and clock slew | 320 ps data, 60 ps clock pins | 344 ps data (23 pins), 175.7 ps clock (53 pins) | first pass, b4bec8f | open |
-| Cells | about 50,000 (corrected to 73,000 in the specification) | 73,174 after synthesis, 102,606 routed (24,542 hold buffers) | first pass, b4bec8f | over the statement of work |
-| Outline | 1:1.6 at 53% utilization | die 201.036 x 320.362 um, 53.04% at the floorplan, frozen | first pass, b4bec8f | met |
-| SLVT share | at most 32% of cells | 5.37% | first pass, own check, b4bec8f | met |
-| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 377.1 ps and 114.2 ps at SS, skew 94.8 ps at TT and 85.8 ps at FF; pclk skew 95.4 ps at SS | first pass, own check, b4bec8f | not met |
-| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384); no unknown output, on the final netlist | first pass, own checks, b4bec8f | met |
-| Routing and DRC | M1 to M7, no violations | router 0; signoff routing passes; 265 DRC markers in the supply grid (M6 width, V7 enclosure) | first pass, b4bec8f | open |
-| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | first pass, b4bec8f | met |
-| Static IR drop | 3% per rail | 10.03% VDD, 10.00% VSS at 111.5 mW (estimate) | first pass, b4bec8f | not met |
-| RTL against the final netlist | equal | 5,938 of 15,258 registers differ, 1,881 without a partner | first pass, b4bec8f | open |
-| Liberty views against the block | 10 ps | up to 288.8 ps (rst_n, presetn) and 24 ps (earliest clock-to-out) | first pass, own check, b4bec8f | not met |
+| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | second pass, 8a96f87 | met |
+| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | second pass, 8a96f87 | met |
+| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | second pass, 8a96f87 | met |
+| Mutants, coverage | as in the specification; 90% of lines and branches | mutants and coverage checks pass | second pass, 8a96f87 | met |
+| Setup, every corner and mode | no negative slack | -4.5 ps at SS in func (1 endpoint); shift passes | second pass, 8a96f87 | open |
+| Hold, every corner and mode | no negative slack | -27.0 ps at FF in func (820 endpoints), -36.6 ps at FF in shift (822) | second pass, 8a96f87 | open |
+| Data and clock slew | 320 ps data, 60 ps clock pins | 372.7 ps data (3 pins at SS); clock slew passes | second pass, 8a96f87 | open |
+| Port skew | 47 ps (5% of the period) | 113.4 ps at SS on 2 of 186 clk port registers | second pass, 8a96f87 | open |
+| Cells | about 50,000 (corrected to 73,000 in the specification) | 73,174 after synthesis, 88,728 routed | second pass, 8a96f87 | over the statement of work |
+| Outline | 1:1.6 at 53% utilization | die 201.036 x 320.362 um, 53.04% at the floorplan, frozen | second pass, 8a96f87 | met |
+| Routing and DRC | M1 to M7, no violations | router 0; signoff routing and drc pass | second pass, 8a96f87 | met |
+| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | second pass, 8a96f87 | met |
+| Static IR drop | 3% per rail | 2.28% VDD, 2.11% VSS at 109 mW (estimate) | second pass, 8a96f87 | met |
+| Constraints | within the locked limits | the run's shift constraints broke the 0.941 ns bound; the fix passes `make early` | second pass, 8a96f87; 04a9d59 | open until rerun |
+| RTL against the final netlist | equal | 5,936 of 15,256 registers differ, 1,885 without a partner | second pass, 8a96f87 | open |
+| SLVT share | at most 32% of cells | 5.37% (first pass; the second pass's own check had not finished when this was written) | first pass, own check, b4bec8f | met in the first pass |
+| Clock insertion and skew | 350 ps and 80 ps at every corner | first pass: clk 377.1 ps and 114.2 ps at SS; the second pass's tree estimates its latest sink at 450.9 ps before padding | first pass, own check, b4bec8f | not met |
+| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,858 flops); no unknown control output, on the final netlist | second pass, own checks, 8a96f87 | met |
+| Liberty views against the block | 10 ps | first pass: up to 288.8 ps (rst_n, presetn) and 24 ps (earliest clock-to-out) | first pass, own check, b4bec8f | not met |
 
 Two figures rest on choices made at the first synthesis. The cell count
 came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
@@ -68,7 +77,7 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Layout
 
-![First pass, routed block: GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
+![Second pass, routed block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
 
 The five 2048x39 buffers stand along the north edge with their read ends
 south, the transform fills the south part around its two delay-line
