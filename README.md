@@ -37,12 +37,12 @@ full `make ci` pass is on a clean clone of c2396b0.
 | Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | second pass, 8a96f87 | met |
 | Mutants, coverage | as in the specification; 90% of lines and branches | mutants and coverage checks pass | second pass, 8a96f87 | met |
 | Setup, every corner and mode | no negative slack | -4.5 ps at SS in func (1 endpoint); shift passes | second pass, 8a96f87 | open |
-| Hold, every corner and mode | no negative slack | -27.0 ps at FF in func (820 endpoints), -36.6 ps at FF in shift (822) | second pass, 8a96f87 | open |
+| Hold, every corner and mode | no negative slack | -27.0 ps at FF in func (820 endpoints); in shift -41.3 ps at SS on presetn (a check that 04a9d59 removes) and -36.6 ps at FF (822 endpoints) | second pass, 8a96f87 | open |
 | Data and clock slew | 320 ps data, 60 ps clock pins | 372.7 ps data (3 pins at SS); clock slew passes | second pass, 8a96f87 | open |
 | Port skew | 47 ps (5% of the period) | 113.4 ps at SS on 2 of 186 clk port registers | second pass, 8a96f87 | open |
 | Cells | about 50,000 (corrected to 73,000 in the specification) | 73,174 after synthesis, 88,728 routed | second pass, 8a96f87 | over the statement of work |
 | Outline | 1:1.6 at 53% utilization | die 201.036 x 320.362 um, 53.04% at the floorplan, frozen | second pass, 8a96f87 | met |
-| Routing and DRC | M1 to M7, no violations | router 0; signoff routing and drc pass | second pass, 8a96f87 | met |
+| Routing and DRC | M1 to M7, no violations | router 0; signoff routing passes, drc finds no judged rule broken (its two failed items were the first pass's pending rows, since removed) | second pass, 8a96f87 | met |
 | LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | second pass, 8a96f87 | met |
 | Static IR drop | 3% per rail | 2.28% VDD, 2.11% VSS at 109 mW (estimate) | second pass, 8a96f87 | met |
 | Constraints | within the locked limits | the run's shift constraints broke the 0.941 ns bound; the fix passes `make early` | second pass, 8a96f87; 04a9d59 | open until rerun |
