@@ -257,3 +257,32 @@ Next fixes
 * A whole run with the shift constraints of 04a9d59.
 * The register matching of the RTL check read, starting with the registers
   behind the RTL's ICG instances.
+
+Own checks
+----------
+
+``make signoff-own``, as ``make signoff`` runs it after the command, from
+build/own/summary.txt::
+
+    own-reset-x       reset_unknown_outputs_final 0     max 0       PASS
+    own-scan-flush    scan_flush_mismatches       0     max 0       PASS  (8 chains, longest 2,384, 16,858 flops)
+    own-clock-tree    clock_insertion_ps          427.4 max 350     FAIL
+    own-clock-tree    clock_skew_ps               139.7 max 80      FAIL
+    own-vt-mix        slvt_cells_pct              6.37  max 32      PASS
+    own-floorplan     utilization_floorplan_pct   53.04 53 +- 1     PASS  (aspect 1.594)
+    own-liberty-views liberty_port_error_ps       313.9 max 10      FAIL
+
+    mode   corner clock   sinks  earliest insertion    skew    slew  (ps)
+    func   SS     clk     16690     287.7     427.4   139.7   117.3
+    func   SS     pclk      175     296.7     332.0    35.3    69.6
+    func   TT     clk     16690     230.3     341.7   111.4   117.3
+    func   TT     pclk      175     237.7     267.1    29.4    66.0
+    func   FF     clk     16690     197.9     294.4    96.5   123.5
+    func   FF     pclk      175     204.4     230.8    26.3    64.7
+
+The shift mode gives the same figures. Against the first pass (clk 377.1 ps
+and 114.2 ps, pclk skew 95.4 ps at SS), the split long nets brought pclk's
+skew within the limit at every corner, and made clk worse: its latest sink,
+u_scheduler/s4_symbol[0]_reg, hangs behind one of the datapath gate's far
+leaves and its chain of split buffers. ``make signoff`` exited with an error,
+as it should with these misses.

@@ -47,10 +47,11 @@ full `make ci` pass is on a clean clone of c2396b0.
 | Static IR drop | 3% per rail | 2.28% VDD, 2.11% VSS at 109 mW (estimate) | second pass, 8a96f87 | met |
 | Constraints | within the locked limits | the run's shift constraints broke the 0.941 ns bound; the fix passes `make early` | second pass, 8a96f87; 04a9d59 | open until rerun |
 | RTL against the final netlist | equal | 5,936 of 15,256 registers differ, 1,885 without a partner | second pass, 8a96f87 | open |
-| SLVT share | at most 32% of cells | 5.37% (first pass; the second pass's own check had not finished when this was written) | first pass, own check, b4bec8f | met in the first pass |
-| Clock insertion and skew | 350 ps and 80 ps at every corner | first pass: clk 377.1 ps and 114.2 ps at SS; the second pass's tree estimates its latest sink at 450.9 ps before padding | first pass, own check, b4bec8f | not met |
-| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,858 flops); no unknown control output, on the final netlist | second pass, own checks, 8a96f87 | met |
-| Liberty views against the block | 10 ps | first pass: up to 288.8 ps (rst_n, presetn) and 24 ps (earliest clock-to-out) | first pass, own check, b4bec8f | not met |
+| SLVT share | at most 32% of cells | 6.37% | second pass, own check, 8a96f87 | met |
+| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 427.4 ps and 139.7 ps at SS, skew 111.4 ps at TT and 96.5 ps at FF; pclk 332.0 ps and 35.3 ps at SS | second pass, own check, 8a96f87 | not met (clk) |
+| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,858 flops); no unknown control output in the RTL, synthesis and final netlists | second pass, own checks, 8a96f87 | met |
+| Floorplan | 53% utilization, aspect 1.6 | 53.04%, 1:1.594 | second pass, own check, 8a96f87 | met |
+| Liberty views against the block | 10 ps | up to 313.9 ps (presetn, rst_n setup), 243 arcs off by more than 10 ps | second pass, own check, 8a96f87 | not met |
 
 Two figures rest on choices made at the first synthesis. The cell count
 came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
