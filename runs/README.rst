@@ -201,3 +201,14 @@ commits 01dd099 and e0e0266.
      - 88,728
      - 14,332
      - Second full pass: make signoff from a clean checkout
+   * - second pass, signed off
+     - 8a96f87
+     - GDS, whole signoff run (FAIL: slack, clocks, sdc, and stale pending rows in drc and ir; open: rtl, electrical)
+     - -4.5
+     - -4.5
+     - -27.0 (FF, func); -41.3 (SS, shift)
+     - 0
+     - 0 from the router; drc breaks no judged rule
+     - 88,728
+     - 14,332
+     - Second full pass: make signoff from a clean checkout

@@ -99,7 +99,7 @@ at `$FLOW_HOME/platforms/asap7`.
 | `make synth floorplan place` | The flow stages, each with a checkpoint under build/flow/ |
 | `make cts global-route detail-route eco finish gds picture` | The back-end stages, each from the checkpoint before it; `eco` repairs the routed block's last setup and hold misses on its extraction and reroutes only the nets it touches |
 | `make views` | Hand-off views of the finished block: GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF |
-| `make signoff` | Builds to GDS from a clean checkout, then the views, the whole `signoff run signoff/fhgw.toml` and the own checks (`make signoff-own`), with a summary in build/own/summary.txt |
+| `make signoff` | Builds to GDS from a clean checkout, then the views, the whole `signoff run signoff/fhgw.toml` and the own checks (`make signoff-own`), with a summary in build/own/summary.txt; `ECO_SKIP=1` passes the routed block through the ECO stage unchanged, as the second pass did |
 | `make cases` | Regenerates tests/cases/ from the reference model |
 
 `build/` is a working folder and is never committed.
