@@ -90,9 +90,12 @@ to back. The SRAM macros are taken at their stated powers.
      - 3 mW
 
 The macros alone draw 24 mW, or 38 mA per instance at 0.63 V and 229 mA for
-the column. The block's total power, its supply current and its drop are not
-measured yet, because the power and drop checks need the routed database.
-They will be given here from the sign-off run of the final layout.
+the column. In the second full pass (runs/, Second full pass) the sign-off
+run gave the block 109.2 mW at SS, about 173 mA per instance and 1.04 A for
+the column, and a static drop of 2.28% on VDD (14.3 mV) and 2.11% on VSS
+(13.3 mV) with the bumps above. These figures rest on the stated macro
+powers and the typical-only SRAM views, so they are estimates, and the
+block is not yet signed off.
 
 The limit covers the block's own grid from the bumps down. The drop in the
 package and in the chip's bump and redistribution layers comes on top of it
