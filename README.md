@@ -24,11 +24,10 @@ misses by 4.5 ps on one endpoint, hold by 27.0 ps at FF, and the other open
 items are listed with their figures in signoff/pending. Figures name the run
 and the commit that made them.
 
-`make ci` ran on a clean clone of 8a96f87: the function checks, the flow
-through placement, the audit and the floorplan check passed, and its early
-sign-off run failed on the shift constraints' 10 ns reset bound, which
-commit 04a9d59 replaced; `make early` then passed in that clone. The last
-full `make ci` pass is on a clean clone of c2396b0.
+The test command, `make ci` through `.ci/run` with an empty HOME, passed
+on a clean clone of 0e7eb28 in 24 minutes. On a clean clone of 8a96f87 its
+early sign-off run had failed on the shift constraints' 10 ns reset bound,
+which commit 04a9d59 replaced.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
