@@ -67,11 +67,20 @@ view-sdc: $(VIEW_PARASITICS_STAGE)
 	  -- env VIEW=sdc VIEW_MODE=shift $(VIEW_RUN)
 
 # One session a corner
+# write_timing_model gives only the latest clock-to-output and counts the
+# clock latency into every setup arc, so views_model.py adds the earliest
+# clock-to-output and rewrites the setup of ports whose bound ignores the
+# latency, from figures that the same session measures.
 view-model-%: $(VIEW_PARASITICS_STAGE)
 	@$(STAGE) --name model_$* --dir $(VIEWS_WORK) $(STA_FATAL) $(VIEW_SETTING) \
 	  --inputs $(VIEW_TIMING) $(FUNC_SDC) \
-	  --outputs $(VIEWS_DIR)/fhgw_$*.lib \
+	  --outputs $(VIEWS_WORK)/fhgw_$*.raw.lib $(VIEWS_WORK)/fhgw_$*_ports.txt \
 	  -- env VIEW=model VIEW_CORNER=$* $(VIEW_RUN)
+	@$(STAGE) --name model_ports_$* --dir $(VIEWS_WORK) \
+	  --inputs flow/views_model.py $(VIEWS_WORK)/fhgw_$*.raw.lib $(VIEWS_WORK)/fhgw_$*_ports.txt \
+	  --outputs $(VIEWS_DIR)/fhgw_$*.lib \
+	  -- $(PYTHON) flow/views_model.py $(VIEWS_WORK)/fhgw_$*.raw.lib $(VIEWS_WORK)/fhgw_$*_ports.txt \
+	  $(VIEWS_DIR)/fhgw_$*.lib
 
 view-models: $(addprefix view-model-,$(VIEW_CORNERS))
 

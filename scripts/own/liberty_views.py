@@ -16,6 +16,7 @@ CORNERS = ("SS", "TT", "FF")
 TIMEOUT_S = 3600
 
 LINE = re.compile(r"^VIEWS PORT (\S+) (input|output|inout) (max|min) (\S+)$")
+UNCONNECTED = re.compile(r"^VIEWS UNCONNECTED (\S+)$")
 KINDS = {
     ("input", "max"): "setup",
     ("input", "min"): "hold",
@@ -77,10 +78,14 @@ def measure(side, corner, environment, work):
     if code != 0 or "VIEWS DONE" not in text:
         raise CheckFailed(f"{tool[0]} stopped at {corner} on the {side} side (exit {code}), see {log}")
     slacks = {}
+    unconnected = []
     for line in text.splitlines():
         if line.startswith("VIEWS ERROR") or re.match(r"^\[ERROR", line):
             raise CheckFailed(f"{corner} {side}: {line}")
         if not line.startswith("VIEWS ") or line == "VIEWS DONE":
+            continue
+        if UNCONNECTED.match(line):
+            unconnected.append(UNCONNECTED.match(line).group(1))
             continue
         found = LINE.match(line)
         if found is None:
@@ -89,7 +94,7 @@ def measure(side, corner, environment, work):
         slacks[(port, direction, kind)] = None if slack == "none" else float(slack)
     if not slacks:
         raise CheckFailed(f"{corner} {side}: no port slack read, see {log}")
-    return slacks
+    return slacks, unconnected
 
 
 def check(args):
@@ -109,8 +114,11 @@ def check(args):
     rows = []
     for corner in args.corners:
         library = need_file(os.path.join(args.views, f"fhgw_{corner}.lib"), f"{corner} timing model")
-        block = measure("block", corner, {"VIEWS_ODB": odb, "VIEWS_SDC": sdc}, work)
-        model = measure("model", corner, {"VIEWS_LIB": library, "VIEWS_WRAPPER": top, "VIEWS_SDC": sdc}, work)
+        block, unconnected = measure("block", corner, {"VIEWS_ODB": odb, "VIEWS_SDC": sdc}, work)
+        model, _ = measure("model", corner, {"VIEWS_LIB": library, "VIEWS_WRAPPER": top, "VIEWS_SDC": sdc}, work)
+        if unconnected:
+            print(f"{corner}: {len(unconnected)} ports drive or are driven by nothing in the block and are untimed: "
+                  f"{' '.join(unconnected)}")
 
         corner_worst = {kind: (0.0, "-") for kind in KINDS.values()}
         for key in sorted(set(block) | set(model)):

@@ -86,7 +86,21 @@ report_checks -path_delay max -group_path_count 1 -format end > $work/${side}_${
 
 # Port slack
 # The slack at an input port is that of its worst path, and at an output
-# port that of the worst path ending there.
+# port that of the worst path ending there. OpenSTA gives an input port that
+# drives nothing a slack from its input delay alone, although no path starts
+# there, so a port without a timing edge is reported unconnected and untimed.
+proc connected {port direction} {
+  set found 0
+  foreach vertex [[sta::get_port_pin $port] vertices] {
+    set edges [expr {$direction eq "input" ? [$vertex out_edge_iterator] : [$vertex in_edge_iterator]}]
+    if {[$edges has_next]} {
+      set found 1
+    }
+    $edges finish
+  }
+  return $found
+}
+
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -98,9 +112,13 @@ foreach port [get_ports *] {
   if {$name in $clock_ports} continue
   set direction [get_property $port direction]
   if {$direction in {power ground}} continue
+  set timed [connected $port $direction]
+  if {!$timed} {
+    puts "VIEWS UNCONNECTED $name"
+  }
   foreach kind {max min} {
     set slack [get_property $port slack_$kind]
-    if {$slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} {
+    if {!$timed || $slack eq "" || ![string is double -strict $slack] || abs($slack) > 1e20} {
       set slack none
     }
     puts "VIEWS PORT $name $direction $kind $slack"

@@ -24,8 +24,14 @@ def later(table):
     return table.group(0).replace(values.group(0), f'values("{shifted}")')
 
 
-changed, count = re.subn(r"cell_(rise|fall)\(\w+\) \{.*?\}", later, pin.group(0), flags=re.S)
+# Only the latest arc moves. The earliest one carries a mode.
+groups = [group for group in re.findall(r"      timing\(\) \{.*?\n      \}\n", pin.group(0), re.S)
+          if "mode(" not in group]
+if len(groups) != 1:
+    sys.exit(f"iq_valid has {len(groups)} latest clock-to-out groups, not 1")
+shifted, count = re.subn(r"cell_(rise|fall)\(\w+\) \{.*?\}", later, groups[0], flags=re.S)
 if count != 2:
-    sys.exit(f"iq_valid has {count} delay tables, not 2")
+    sys.exit(f"iq_valid has {count} latest delay tables, not 2")
+changed = pin.group(0).replace(groups[0], shifted)
 open(path, "w").write(text[:pin.start()] + changed + text[pin.end():])
 print("damaged: iq_valid clock-to-out +20 ps at SS")
