@@ -46,9 +46,18 @@ foreach macro $macros {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top fhgw
+# Register arrays become one flop word each, as the RTL names them, before
+# synth's memory passes can merge the words of an array into one wide word
+# (memory_share, opt_mem_widen) or fold address flops into read ports
+# (memory_dff): the flops would then bear another word's name, or none, and
+# the sign-off's rtl check would pair them with the wrong RTL registers.
+memory_collect
+memory_map
 
-# Generic synthesis, hierarchy kept
-synth -top fhgw -noabc -run :fine
+# Generic synthesis, hierarchy kept. No FSM recoding: a one-hot recode keeps
+# the name of the binary state register on other bits (state[0] would hold
+# state == 0), which the rtl check pairs by name.
+synth -top fhgw -noabc -nofsm -run :fine
 opt -fast -full
 memory_map
 opt -full
