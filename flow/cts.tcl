@@ -30,12 +30,12 @@ foreach macro [find_macros] {
 # Trees from the clock pin
 # The builder would hang every clock gate on one tree and start each gate's
 # own tree where that one ends, about 250 ps after the pin, which leaves no
-# room for the 8,700 registers behind u_datapath_gate. So the clk pin gets
-# three trees of its own: the ungated registers, the datapath gate's
-# registers, and a feed to the other 238 gates, whose trees are short. The
-# datapath gate and the feed's first buffer sit at the pin. Each is taken off
-# the clk net while the trees are built and named as a source by a generated
-# clock that lives only in this session.
+# room for the 9,184 registers behind u_datapath_gate. So the clk pin gets
+# three trees of its own: the ungated registers and a feed to the other 238
+# gates, whose trees are short, from the builder, and the datapath gate's
+# registers, built here. The feed is taken off the clk net while the trees
+# are built and named as a source by a generated clock that lives only in
+# this session. The datapath gate stays off the clk net until then.
 set clock_net [$block findNet clk]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -62,9 +62,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The datapath gate and the feed sit at the middle of their loads, where the
-# builder puts the roots of their trees, and a buffered spine brings clk there
-# once the trees are built.
+# The datapath gate and the feed sit at the middle of their loads, and a
+# buffered spine brings clk there once the trees are built.
 proc centroid {net} {
   set sum_x 0
   set sum_y 0
@@ -85,7 +84,198 @@ foreach inst [list $datapath_gate $gate_feed] {
   $inst setPlacementStatus PLACED
 }
 
-create_generated_clock -name datapath_gclk -source [get_ports clk] -divide_by 1 [get_pins u_datapath_gate/u_icg/GCLK]
+# Clock buffers placed by hand
+proc add_clock_buffer {name input x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Own trees
+# The builder's tree for the datapath gate put all its taps near the middle
+# of the block and hung the registers in the channels between the north
+# SRAMs 100 to 200 um away, 120 ps after the rest, and its tree for the
+# ungated registers did the same to the port registers along the west edge.
+# Both sets are split here instead at the median of their wider spread, into
+# halves and then quarters at each level, so that every register sits the
+# same number of buffers below the root, down to groups of at most 36. A
+# group's buffer stands at its centre, outside the macros. At the last level
+# a group is cut further where it spans more than 40 um (two channels, say),
+# and each part gets its own leaf buffer on the same net, so that no level is
+# added. A branch longer than 90 um gets a repeater every 90 um, since a
+# BUFx12 stage costs 25 to 30 ps at the slow corner and 90 um of M5 less
+# than 10.
+proc legal_point {x y} {
+  set halo [dbu 3]
+  foreach macro [find_macros] {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                 [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    set core [[ord::get_db_block] getCoreArea]
+    foreach move [lsort -integer -index 0 $moves] {
+      lassign $move distance new_x new_y
+      if {$new_x >= [$core xMin] && $new_x <= [$core xMax] - [dbu 2] && $new_y >= [$core yMin] && $new_y <= [$core yMax] - [dbu 1]} {
+        return [list $new_x $new_y]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+proc spread {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+            [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc median_split {items} {
+  lassign [spread $items] spread_x spread_y
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# A leaf group is cut at the widest gap along its wider spread until each
+# part spans at most the limit.
+proc compact_parts {items limit_um} {
+  set done {}
+  set todo [list $items]
+  while {[llength $todo]} {
+    set group [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    lassign [spread $group] spread_x spread_y
+    if {[llength $group] < 2 || [microns [expr {$spread_x + $spread_y}]] <= $limit_um} {
+      lappend done $group
+      continue
+    }
+    set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $group]
+    set cut 1
+    set widest -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set gap [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set cut $i
+      }
+    }
+    lappend todo [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+  }
+  return $done
+}
+
+proc centre {items} {
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    incr sum_x [lindex $item 1]
+    incr sum_y [lindex $item 2]
+  }
+  return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# The point whose farthest sink is nearest, by Manhattan distance
+proc minimax_centre {items} {
+  set sums [lmap item $items {expr {[lindex $item 1] + [lindex $item 2]}}]
+  set differences [lmap item $items {expr {[lindex $item 1] - [lindex $item 2]}}]
+  set sum [expr {([tcl::mathfunc::min {*}$sums] + [tcl::mathfunc::max {*}$sums]) / 2}]
+  set difference [expr {([tcl::mathfunc::min {*}$differences] + [tcl::mathfunc::max {*}$differences]) / 2}]
+  return [list [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]]
+}
+
+# A buffer at a group's centre, with repeaters on the way from its driver.
+# Above the leaves the centre is the one nearest the group's farthest sink,
+# so that the far corners are not left behind.
+proc group_buffer {name driver_net driver_x driver_y items {place minimax_centre}} {
+  lassign [legal_point {*}[$place $items]] x y
+  set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  set steps [expr {max(1, int(ceil($distance / 90.0)))}]
+  set net $driver_net
+  for {set i 1} {$i < $steps} {incr i} {
+    set point [legal_point [expr {$driver_x + ($x - $driver_x) * $i / $steps}] [expr {$driver_y + ($y - $driver_y) * $i / $steps}]]
+    set net [add_clock_buffer ${name}_repeater_$i $net {*}$point]
+    incr ::own_tree_buffers
+  }
+  incr ::own_tree_buffers
+  return [list [add_clock_buffer $name $net $x $y] $x $y]
+}
+
+proc tree_group {name items levels driver_net driver_x driver_y} {
+  if {$levels == 0} {
+    set part 0
+    foreach group [compact_parts $items 40] {
+      set net [lindex [group_buffer ${name}_$part $driver_net $driver_x $driver_y $group centre] 0]
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr part
+    }
+    return
+  }
+  lassign [group_buffer $name $driver_net $driver_x $driver_y $items] net x y
+  set splits [expr {$levels % 2 ? 1 : 2}]
+  set groups [list $items]
+  for {set i 0} {$i < $splits} {incr i} {
+    set groups [concat {*}[lmap group $groups {median_split $group}]]
+  }
+  set index 0
+  foreach group $groups {
+    tree_group ${name}_$index $group [expr {$levels - $splits}] $net $x $y
+    incr index
+  }
+}
+
+proc own_tree {name sinks_net driver_net x y} {
+  set sinks {}
+  foreach iterm [$sinks_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  set levels [expr {[llength $sinks] <= 36 ? 0 : int(ceil(log([llength $sinks] / 36.0) / log(2)))}]
+  set ::own_tree_buffers 0
+  tree_group $name $sinks $levels $driver_net $x $y
+  puts "$name tree: [llength $sinks] sinks, $levels halvings, $::own_tree_buffers buffers"
+}
+
+set datapath_net [[$datapath_gate findITerm GCLK] getNet]
+set datapath_sinks {}
+foreach iterm [$datapath_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend datapath_sinks [list $iterm {*}[pin_centre $iterm]]
+  }
+}
+$datapath_gate setLocation {*}[legal_point {*}[minimax_centre $datapath_sinks]]
+own_tree clock_datapath $datapath_net $datapath_net {*}[$datapath_gate getLocation]
+
+# The ungated registers wait on a net of their own while the builder runs,
+# and get their tree from the root buffer once it stands.
+set free_net [odb::dbNet_create $block clock_free_sinks]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $free_net
+  }
+}
+
 create_generated_clock -name gate_feed -source [get_ports clk] -divide_by 1 [get_pins clock_gate_feed/Y]
 
 # Trees
@@ -93,7 +283,6 @@ create_generated_clock -name gate_feed -source [get_ports clk] -divide_by 1 [get
 # of a gate tree that the builder balances late.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -no_insertion_delay
 
-delete_generated_clock datapath_gclk
 delete_generated_clock gate_feed
 
 # Balancing
@@ -231,17 +420,6 @@ proc balance {root with_leaves target tolerance radius} {
   return $moved
 }
 
-# Clock buffers placed by hand
-proc add_clock_buffer {name input x y} {
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
 
 # Mean arrival of the registers below a gate's clock pin, or of an SRAM's
 # own clock pin
@@ -254,8 +432,8 @@ proc branch_arrival {pin} {
 
 # Root and spine
 # The port drives one buffer at the pin, so that its own wire stays short.
-# That buffer drives the datapath gate, the gate feed and the root of the
-# free-running tree at the middle of their loads, about 100 um in. A spine
+# That buffer drives the ungated registers' tree, and the datapath gate and
+# the gate feed at the middle of their loads, about 100 um in. A spine
 # buffer is added for every further 150 um, since 100 um of M5 costs only
 # about 20 ps and each BUFx12 stage costs 30 ps at the slow corner.
 set pin_x [expr {[[[lindex $pin_rows 0] getBBox] xMin] + [dbu 6]}]
@@ -267,6 +445,8 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 set root_net [add_clock_buffer clock_root $clock_net $pin_x $pin_row_y]
+own_tree clock_free $free_net $root_net $pin_x $pin_row_y
+odb::dbNet_destroy $free_net
 
 set spine_loads [concat $free_loads [list [$datapath_gate findITerm CLK] [$gate_feed findITerm A]]]
 set sum_x 0
@@ -302,8 +482,8 @@ set clk_target [mean_arrival [register_clocks [[$datapath_gate findITerm GCLK] g
 # delay-line staging) end up to 100 ps after the datapath registers when fed
 # from the gate feed. They and the SRAM clock pins, which sit at the far
 # ends of the macros, each get a chain of their own from a trunk buffer at
-# the clock pin, with one buffer every 60 um along the way.
-set chained $sram_clocks
+# the clock pin, with one buffer every 90 um along the way.
+set chained {}
 foreach net [tree_nets $feed_net] {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] && [branch_arrival $iterm] > $clk_target + 20} {
@@ -311,17 +491,28 @@ foreach net [tree_nets $feed_net] {
     }
   }
 }
-# Trunk buffers at the pin, one for every 24 chains, keep each net's fanout
-# small.
+
+# Trunk buffers at the pin, one for every 12 gate chains and one for the
+# SRAMs alone, keep each net's fanout small and the chains fast.
 set trunks {}
-for {set i 0} {$i < ([llength $chained] + 23) / 24} {incr i} {
+for {set i 0} {$i < ([llength $chained] + 11) / 12} {incr i} {
   lappend trunks [add_clock_buffer clock_trunk_$i $root_net $pin_x $pin_row_y]
+}
+set chain_roots {}
+set index 0
+foreach pin $chained {
+  lappend chain_roots [lindex $trunks [expr {$index / 12}]]
+  incr index
+}
+set sram_trunk [add_clock_buffer clock_trunk_sram $root_net $pin_x $pin_row_y]
+foreach pin $sram_clocks {
+  lappend chained $pin
+  lappend chain_roots $sram_trunk
 }
 estimate_parasitics -placement
 
 set chain 0
-foreach pin $chained {
-  set trunk_net [lindex $trunks [expr {$chain / 24}]]
+foreach pin $chained trunk_net $chain_roots {
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -330,18 +521,16 @@ foreach pin $chained {
     set x [expr {$x + ([$box xMin] <= [[[$pin getInst] getBBox] xMin] ? -[dbu 3] : [dbu 3])}]
   }
   set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_row_y)}]]
-  set route [expr {max(1, int(ceil($distance / 60.0)))}]
+  set route [expr {max(1, int(ceil($distance / 90.0)))}]
   set net $trunk_net
   incr chain
   for {set i 1} {$i <= $route} {incr i} {
-    set net [add_clock_buffer clock_chain_${chain}_$i $net \
-      [expr {$pin_x + ($x - $pin_x) * $i / $route}] [expr {$pin_row_y + ($y - $pin_row_y) * $i / $route}]]
+    set point [legal_point [expr {$pin_x + ($x - $pin_x) * $i / $route}] [expr {$pin_row_y + ($y - $pin_row_y) * $i / $route}]]
+    set net [add_clock_buffer clock_chain_${chain}_$i $net {*}$point]
   }
   $pin disconnect
   $pin connect $net
 }
-estimate_parasitics -placement
-
 estimate_parasitics -placement
 puts "clock chains: [llength $chained]"
 foreach pin $sram_clocks {
@@ -377,18 +566,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # 176 ps and arrived late at the slow corner but not at the fast one. Such a
 # net's loads are split into squares of 40 um; each square more than 30 um
 # from the driver gets a chain of clock buffers from the driver to its centre,
-# one every 60 um at most. The hand-built root, trunk and chain nets are long
-# by design and keep their buffers every 60 um.
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+# one every 60 um at most. The hand-built root, trunk, chain and own-tree
+# nets are long by design and keep their buffers every 90 um.
 
 set split_count 0
 proc split_long_nets {root limit_um square_um step_um} {
   set split 0
   foreach net [clock_nets $root] {
-    if {[regexp {^clock_(root|trunk|chain)} [$net getName]]} continue
+    if {[regexp {^clock_(root|trunk|chain|datapath|free)} [$net getName]]} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     lassign [pin_centre $driver] driver_x driver_y
@@ -510,11 +695,20 @@ foreach root [list $clock_net $pclk_net] {
 estimate_parasitics -placement
 
 set pad_count 0
+# The SRAMs are padded to 30 ps ahead of the registers. Their views ask
+# 50 ps of hold at every input, against a few ps at a register, and their
+# inputs come straight from registers. The read data, 218 ps after the clock,
+# gets the lead back. The lead counts in the tree's 80 ps of skew.
+set sram_lead 30
 proc pad {root target margin} {
   set padded 0
   foreach leaf [leaves $root] {
     lassign $leaf input sinks
-    if {[mean_arrival $sinks] >= $target - $margin} continue
+    set wanted $target
+    if {[[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+      set wanted [expr {$target - $::sram_lead}]
+    }
+    if {[mean_arrival $sinks] >= $wanted - $margin} continue
     lassign [[$input getInst] getLocation] x y
     set net [add_clock_buffer clock_pad_[incr ::pad_count] [$input getNet] $x $y]
     $input disconnect
