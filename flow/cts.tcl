@@ -477,16 +477,22 @@ unset_timing_derate
 estimate_parasitics -placement
 set clk_target [mean_arrival [register_clocks [[$datapath_gate findITerm GCLK] getNet]]]
 
+proc branch_latest {pin} {
+  return [tcl::mathfunc::max {*}[lmap sink [register_clocks [[[$pin getInst] findITerm GCLK] getNet]] {arrival $sink}]]
+}
+
 # Chains from the pin
 # Gates whose own trees are deep (the PRB map rows, the slot tables, the
 # delay-line staging) end up to 100 ps after the datapath registers when fed
 # from the gate feed. They and the SRAM clock pins, which sit at the far
 # ends of the macros, each get a chain of their own from a trunk buffer at
-# the clock pin, with one buffer every 90 um along the way.
+# the clock pin, with one buffer every 90 um along the way. A chained gate
+# comes out about 100 ps early and takes five leaf pads, so only gates whose
+# latest register ends more than 45 ps after the datapath's mean are chained.
 set chained {}
 foreach net [tree_nets $feed_net] {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] && [branch_arrival $iterm] > $clk_target + 20} {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] && [branch_latest $iterm] > $clk_target + 45} {
       lappend chained $iterm
     }
   }
