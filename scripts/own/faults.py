@@ -25,6 +25,7 @@ FAULTS = [
     ("own_vt_mix", "vt_mix", "odb", r"SLVT is [0-9.]+% of cells, above 32%"),
     ("own_reset_x_netlist", "reset_x", "netlist", r"final: unknown iq_valid"),
     ("own_liberty_views", "liberty_views", "views", r"SS sec_tvalid setup: model slack .* off by -[0-9.]+ ps"),
+    ("own_liberty_unconnected", "liberty_views", "views", r"SS {damaged} (setup|hold): timed only in the model"),
     ("own_summary", "summary", "logs", r"own-clock-tree +verdict .* FAIL \(the log has no exit status\)"),
 ]
 

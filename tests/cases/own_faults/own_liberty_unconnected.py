@@ -1,6 +1,6 @@
 """Bad input for the Liberty check: the slow model times wgt_tdata[40], which the block leaves unconnected.
 
-Run with python3: model_unconnected_port.py IN_DIR OUT_DIR. wgt_tdata[40]
+Run with python3: own_liberty_unconnected.py IN_DIR OUT_DIR. wgt_tdata[40]
 gets the setup and hold arcs of wgt_tdata[0]. The model check
 (own-liberty-views) on OUT_DIR must then report wgt_tdata[40] at SS as timed
 only in the model.
@@ -20,4 +20,4 @@ if source is None or target is None:
     sys.exit(f"wgt_tdata[0] arcs or a bare wgt_tdata[40] not found in {path}")
 text = text[:target.end()] + source.group(1) + "\n" + text[target.end():]
 open(path, "w").write(text)
-print("damaged: wgt_tdata[40] timed in the SS model")
+print("damaged: wgt_tdata[40]")
