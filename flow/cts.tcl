@@ -448,7 +448,32 @@ set root_net [add_clock_buffer clock_root $clock_net $pin_x $pin_row_y]
 own_tree clock_free $free_net $root_net $pin_x $pin_row_y
 odb::dbNet_destroy $free_net
 
+# The builder may clone the feed buffer (clone_1_clock_gate_feed) to share
+# out its gates. A clone has no input yet, like the feed itself. It stands
+# by its gates, far from the spine, so it gets a chain of its own from a
+# trunk buffer at the pin, with a buffer every 90 um: on the spine, a clone
+# by the east edge lengthened the root net by 200 um and made every tree
+# 48 ps later.
+set feed_roots [list $feed_net]
 set spine_loads [concat $free_loads [list [$datapath_gate findITerm CLK] [$gate_feed findITerm A]]]
+set clones 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_buffer || $inst eq $gate_feed} continue
+  set output [[$inst findITerm Y] getNet]
+  if {[[$inst findITerm A] getNet] ne "NULL" || $output eq "NULL"} continue
+  incr clones
+  lappend feed_roots $output
+  lassign [$inst getLocation] x y
+  set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_row_y)}]]
+  set route [expr {max(1, int(ceil($distance / 90.0)))}]
+  set net [add_clock_buffer clock_trunk_clone_$clones $root_net $pin_x $pin_row_y]
+  for {set i 1} {$i < $route} {incr i} {
+    set point [legal_point [expr {$pin_x + ($x - $pin_x) * $i / $route}] [expr {$pin_row_y + ($y - $pin_row_y) * $i / $route}]]
+    set net [add_clock_buffer clock_chain_clone_${clones}_$i $net {*}$point]
+  }
+  [$inst findITerm A] connect $net
+  puts "feed clone [$inst getName] at [microns $x] [microns $y] chained from the pin"
+}
 set sum_x 0
 set sum_y 0
 foreach iterm $spine_loads {
@@ -488,11 +513,11 @@ proc branch_latest {pin} {
 # ends of the macros, each get a chain of their own from a trunk buffer at
 # the clock pin, with one buffer every 90 um along the way. A chained gate
 # comes out about 100 ps early and takes five leaf pads, so only gates whose
-# latest register ends more than 45 ps after the datapath's mean are chained.
+# latest register ends more than 30 ps after the datapath's mean are chained.
 set chained {}
-foreach net [tree_nets $feed_net] {
+foreach net [concat {*}[lmap root $feed_roots {tree_nets $root}]] {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] && [branch_latest $iterm] > $clk_target + 45} {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] && [branch_latest $iterm] > $clk_target + 30} {
       lappend chained $iterm
     }
   }
@@ -790,6 +815,26 @@ foreach root [list $clock_net $pclk_net] {
 # The chains are relinked from the latest-clocked registers to the earliest
 # (see scan_restitch), and the new links are buffered for slew and load with
 # the scan enable and test mode freed.
+# Every scan flop must trace to a clock port. A flop cut off from the tree
+# (behind a builder's clone of the feed without an input, say) is shown with
+# its driver chain.
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[clock_source [$inst findITerm CLK]] eq ""} {
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    for {set depth 0} {$depth < 128 && $net ne "NULL"} {incr depth} {
+      set driver [$net getFirstOutput]
+      puts "  net [$net getName]: [llength [$net getITerms]] pins, [llength [$net getBTerms]] ports, driver [expr {$driver eq "NULL" ? "none" : "[[$driver getInst] getName] [[[$driver getInst] getMaster] getName]"}]"
+      if {$driver eq "NULL"} break
+      set driver_inst [$driver getInst]
+      set input [$driver_inst findITerm [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    error "[$inst getName] traces to no clock port"
+  }
+}
 scan_restitch $stage_dir/scan_chains.rpt 7 15
 puts [exec cat $stage_dir/scan_chains.rpt]
 unset_case_analysis [get_ports scan_en]
