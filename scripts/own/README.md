@@ -95,7 +95,20 @@ with plain clocks at the ports and without OCV derates, as the models are
 written. The worst setup and hold slack at each input and the worst late and
 early slack at each output are compared, so a difference is the model's
 error in setup, hold, or the latest and earliest clock-to-out. A port timed
-on one side only fails as well.
+on one side only fails as well. OpenSTA gives an input that drives nothing
+(`wgt_tdata[63:36]`) a slack from its input delay alone, so a port without a
+timing edge in the block is listed as unconnected and left untimed there; a
+model that times it still fails.
+
+The models themselves are completed by `flow/views_model.py`.
+`write_timing_model` gives one clock-to-out, the latest, and counts the
+capture clock latency into the setup of `presetn` and `rst_n`, whose bound
+(`set_max_delay -ignore_clock_latency`) leaves it out. `flow/views.tcl`
+measures the earliest clock-to-out of every output and the reset ports'
+setup in the model's own session, and the generator adds the earliest arcs
+(under a Liberty mode, since OpenSTA drops a second group with the same
+pins and type) and rewrites the reset setup. Their tables take the load
+dependence of the latest arcs and are exact only at the constraints' loads.
 
 ## Faults
 
@@ -113,4 +126,5 @@ faults, and `OWN_VIEWS` the models of `OWN_ODB`.
 | `own_vt_mix.py` | every other LVT or RVT cell swapped to SLVT | SLVT over 32% |
 | `own_reset_x_netlist.py` | the `iq_valid` flop's D left floating in the final netlist | `iq_valid` unknown after the release |
 | `own_liberty_views.py` | 50 ps added to the SS model's setup arcs of `sec_tvalid` | that port's setup off |
+| `own_liberty_unconnected.py` | the SS model gives the unconnected `wgt_tdata[40]` the arcs of `wgt_tdata[0]` | that port timed only in the model |
 | `own_summary.py` | a check's log without its exit status | that check counted as failed |
