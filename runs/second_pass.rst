@@ -136,8 +136,10 @@ ECO stage
 
 The ECO stage (flow/eco.tcl, commit ca07274) read the routed block's own
 extraction at both corners, repaired setup with three threshold voltage
-swaps and two pin swaps, and hold with 54 buffers, which closed all 1,686
-endpoints below its 5 ps margin on the resizer's estimates::
+swaps and two pin swaps, and hold on the resizer's estimates for the 1,686
+endpoints below its 5 ps margin. The log's RSZ-0032 line reports 54 hold
+buffers, but a later repeat of the same repair on the same routed block (a
+copy of the stage at 4 threads) grew the block by 1,485 instances::
 
     [INFO RSZ-0094] Found 3 endpoints with setup violations.
     [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
@@ -230,8 +232,8 @@ and M9 mesh took away both DRC rules and brought the drop from 10% to
 88,728 cells, detailed routing from 143 to 124 minutes, and the setup miss
 from -29.6 to -4.5 ps (the other changes of this pass ran at the same
 time, so the shares are not separated); hold now misses by 27 ps at FF on the block's own extraction, which is what
-the ECO stage was for. The ECO's repair worked (3 Vt swaps, 54 buffers for
-1,686 endpoints below 5 ps, on estimates), but its router did a full
+the ECO stage was for. The ECO's repair worked (3 Vt swaps and about 1,485
+hold buffers for 1,686 endpoints below 5 ps, on estimates), but its router did a full
 reroute: every net kept its global-route guides, so track assignment and
 the first iteration ran over the whole block, and destroying the wires of
 the new cells' neighbours as well gave it 10,483 violations to repair.
