@@ -212,3 +212,36 @@ commits 01dd099 and e0e0266.
      - 88,728
      - 14,332
      - Second full pass: make signoff from a clean checkout
+   * - third pass, global route
+     - ccb61a2
+     - global route
+     - -3.9
+     - -21
+     - -7.0 (FF)
+     - 0
+     -
+     - 85,143
+     - 13,917
+     - Third full pass: own clock trees, synthesis names, completed views
+   * - third pass, detailed route
+     - ccb61a2
+     - detailed route (RCX)
+     - -0.1
+     - -0.1
+     - -15.4 (FF)
+     - 0
+     - 0 from the router
+     - 85,143
+     - 13,917
+     - Third full pass: own clock trees, synthesis names, completed views
+   * - third pass, signed off
+     - ccb61a2
+     - GDS, whole signoff run (FAIL: slack, clocks)
+     - -0.1 (func); -82.9 (shift, rst_n)
+     - -0.1 (func)
+     - -15.4 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 85,143
+     - 13,917
+     - Third full pass: own clock trees, synthesis names, completed views

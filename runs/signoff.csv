@@ -1,16 +1,16 @@
 name,figure,value
 fhgw,bench_latency_cycles,2102
 fhgw,bench_symbol_cycles,51253
-fhgw,cell_area_um2,14332.2
+fhgw,cell_area_um2,13916.6
 fhgw,core_area_um2,63239.2
-fhgw,die_area_um2,64404.3
-fhgw,excepted_endpoints,329
-fhgw,exceptions,15
-fhgw,hold_slack_ns,-0.041347
-fhgw,max_delays_ns,10.941
+fhgw,die_area_um2,64381.8
+fhgw,excepted_endpoints,4848
+fhgw,exceptions,16
+fhgw,hold_slack_ns,-0.015416
+fhgw,max_delays_ns,0.941
 fhgw,period_ns,0.941
-fhgw,power_mw,109.194
-fhgw,setup_slack_ns,-0.004547
-fhgw,synth_cells,73174
-fhgw,timed_endpoints,69738
-fhgw,wire_length_um,521117
+fhgw,power_mw,98.611
+fhgw,setup_slack_ns,-0.082872
+fhgw,synth_cells,72863
+fhgw,timed_endpoints,69743
+fhgw,wire_length_um,515665
