@@ -54,9 +54,12 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # reaches the APB bridge's synchronizer of the core reset in the pclk
 # domain, which a tester budget against clk would hold to the bound between
 # the functional clocks. The tester sets both resets before it shifts and
-# holds them while the clocks run.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$apb 0 [get_ports presetn]
+# holds them while the clocks run. Their input delay is set against the
+# plain clocks: against a register's clock pin it would add that pin's tree
+# latency (327 ps) to the launch, which -ignore_clock_latency does not take
+# off, and the bypassed reset tree alone takes 680 ps.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
