@@ -250,7 +250,11 @@ launch; ``-ignore_clock_latency`` on the bound does not take it off. With
 the scan bypass of the reset synchronizers, rst_n reaches the registers'
 reset logic through a reset tree of 680 ps, so the path missed the 941 ps
 bound by 83 ps. The shift constraints now set the resets' input delay
-against the plain clocks.
+against the plain clocks. ``signoff run --only slack,sdc,constrained,exceptions``
+on the same finished block with them (build/signoff/shift_resets) gave
+setup in shift +244.2 ps at SS on that path, +454.2 ps at TT and +554.7 ps
+at FF, and sdc (23 of 23), constrained (19 of 19) and exceptions (3 of 3)
+passed; the other slack items were as in the whole run.
 
 The clock slew miss comes from clock gates that drive their registers
 directly. The egress entry gates by the east edge each drive 40 registers

@@ -22,8 +22,8 @@ passed and two failed, slack and clocks. The rtl, electrical and port-skew
 misses of the second pass are closed, and so are the own checks (clock
 insertion and skew, the Liberty views). Setup misses by 0.1 ps on one path
 in func, hold by 15.4 ps at FF, a shift-mode reset path by 82.9 ps (a
-constraint fault, fixed in the shift constraints after the run), and 656
-clock pins exceed the 60 ps clock slew at TT. The routed block went to
+constraint fault; with the fixed shift constraints the same block meets it
+by 244.2 ps), and 656 clock pins exceed the 60 ps clock slew at TT. The routed block went to
 sign-off without the ECO stage, whose router still walks the whole block.
 Each miss is listed with its figure in signoff/pending. Figures name the run
 and the commit that made them.
@@ -37,7 +37,7 @@ a clean clone of c7655f1 in 28 minutes.
 | Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | third pass, ccb61a2 | met |
 | Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | third pass, ccb61a2 | met |
 | Mutants, coverage | as in the specification; 90% of lines and branches | mutants and coverage checks pass | third pass, ccb61a2 | met |
-| Setup, every corner and mode | no negative slack | -0.1 ps at SS in func (1 endpoint); -82.9 ps at SS in shift on rst_n (72 endpoints), a constraint fault fixed after the run | third pass, ccb61a2 | open |
+| Setup, every corner and mode | no negative slack | -0.1 ps at SS in func (1 endpoint); in shift -82.9 ps at SS on rst_n (72 endpoints), a constraint fault, and +244.2 ps with the shift constraints' fix on the same block (slack, sdc, constrained and exceptions only) | third pass, ccb61a2; fix in the next commit | open (func) |
 | Hold, every corner and mode | no negative slack | -15.4 ps at FF (194 endpoints), -11.4 ps at TT (16), -4.8 ps at SS (2), in both modes | third pass, ccb61a2 | open |
 | Data slew and capacitance | 320 ps | electrical passes, worst 285.3 ps at SS | third pass, ccb61a2 | met |
 | Clock slew | 60 ps at a clock pin (TT) | 190.2 ps, 656 of 16,859 pins over | third pass, ccb61a2 | open |
