@@ -37,7 +37,7 @@ a clean clone of c7655f1 in 28 minutes.
 | Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | third pass, ccb61a2 | met |
 | Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | third pass, ccb61a2 | met |
 | Mutants, coverage | as in the specification; 90% of lines and branches | mutants and coverage checks pass | third pass, ccb61a2 | met |
-| Setup, every corner and mode | no negative slack | -0.1 ps at SS in func (1 endpoint); in shift -82.9 ps at SS on rst_n (72 endpoints), a constraint fault, and +244.2 ps with the shift constraints' fix on the same block (slack, sdc, constrained and exceptions only) | third pass, ccb61a2; fix in the next commit | open (func) |
+| Setup, every corner and mode | no negative slack | -0.1 ps at SS in func (1 endpoint); in shift -82.9 ps at SS on rst_n (72 endpoints), a constraint fault, and +244.2 ps with the shift constraints' fix on the same block (slack, sdc, constrained and exceptions only) | third pass, ccb61a2; fix 2f9fef3 | open (func) |
 | Hold, every corner and mode | no negative slack | -15.4 ps at FF (194 endpoints), -11.4 ps at TT (16), -4.8 ps at SS (2), in both modes | third pass, ccb61a2 | open |
 | Data slew and capacitance | 320 ps | electrical passes, worst 285.3 ps at SS | third pass, ccb61a2 | met |
 | Clock slew | 60 ps at a clock pin (TT) | 190.2 ps, 656 of 16,859 pins over | third pass, ccb61a2 | open |
