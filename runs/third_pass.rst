@@ -1,5 +1,5 @@
 Third full pass: own clock trees, synthesis names, completed views
-=================================================================
+==================================================================
 
 This run took the frozen RTL (commit 82cbd83) through every stage again,
 in an empty build folder, with the fixes that the second pass
@@ -18,7 +18,8 @@ The stages ran one after another from the working checkout with
 not as one ``make signoff`` from a clean clone. The tree stage was started
 four times: twice its scan relink stopped or its trees came out late, as
 described below, and the flow was restarted from the tree stage each time.
-Every stage's inputs are those of commit ccb61a2. Setup is at the slow
+Every stage's inputs are those of commit ccb61a2, but the ECO stage ran the
+skip path (``ECO_SKIP=1``) of flow/eco.tcl as commit 9c228aa left it. Setup is at the slow
 corner and hold at the fast corner. Every path through an SRAM rests on the
 typical-only fakeram views, so those figures are estimates.
 
