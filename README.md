@@ -29,7 +29,7 @@ Each miss is listed with its figure in signoff/pending. Figures name the run
 and the commit that made them.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
-a clean clone of c7655f1 in 28 minutes.
+a clean clone of fac6203 in 20 minutes.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
