@@ -4,10 +4,11 @@ PYTHON ?= python3
 FLOW_DIR ?= build/flow
 CARRIERS ?= 3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+# The frozen outline (README, RTL freeze)
+DIE_WIDTH ?= 201.036
+DIE_HEIGHT ?= 320.362
 FUNC_SDC ?= constraints/fhgw_func.sdc
-export FLOW_DIR CARRIERS RTL_FILES CORE_WIDTH CORE_HEIGHT FUNC_SDC
+export FLOW_DIR CARRIERS RTL_FILES DIE_WIDTH DIE_HEIGHT FUNC_SDC
 
 # Flow
 # A stage runs again only when the content of its inputs or settings changes.
@@ -32,7 +33,7 @@ synth:
 floorplan: synth
 	@$(STAGE) --name floorplan --dir $(FLOW_DIR)/floorplan $(STA_FATAL) $(SETUP_FATAL) \
 	  --inputs flow/floorplan.tcl flow/scan.tcl $(SHARED) $(FLOW_DIR)/synth/fhgw.v \
-	  --setting CORE_WIDTH=$(CORE_WIDTH) --setting CORE_HEIGHT=$(CORE_HEIGHT) \
+	  --setting DIE_WIDTH=$(DIE_WIDTH) --setting DIE_HEIGHT=$(DIE_HEIGHT) \
 	  --outputs $(FLOW_DIR)/floorplan/fhgw.odb \
 	  -- $(OPENROAD) flow/floorplan.tcl
 	@cat $(FLOW_DIR)/floorplan/floorplan.rpt

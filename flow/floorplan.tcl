@@ -19,16 +19,17 @@ check_setup -verbose
 set swapped [scan_swap]
 
 # Outline
-# The core holds cells and macros at the starting utilization with height
-# 1.6 times width. Once the outline is fixed, CORE_WIDTH and CORE_HEIGHT
-# (um) replace the computed size. The margin keeps the outer rails' vias
-# inside the die.
+# The RTL freeze fixed the die at 201.036 x 320.362 um, the outline that 53%
+# utilization at a height of 1.6 times the width gave (README, RTL freeze).
+# DIE_WIDTH and DIE_HEIGHT (um) hold it; left empty, the core is sized from
+# the utilization as before the freeze. The margin keeps the outer rails'
+# vias inside the die, and the rows fill the core on the site grid.
 set utilization 53
 set aspect 1.6
 set margin 1.08
-if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
-  set die_width [expr {$::env(CORE_WIDTH) + 2 * $margin}]
-  set die_height [expr {$::env(CORE_HEIGHT) + 2 * $margin}]
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  set die_width $::env(DIE_WIDTH)
+  set die_height $::env(DIE_HEIGHT)
   initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
