@@ -474,6 +474,67 @@ foreach inst [$block getInsts] {
   [$inst findITerm A] connect $net
   puts "feed clone [$inst getName] at [microns $x] [microns $y] chained from the pin"
 }
+# Gates without a tree
+# The builder builds no tree behind the gates on its clone of the feed: in
+# the third pass the 16 egress entry gates by the east edge each drove their
+# 41 registers, spread over 70 um, straight from an ICGx2, and those clock
+# pins saw 190 ps of slew at the typical corner against the constraints'
+# 60 ps. A gate whose own output drives more than 36 registers, or registers
+# that span more than 40 um, gets leaf buffers instead: the registers are cut
+# at the widest gaps into parts of at most 40 um, halved further down to 36,
+# and each part gets a buffer at its centre on the gate's output. The gate
+# then drives a few buffers, so its registers come earlier, not later.
+set gate_leaf_count 0
+proc gate_leaves {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list $iterm {*}[pin_centre $iterm]]
+    }
+  }
+  if {![llength $sinks]} {
+    return 0
+  }
+  lassign [spread $sinks] spread_x spread_y
+  if {[llength $sinks] <= 36 && [microns [expr {$spread_x + $spread_y}]] <= 40} {
+    return 0
+  }
+  set parts {}
+  set todo [compact_parts $sinks 40]
+  while {[llength $todo]} {
+    set part [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[llength $part] > 36} {
+      lappend todo {*}[median_split $part]
+    } else {
+      lappend parts $part
+    }
+  }
+  foreach part $parts {
+    lassign [legal_point {*}[centre $part]] x y
+    set leaf_net [add_clock_buffer clock_gate_leaf_[incr ::gate_leaf_count] $net $x $y]
+    foreach item $part {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+  puts [format "gate %s: %d registers over %.1f um, %d leaf buffers" [$gate getName] \
+    [llength $sinks] [microns [expr {$spread_x + $spread_y}]] [llength $parts]]
+  return [llength $parts]
+}
+set leafed 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $datapath_gate && [gate_leaves $inst]} {
+    incr leafed
+  }
+}
+puts "gates given leaf buffers: $leafed"
+
 set sum_x 0
 set sum_y 0
 foreach iterm $spine_loads {
@@ -510,8 +571,8 @@ proc branch_latest {pin} {
 # Gates whose own trees are deep (the PRB map rows, the slot tables, the
 # delay-line staging) end up to 100 ps after the datapath registers when fed
 # from the gate feed. They and the SRAM clock pins, which sit at the far
-# ends of the macros, each get a chain of their own from a trunk buffer at
-# the clock pin, with one buffer every 90 um along the way. A chained gate
+# ends of the macros, get chains from trunk buffers at the clock pin, with
+# one buffer every 90 um along the way. A chained gate
 # comes out about 100 ps early and takes five leaf pads, so only gates whose
 # latest register ends more than 30 ps after the datapath's mean are chained.
 set chained {}
@@ -523,33 +584,58 @@ foreach net [concat {*}[lmap root $feed_roots {tree_nets $root}]] {
   }
 }
 
+# Chained gates share chains by place
+# In the fourth pass's first tree 188 gates were chained, each on a chain
+# of its own, and the 188 chain nets that left the trunk buffers at the pin
+# crowded the routing by the west edge: nets of u_symbol_buffer there took
+# global routes of 240 to 330 um for 50 um of span, and setup on routed
+# estimates fell to -159 ps. Gates within one square of 30 um now share one
+# chain, up to 12 gates to a chain, whose last buffer drives their clock
+# pins from the square's centre. Each SRAM keeps a chain of its own.
+set squares [dict create]
+foreach pin $chained {
+  lassign [pin_centre $pin] x y
+  dict lappend squares [list [expr {int([microns $x] / 30)}] [expr {int([microns $y] / 30)}]] $pin
+}
+set gate_groups {}
+dict for {key pins} $squares {
+  for {set i 0} {$i < [llength $pins]} {incr i 12} {
+    lappend gate_groups [lrange $pins $i [expr {$i + 11}]]
+  }
+}
+
 # Trunk buffers at the pin, one for every 12 gate chains and one for the
 # SRAMs alone, keep each net's fanout small and the chains fast.
 set trunks {}
-for {set i 0} {$i < ([llength $chained] + 11) / 12} {incr i} {
+for {set i 0} {$i < ([llength $gate_groups] + 11) / 12} {incr i} {
   lappend trunks [add_clock_buffer clock_trunk_$i $root_net $pin_x $pin_row_y]
 }
+set groups {}
 set chain_roots {}
 set index 0
-foreach pin $chained {
+foreach group $gate_groups {
+  lappend groups $group
   lappend chain_roots [lindex $trunks [expr {$index / 12}]]
   incr index
 }
 set sram_trunk [add_clock_buffer clock_trunk_sram $root_net $pin_x $pin_row_y]
 foreach pin $sram_clocks {
-  lappend chained $pin
+  lappend groups [list $pin]
   lappend chain_roots $sram_trunk
 }
 estimate_parasitics -placement
 
 set chain 0
-foreach pin $chained trunk_net $chain_roots {
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+foreach group $groups trunk_net $chain_roots {
+  set pin [lindex $group 0]
   if {[[[$pin getInst] getMaster] isBlock]} {
     # Outside the macro's keep-out, beside its clock pin
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set x [expr {$x + ([$box xMin] <= [[[$pin getInst] getBBox] xMin] ? -[dbu 3] : [dbu 3])}]
+  } else {
+    lassign [legal_point {*}[centre [lmap member $group {list $member {*}[pin_centre $member]}]]] x y
   }
   set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_row_y)}]]
   set route [expr {max(1, int(ceil($distance / 90.0)))}]
@@ -559,11 +645,13 @@ foreach pin $chained trunk_net $chain_roots {
     set point [legal_point [expr {$pin_x + ($x - $pin_x) * $i / $route}] [expr {$pin_row_y + ($y - $pin_row_y) * $i / $route}]]
     set net [add_clock_buffer clock_chain_${chain}_$i $net {*}$point]
   }
-  $pin disconnect
-  $pin connect $net
+  foreach member $group {
+    $member disconnect
+    $member connect $net
+  }
 }
 estimate_parasitics -placement
-puts "clock chains: [llength $chained]"
+puts "clock chains: $chain, for [llength $chained] gates and [llength $sram_clocks] SRAMs"
 foreach pin $sram_clocks {
   puts [format "%s clock at %.1f ps, target %.1f ps" [[$pin getInst] getName] [arrival $pin] $clk_target]
 }
@@ -731,22 +819,53 @@ set pad_count 0
 # inputs come straight from registers. The read data, 218 ps after the clock,
 # gets the lead back. The lead counts in the tree's 80 ps of skew.
 set sram_lead 30
+#
+# A pad may not carry a leaf's latest register past pad_cap: in the fourth
+# pass's first tree, one pad sent a datapath leaf whose registers spread
+# over 40 um from below the target to 353.7 ps, past the 350 ps insertion
+# limit, while the latest unpadded leaves ended at 334 ps. Such a pad is
+# taken out again once the tree is timed, and its leaf is left as it was.
+set pad_cap 340
+set pad_refused [dict create]
 proc pad {root target margin} {
-  set padded 0
+  set padded {}
   foreach leaf [leaves $root] {
     lassign $leaf input sinks
+    set key [[$input getInst] getName]
+    if {[dict exists $::pad_refused $key]} continue
     set wanted $target
     if {[[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
       set wanted [expr {$target - $::sram_lead}]
     }
     if {[mean_arrival $sinks] >= $wanted - $margin} continue
     lassign [[$input getInst] getLocation] x y
-    set net [add_clock_buffer clock_pad_[incr ::pad_count] [$input getNet] $x $y]
+    set above [$input getNet]
+    set name clock_pad_[incr ::pad_count]
+    set net [add_clock_buffer $name $above $x $y]
     $input disconnect
     $input connect $net
-    incr padded
+    lappend padded [list $input $name $above $sinks]
   }
   return $padded
+}
+
+# Pads that overshoot come out, once the tree is timed with them.
+proc unpad {padded} {
+  set removed 0
+  foreach entry $padded {
+    lassign $entry input name above sinks
+    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]]
+    if {$latest <= $::pad_cap} continue
+    set pad [$::block findInst $name]
+    set net [$::block findNet $name]
+    $input disconnect
+    $input connect $above
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    dict set ::pad_refused [[$input getInst] getName] 1
+    incr removed
+  }
+  return $removed
 }
 
 foreach root [list $clock_net $pclk_net] {
@@ -763,8 +882,12 @@ foreach root [list $clock_net $pclk_net] {
   for {set pass 1} {$pass <= 10} {incr pass} {
     set padded [pad $root $target 10]
     estimate_parasitics -placement
-    puts "  pass $pass: $padded leaves padded"
-    if {!$padded} break
+    set removed [unpad $padded]
+    if {$removed} {
+      estimate_parasitics -placement
+    }
+    puts "  pass $pass: [llength $padded] leaves padded, $removed pads taken out past $pad_cap ps"
+    if {[llength $padded] == $removed} break
   }
 }
 foreach root [list $clock_net $pclk_net] {

@@ -31,12 +31,24 @@ write_stage_report $stage_dir routed_estimate
 # enable and test mode freed as after the tree. The repaired block is then
 # routed again from scratch, since the incremental router stopped on
 # GRT-0228.
+#
+# Both repairs aim past zero. The third pass's routed block lost up to 8 ps
+# of hold and gained up to 4 ps of setup against global route, and its hold
+# at global route was up to 12 ps short of the placement estimate that the
+# repair had met with 5 ps to spare: 194 endpoints then missed hold at the
+# fast corner by up to 15.4 ps, and 947 had less than 5 ps. A hold repair
+# on routed estimates, tried on that pass's block, had not finished its
+# first pass of 4,799 endpoints after 24 minutes. So hold is repaired here
+# to 10 ps on placement estimates, and the ECO stage repairs what the routed
+# block's extraction still shows.
+set route_setup_margin 5
+set route_hold_margin 10
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
