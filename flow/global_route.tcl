@@ -57,6 +57,40 @@ global_connect
 global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $stage_dir/congestion_repaired.rpt
 
+# Last repair on routed estimates
+# After the repairs above, few endpoints miss on routed estimates (153 for
+# hold in a trial on this pass's block), and the resizer mends them on the
+# global routes in about two minutes, where the same repair before the
+# placement-estimate pass had not finished 4,799 endpoints in 24 minutes.
+# A second global route from scratch would move the routes again: in that
+# trial it read -39.1 ps of setup where the stage had read -7.5 ps. So the
+# changed nets are rerouted incrementally around the legalization, as the
+# resizer leaves them.
+estimate_parasitics -global_routing
+write_stage_report $stage_dir before_final_repair
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 4 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental -allow_congestion
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -allow_congestion
+
+# The legalization and the incremental route took setup back: in this pass
+# the last repair met 5.2 ps and the rerouted block read -50.1 ps, on nets
+# of u_symbol_buffer by the west edge whose global routes run two to three
+# times their span. Threshold-voltage swaps, which move nothing, repair it.
+# The resizer's worst-slack cache can go stale across swaps (it read
+# -1,077.5 ps where the paths showed +9.0 ps in a trial), so timing is
+# brought up to date in full before the figures are read.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -sequence "vt_swap"
+sta::find_timing_cmd 1
+
 estimate_parasitics -global_routing
 write_stage_report $stage_dir global_route
 
