@@ -4,6 +4,9 @@ BACKEND = flow/setup.tcl flow/backend.tcl $(FUNC_SDC)
 # ECO_SKIP=1 passes the routed block to finishing without the ECO stage's repair.
 ECO_SKIP ?= 0
 export ECO_SKIP
+# ECO_ROUTE=0 keeps the threshold-voltage swaps and runs no rerouting repair.
+ECO_ROUTE ?= 1
+export ECO_ROUTE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: cts global-route detail-route eco finish gds backend picture
@@ -30,7 +33,7 @@ detail-route: global-route
 	@cat $(FLOW_DIR)/detail_route/detail_route.rpt
 
 eco: detail-route
-	@$(STAGE) --name eco --dir $(FLOW_DIR)/eco $(STA_FATAL) --setting ECO_SKIP=$(ECO_SKIP) \
+	@$(STAGE) --name eco --dir $(FLOW_DIR)/eco $(STA_FATAL) --setting ECO_SKIP=$(ECO_SKIP) --setting ECO_ROUTE=$(ECO_ROUTE) \
 	  --inputs flow/eco.tcl $(BACKEND) $(FLOW_DIR)/detail_route/fhgw.odb $(FLOW_DIR)/detail_route/fhgw.spef \
 	  --outputs $(FLOW_DIR)/eco/fhgw.odb \
 	  -- $(OPENROAD) flow/eco.tcl

@@ -51,6 +51,120 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
   keep_routed_block "" {cells_added 0 nets_rerouted 0 router_violations 0}
 }
 
+# Threshold-voltage ECO
+# A cell's SLVT, LVT and RVT flavours share one layout but for the threshold
+# implant, so a swap between them leaves every wire as routed. Setup misses
+# are first repaired by such swaps alone. Then, for each endpoint that
+# misses hold at the fast corner by less than vt_hold_target, the cells that
+# drive its path (the launching register included, the capturing one not)
+# are swapped one at a time to the next slower flavour, SLVT to LVT and LVT
+# to RVT, until the endpoint meets it. A swap stands only while the setup
+# slack through the cell's output stays at least vt_setup_margin at every
+# corner; otherwise it is undone. Clock-tree cells are left alone. Timing is
+# in functional mode, where the scan inputs' hold checks are timed as well.
+set vt_hold_target 2
+set vt_setup_margin 10
+proc slower_flavour {master} {
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
+}
+proc vt_hold_swaps {} {
+  set swaps 0
+  set refused 0
+  set tried [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner fast -slack_max $::vt_hold_target \
+                -group_path_count 20000 -endpoint_path_count 1]
+    # Path objects do not outlive a change to the netlist, so the paths
+    # are read out in full before the first swap.
+    set misses {}
+    foreach end $ends {
+      set drivers {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend drivers [get_full_name $pin]
+        }
+      }
+      lappend misses [list [get_full_name [get_property $end endpoint]] $drivers]
+    }
+    set count [llength $ends]
+    unset ends
+    set round_swaps 0
+    foreach miss $misses {
+      lassign $miss endpoint drivers
+      foreach driver $drivers {
+        if {[get_property [get_pins $endpoint] slack_min] >= $::vt_hold_target} break
+        set inst [get_cells -of_objects [get_pins $driver]]
+        set name [get_full_name $inst]
+        set master [get_property $inst ref_name]
+        if {[dict exists $tried $name,$master]} continue
+        dict set tried $name,$master 1
+        if {$master eq $::clock_buffer || [string match ICG* $master]} continue
+        set slower [slower_flavour $master]
+        if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
+        replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+        if {[get_property [get_pins $driver] slack_max] < $::vt_setup_margin} {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          incr refused
+          continue
+        }
+        incr swaps
+        incr round_swaps
+      }
+    }
+    puts "vt eco round $round: $count endpoints under $::vt_hold_target ps, $round_swaps swaps"
+    if {!$round_swaps} break
+  }
+  return [list $swaps $refused]
+}
+# The global router follows every change from here, as the resizer's swaps
+# report to it, and the extraction stands for the parasitics.
+global_route -start_incremental -allow_congestion
+est::set_parasitics_src detailed_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap"
+lassign [vt_hold_swaps] vt_swaps vt_refused
+# The worst-slack cache can go stale across swaps (it read -1,077.5 ps
+# where the paths showed +9.0 ps in a trial on the third pass's block), so
+# timing is brought up to date in full before the figures are read.
+sta::find_timing_cmd 1
+set setup_vt [sta::worst_slack -max -corner slow]
+set hold_vt [sta::worst_slack -min -corner fast]
+set slew_vt [sta::max_slew_violation_count]
+puts [format "vt eco: %d hold swaps, %d undone for setup; setup %.1f ps, hold %.1f ps, %d slew misses" \
+        $vt_swaps $vt_refused $setup_vt $hold_vt $slew_vt]
+# The swapped block is kept when it meets timing, or when ECO_ROUTE=0 asks
+# for no rerouting; the report then names what still misses.
+set vt_closed [expr {$setup_vt >= 0 && $hold_vt >= 0 && $slew_vt == 0}]
+set no_reroute [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"}]
+if {$vt_closed || $no_reroute} {
+  global_route -end_incremental -allow_congestion
+  save_stage eco
+  extract_corners $stage_dir/fhgw.spef
+  write_stage_report $stage_dir eco
+  set handle [open $stage_dir/eco.rpt a]
+  puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
+  puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
+  puts $handle "vt_hold_swaps $vt_swaps"
+  puts $handle "vt_swaps_undone $vt_refused"
+  puts $handle "cells_added 0"
+  puts $handle "nets_rerouted 0"
+  puts $handle "router_violations 0"
+  puts $handle "eco_applied 1"
+  if {!$vt_closed} {
+    puts $handle [format "eco_failure misses remain after the threshold-voltage swaps (setup %.1f ps, hold %.1f ps, %d slew), and ECO_ROUTE=0 ran no rerouting repair" \
+                    $setup_vt $hold_vt $slew_vt]
+  }
+  close $handle
+  puts [exec cat $stage_dir/eco.rpt]
+  exit 0
+}
+
 # Cells as they stand: master, place and the net on each pin
 proc cell_state {inst} {
   set pins {}
@@ -68,7 +182,7 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# The global router follows the changes from here. The resizer estimates
+# The global router has followed the changes since the swaps. The resizer estimates
 # the nets that it changes and reads the rest from the extraction.
 # repair_design buffers on Steiner estimates, since a buffer tree built from
 # the loaded global routes failed on u_expander/_01528_ (RSZ-0074). The
@@ -76,7 +190,6 @@ foreach inst [$block getInsts] {
 # itself on a fully routed block: once repair_design has added nets the
 # block no longer counts as routed, and a trial left on wire load models
 # inserted 1,669 hold buffers, against 1,485 on global route estimates.
-global_route -start_incremental -allow_congestion
 est::set_parasitics_src placement
 repair_design
 est::set_parasitics_src detailed_routing
