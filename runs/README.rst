@@ -245,3 +245,14 @@ commits 01dd099 and e0e0266.
      - 85,143
      - 13,917
      - Third full pass: own clock trees, synthesis names, completed views
+   * - fourth pass, global route
+     - 657556e
+     - global route
+     - +5.2
+     - 0
+     - +1.1 (FF)
+     - 0
+     -
+     - 88,458
+     - 14,261
+     - Fourth full pass: frozen outline, shared clock chains, repair on routed estimates

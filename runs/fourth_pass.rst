@@ -1,0 +1,132 @@
+Fourth full pass: frozen outline, shared clock chains, repair on routed estimates
+================================================================================
+
+This run took the frozen RTL (commit 82cbd83) through every stage again,
+from the floorplan on, in a new build folder, with the fixes that the third
+pass (runs/third_pass.rst) called for and the ones that this run's own
+stages showed:
+
+* the die is held at the frozen outline, 201.036 x 320.362 um (commit
+  5fc5a8c);
+* chained clock gates share chains by place, a leaf pad that overshoots is
+  taken out, and a gate that the tree builder leaves without a tree gets
+  leaf buffers (commit d08b28c);
+* the global-route stage repairs to margins, then once more on routed
+  estimates, and repairs the setup that its incremental reroute takes back
+  with threshold-voltage swaps (commits d08b28c and 657556e);
+* the ECO stage repairs by threshold-voltage swaps first, which leave every
+  wire as routed (commit 292acdd).
+
+The stages ran one after another from the working checkout with ``make``
+targets, not as one ``make signoff`` from a clean clone. Synthesis was
+reused from the third pass, whose inputs are unchanged. The tree stage ran
+twice and the global-route stage three times, as described below; each
+later stage started from the stage before it. Setup is at the slow corner
+and hold at the fast corner. Every path through an SRAM rests on the
+typical-only fakeram views, so those figures are estimates.
+
+Floorplan and placement
+-----------------------
+
+``DIE_WIDTH`` and ``DIE_HEIGHT`` now give the die, with the core 1.08 um
+inside it and the rows on the site grid: the core is 198.828 x 318.060 um
+as before, and the die 201.036 x 320.362 um, the frozen outline. From
+build/flow/floorplan/floorplan.rpt and build/flow/place/place.rpt::
+
+    utilization_pct 53.02            (floorplan)
+    setup_wns_ps -28.1               (placement)
+    cells 72059
+    utilization_pct 53.59
+
+Clock tree
+----------
+
+The third pass's clock-slew miss came from the 16 egress entry gates, each
+driving its 41 registers straight from an ICGx2 over 70 um. The tree
+builder had cloned the gate feed and built no tree behind the gates on the
+clone. In this run's placement it made no clone and built trees behind all
+238 gates, so the new guard, leaf buffers under any gate whose own output
+drives more than 36 registers or spans more than 40 um, found nothing to do
+(``gates given leaf buffers: 0``). It stays for placements where the clone
+comes back.
+
+The first tree of this run showed two faults:
+
+* One leaf pad sent a datapath leaf, whose registers spread over 40 um,
+  from below the target to 353.7 ps, past the 350 ps insertion limit, while
+  the latest unpadded leaves ended at 334 ps. A pad that carries its leaf's
+  latest register past 340 ps is now taken out again and the leaf left as
+  it was. One pad was taken out in this run.
+* With no clone, more gates ended late on the feed, and 188 gates were
+  chained from the pin, each on a chain of its own. The 188 chain nets left
+  the trunk buffers at the west edge and crowded the routing there: nets of
+  u_symbol_buffer by the edge took global routes of 240 to 330 um for 50 um
+  of span, with cells of 200 ps and slews of 928 ps, and setup on routed
+  estimates fell to -158.7 ps (-365.1 ps after the stage's repair). Gates
+  within one square of 30 um now share a chain, up to 12 to a chain, whose
+  last buffer drives them from the square's centre: 32 chains for 181 gates,
+  and 7 for the SRAMs.
+
+From the second tree's log::
+
+    clock_datapath tree: 9193 sinks, 8 halvings, 361 buffers
+    clock_free tree: 1273 sinks, 6 halvings, 123 buffers
+    gates given leaf buffers: 0
+    clock chains: 32, for 181 gates and 7 SRAMs
+    leaf padding of clk: 16691 sinks from 168.7 to 325.5 ps, target 307.9 ps
+      pass 1: 886 leaves padded, 1 pads taken out past 340 ps
+    after padding clk: 16691 sinks in leaves from 271.4 to 325.5 ps, 5% at 299.4, 95% at 316.7
+    after padding pclk: 171 sinks in leaves from 314.3 to 334.1 ps, 5% at 316.3, 95% at 332.8
+    [INFO RSZ-0046] Found 5366 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7469 hold buffers.
+
+These are placement estimates at SS without derates. The latest clk leaf
+is 21.6 ps earlier than the third pass's (347.1 ps). After the stage's
+repair, setup is +2.0 ps and hold +1.7 ps, at 84,491 cells and 56.16%
+utilization.
+
+Global route
+------------
+
+The stage repairs in three steps, each on the block as the step before
+left it:
+
+1. On the first global route's estimates, ``repair_design`` and setup to a
+   5 ps margin; then hold to a 10 ps margin on placement estimates, with
+   the scan enable and test mode freed; then legalization and a second
+   global route from scratch. Hold on routed estimates then read -16.6 ps
+   (-355.7 ps in all), almost all of it on scan inputs between
+   u_symbol_buffer's scale entries, whose gates sit on different chains.
+2. Setup to 5 ps and hold to 4 ps on the second route's estimates. Few
+   endpoints miss there (129 for hold, 119 buffers), and the repair took
+   about two minutes; in a trial on the first tree, the same repair over
+   4,799 endpoints had not finished its first pass after 24 minutes. The
+   changed nets are then rerouted incrementally around the legalization,
+   since a third route from scratch moves the routes again (a trial read
+   -39.1 ps of setup where the stage had read -7.5 ps).
+3. The incremental reroute took setup from +5.2 to -50.1 ps, on the same
+   u_symbol_buffer nets by the west edge, whose routes still run two to
+   three times their span. Threshold-voltage swaps alone, which move no
+   cell, took it back to +5.2 ps with five cells.
+
+The resizer's worst-slack cache read -1,077.5 ps after a series of swaps in
+a trial of the ECO stage, where every reported path and a full update gave
++9.0 ps; both stages now update timing in full before they read it.
+
+From build/flow/global_route/global_route.rpt::
+
+    setup_wns_ps 5.2
+    setup_tns_ps 0.0
+    hold_wns_ps 1.1
+    hold_tns_ps 0.0
+    cells 88458
+    utilization_pct 56.62
+    congested_gcells 0
+
+The third pass stood at -3.9 ps of setup and -7.0 ps of hold here.
+
+Detailed route and later stages
+-------------------------------
+
+This record covers the stages through global route; the detailed route of
+this block was still running when it was written.
