@@ -13,23 +13,33 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-The RTL is frozen. The third full pass (run third-pass in runs/) built every
-stage again in an empty build folder, stage by stage from the working
-checkout rather than as one `make signoff` from a clean clone, to GDS, the
-hand-off views, a whole `signoff run` in both modes and the own checks. The
-block is **not signed off**: the run ended in SIGNOFF FAIL with 26 checks
-passed and two failed, slack and clocks. The rtl, electrical and port-skew
-misses of the second pass are closed, and so are the own checks (clock
-insertion and skew, the Liberty views). Setup misses by 0.1 ps on one path
-in func, hold by 15.4 ps at FF, a shift-mode reset path by 82.9 ps (a
-constraint fault; with the fixed shift constraints the same block meets it
-by 244.2 ps), and 656 clock pins exceed the 60 ps clock slew at TT. The routed block went to
-sign-off without the ECO stage, whose router still walks the whole block.
-Each miss is listed with its figure in signoff/pending. Figures name the run
-and the commit that made them.
+The RTL is frozen. The last whole sign-off run is the third full pass's
+(run third-pass in runs/), which built every stage in an empty build folder,
+stage by stage from the working checkout rather than as one `make signoff`
+from a clean clone, to GDS, the hand-off views, a whole `signoff run` in
+both modes and the own checks. The block is **not signed off**: that run
+ended in SIGNOFF FAIL with 26 checks passed and two failed, slack and
+clocks. Setup missed by 0.1 ps on one path in func, hold by 15.4 ps at FF,
+a shift-mode reset path by 82.9 ps (a constraint fault; with the fixed
+shift constraints the same block meets it by 244.2 ps), and 656 clock pins
+exceeded the 60 ps clock slew at TT. Each miss is listed with its figure in
+signoff/pending. Figures name the run and the commit that made them.
+
+The fourth full pass (runs/fourth_pass.rst) holds the die at the frozen
+outline and carries the fixes for those misses: chained clock gates share
+chains by place, leaf pads are capped, gates without a tree get leaf
+buffers, and the global-route stage repairs once more on routed estimates
+and mends the setup that its reroute takes back by threshold-voltage swaps.
+It reached global route at +5.2 ps of setup and +1.1 ps of hold on routed
+estimates (third pass: -3.9 ps and -7.0 ps), with no congested cell; its
+detailed route, the ECO stage's new threshold-voltage swaps on a routed
+block of this pass, and its sign-off run are not yet recorded. On the third
+pass's routed block, the swaps took hold at FF from -15.4 to -11.9 ps and
+setup from -0.1 to +9.0 ps without changing a wire (a trial of flow/eco.tcl,
+not a sign-off run).
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
-a clean clone of fac6203 in 20 minutes.
+a clean clone of 5fc5a8c (the frozen outline) in about 17 minutes.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -43,7 +53,7 @@ a clean clone of fac6203 in 20 minutes.
 | Clock slew | 60 ps at a clock pin (TT) | 190.2 ps, 656 of 16,859 pins over | third pass, ccb61a2 | open |
 | Port skew | 47 ps (5% of the period) | 22.6 ps at SS, 0 of 190 clk port registers over | third pass, ccb61a2 | met |
 | Cells | about 50,000 (corrected to 73,000 in the specification) | 72,863 after synthesis, 85,143 routed | third pass, ccb61a2 | over the statement of work |
-| Outline | 1:1.6 at 53% utilization | 53.02% at the floorplan; die 201.001 x 320.306 um against the frozen 201.036 x 320.362 um, since the outline is still computed from the utilization | third pass, ccb61a2 | open (outline to be pinned) |
+| Outline | 1:1.6 at 53% utilization | 53.02% at the floorplan; die 201.036 x 320.362 um, the frozen outline, held by `DIE_WIDTH` and `DIE_HEIGHT` | fourth pass, 5fc5a8c (floorplan) | met |
 | Routing and DRC | M1 to M7, no violations | router 0; signoff routing and drc pass | third pass, ccb61a2 | met |
 | LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | third pass, ccb61a2 | met |
 | Static IR drop | 3% per rail | 2.19% VDD, 1.87% VSS at 98.6 mW (estimate) | third pass, ccb61a2 | met |
