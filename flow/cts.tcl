@@ -626,6 +626,7 @@ foreach pin $sram_clocks {
 estimate_parasitics -placement
 
 set chain 0
+set gate_chain_ends [dict create]
 foreach group $groups trunk_net $chain_roots {
   set pin [lindex $group 0]
   if {[[[$pin getInst] getMaster] isBlock]} {
@@ -648,6 +649,9 @@ foreach group $groups trunk_net $chain_roots {
   foreach member $group {
     $member disconnect
     $member connect $net
+  }
+  if {![[[$pin getInst] getMaster] isBlock]} {
+    dict set gate_chain_ends $chain $net
   }
 }
 estimate_parasitics -placement
@@ -868,6 +872,76 @@ proc unpad {padded} {
   return $removed
 }
 
+# Chain pads
+# The gates chained from the pin come out early, and in the fourth pass each
+# of their leaves then took up to six pads of its own. By the west edge,
+# where u_symbol_buffer's scale-entry gates sit near the pin, that put 1,313
+# clock buffers, 1,552 hold buffers and 1,411 flops in a strip of 20 x 70 um
+# (81% of it covered by cells), and the global routes of the logic there ran
+# two to three times their span. A chain whose registers' mean arrival is
+# more than 35 ps ahead of the target is now padded at its end, where one
+# pad serves up to 12 gates and all their leaves; the leaves are padded
+# after that for what is left. A chain pad that carries a register below it
+# past pad_cap is taken out again, as a leaf pad is.
+proc sinks_below {net} {
+  set sinks {}
+  foreach tree_net [clock_nets $net] {
+    foreach iterm [$tree_net getITerms] {
+      if {[$iterm isInputSignal] && [is_sink $iterm]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+set chain_pads_refused [dict create]
+proc pad_chains {target} {
+  set padded 0
+  set removed 0
+  set added {}
+  dict for {chain net} $::gate_chain_ends {
+    if {[dict exists $::chain_pads_refused $chain]} continue
+    set sinks [sinks_below $net]
+    if {![llength $sinks] || [mean_arrival $sinks] >= $target - 35} continue
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    set name clock_pad_[incr ::pad_count]
+    set pad_net [add_clock_buffer $name $net $x $y]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $pad_net
+    }
+    dict set ::gate_chain_ends $chain $pad_net
+    lappend added [list $chain $name $net $loads $sinks]
+    incr padded
+  }
+  estimate_parasitics -placement
+  foreach entry $added {
+    lassign $entry chain name above loads sinks
+    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]]
+    if {$latest <= $::pad_cap} continue
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $above
+    }
+    odb::dbInst_destroy [$::block findInst $name]
+    odb::dbNet_destroy [$::block findNet $name]
+    dict set ::gate_chain_ends $chain $above
+    dict set ::chain_pads_refused $chain 1
+    incr removed
+  }
+  if {$removed} {
+    estimate_parasitics -placement
+  }
+  return [list $padded $removed]
+}
+
 foreach root [list $clock_net $pclk_net] {
   estimate_parasitics -placement
   set arrivals {}
@@ -879,6 +953,13 @@ foreach root [list $clock_net $pclk_net] {
   set target [percentile $arrivals 0.95]
   puts [format "leaf padding of %s: %d sinks from %.1f to %.1f ps, target %.1f ps" [$root getName] \
     [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+  if {$root eq $clock_net} {
+    for {set pass 1} {$pass <= 8} {incr pass} {
+      lassign [pad_chains $target] padded removed
+      puts "  chain pass $pass: $padded chains padded, $removed pads taken out past $pad_cap ps"
+      if {$padded == $removed} break
+    }
+  }
   for {set pass 1} {$pass <= 10} {incr pass} {
     set padded [pad $root $target 10]
     estimate_parasitics -placement

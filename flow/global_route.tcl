@@ -39,10 +39,12 @@ write_stage_report $stage_dir routed_estimate
 # fast corner by up to 15.4 ps, and 947 had less than 5 ps. A hold repair
 # on routed estimates, tried on that pass's block, had not finished its
 # first pass of 4,799 endpoints after 24 minutes. So hold is repaired here
-# to 10 ps on placement estimates, and the ECO stage repairs what the routed
-# block's extraction still shows.
+# on placement estimates first, and then once more on routed estimates
+# below. The margin here is 5 ps: at 10 ps, in the fourth pass, this step
+# added 3,792 buffers where the routed-estimate step after it needed only
+# 119, and the router did not converge on the crowded block.
 set route_setup_margin 5
-set route_hold_margin 10
+set route_hold_margin 5
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 estimate_parasitics -placement
