@@ -256,3 +256,25 @@ commits 01dd099 and e0e0266.
      - 88,458
      - 14,261
      - Fourth full pass: frozen outline, shared clock chains, repair on routed estimates
+   * - fourth pass, detailed route
+     - 657556e
+     - detailed route, stopped in iteration 8 (20 violations left)
+     -
+     -
+     -
+     - 0
+     - 24 after iteration 7
+     - 88,458
+     - 14,261
+     - Fourth full pass: frozen outline, shared clock chains, repair on routed estimates
+   * - chain pads, trial
+     - 1327d10
+     - global route
+     - +5.1
+     - 0
+     - +3.8 (FF)
+     - 0
+     -
+     - 83,251
+     - 13,644
+     - Fourth full pass: frozen outline, shared clock chains, repair on routed estimates (Trial at global route)

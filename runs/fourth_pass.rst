@@ -21,7 +21,9 @@ The stages ran one after another from the working checkout with ``make``
 targets, not as one ``make signoff`` from a clean clone. Synthesis was
 reused from the third pass, whose inputs are unchanged. The tree stage ran
 twice and the global-route stage three times, as described below; each
-later stage started from the stage before it. Setup is at the slow corner
+later stage started from the stage before it. A first detailed route, on
+the second global-route result, was stopped after ten minutes when the
+global-route stage changed. Setup is at the slow corner
 and hold at the fast corner. Every path through an SRAM rests on the
 typical-only fakeram views, so those figures are estimates.
 
@@ -125,8 +127,154 @@ From build/flow/global_route/global_route.rpt::
 
 The third pass stood at -3.9 ps of setup and -7.0 ps of hold here.
 
-Detailed route and later stages
--------------------------------
+Detailed route
+--------------
 
-This record covers the stages through global route; the detailed route of
-this block was still running when it was written.
+The router ran at 8 threads from the global-route checkpoint of commit
+657556e. Violations after each iteration, with its time, against the third
+pass's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - This pass
+     - Minutes
+     - Third pass
+   * - 0
+     - 27,941
+     - 37
+     - 24,248
+   * - 1
+     - 4,763
+     - 50
+     - 3,356
+   * - 2
+     - 3,590
+     - 38
+     - 2,258
+   * - 3
+     - 388
+     - 24
+     - 123
+   * - 4
+     - 119
+     - 16
+     - 7
+   * - 5
+     - 31
+     - 13
+     - 0 (end)
+   * - 6
+     - 24
+     - 19
+     -
+   * - 7
+     - 24
+     - 19
+     -
+   * - 8
+     - 20 at 70% of the iteration
+     - 27 so far
+     -
+
+After iteration 6 the violations were metal spacing on M3 (7) and M4 (3),
+end-of-line keep-out on M4 (3), rechecks on M2 and M3 (6), cut spacing on
+V3 and V4 (3), one end-of-line on M4 and one short on M5. From iteration 5
+on, each iteration ran on one thread for most of its time (19 minutes of CPU
+in 19 minutes for iterations 6 and 7). The route was not converging inside
+the session, so it was stopped in its eighth iteration, after about four
+hours. No routed database was written, so this pass has no ECO, finishing,
+GDS, views or sign-off run, and the last whole sign-off run stays the third
+pass's.
+
+Diagnosis
+---------
+
+The pass closed what it set out to close up to global route: the frozen
+outline holds, the clock tree's latest leaf is 21.6 ps earlier than before
+on placement estimates, and setup and hold are met on routed estimates
+(+5.2 ps and +1.1 ps) with no congested cell. Whether the clock-slew and
+hold misses of the third pass are closed on a routed block is not known.
+
+The routing got harder. This block has 88,458 cells against 85,143, and
+56.62% utilization against 56.08%, and one strip is far fuller than the
+rest. Counted on the global-route checkpoint, the cells that lie wholly in
+the strip x = 1 to 21 um, y = 110 to 180 um by the west edge, beside the
+clock pin, cover 81.2% of it (the block: 56.6%): 1,313 clock buffers,
+1,552 hold buffers, 2,690 cells of u_symbol_buffer (1,411 flops among
+them) and 23 port buffers. The clock buffers are leaf pads. The scale-entry
+gates of u_symbol_buffer sit near the pin and are chained from it, so they
+come out early, and each of their leaves then took up to six BUFx12 pads
+of its own. Of the nets that span more than 10 um, the most detoured (global
+routes over twice the span plus 20 um) gather in that strip. Where the
+router's last violations stood is not known, since it writes its report
+only at the end; the strip is the first suspect, not checked.
+
+Two more causes add cells everywhere. The 10 ps hold margin on placement
+estimates at global route added 3,792 buffers, where the third pass's 5 ps
+margin added 149, and the repair on routed estimates that now follows it
+needed only 119 more.
+
+Trial at global route
+---------------------
+
+Both causes were changed in commit 1327d10 and judged at global route, on
+this pass's placement (build folder of the trial, not a full pass):
+
+* A chain whose registers' mean arrival is more than 35 ps ahead of the
+  target is padded at its end, where one pad serves up to 12 gates and all
+  their leaves, before the leaves are padded: 82 chain pads, and 1,198 leaf
+  pads against 2,762.
+* The placement-estimate hold margin at global route is 5 ps again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route checkpoint
+     - This pass (657556e)
+     - Trial (1327d10)
+   * - Setup, routed estimates (ps)
+     - +5.2
+     - +5.1
+   * - Hold at FF, routed estimates (ps)
+     - +1.1
+     - +3.8
+   * - Hold buffers at the tree stage
+     - 7,469
+     - 6,709
+   * - Hold buffers at global route (placement, routed estimates)
+     - 3,792 and 119
+     - 308 and 663
+   * - Cells
+     - 88,458
+     - 83,251
+   * - Utilization
+     - 56.62%
+     - 55.65%
+   * - West strip: covered, clock buffers, hold buffers
+     - 81.2%, 1,313, 1,552
+     - 68.2%, 596, 1,287
+   * - Nets over 10 um detoured
+     - 1,184 of 10,248
+     - 1,118 of 9,184
+   * - Congested cells
+     - 0
+     - 0
+
+The clock tree's leaves span the same 271.4 to 325.5 ps on placement
+estimates. The strip is still the fullest part of the block.
+
+Next fixes
+----------
+
+1. The detailed route, ECO, finishing, views and a whole sign-off run of
+   the trial's block (commit 1327d10), started early in a session, since
+   the route alone takes two to four hours.
+2. Room in the west strip if the router's last violations stand there:
+   the port buffers, the trunk and root buffers of both clocks and the
+   chains leave from there beside u_symbol_buffer's scale entries; a soft
+   placement blockage or cell padding there, judged at global route.
+3. A bound on the router's iterations, with the routed database saved and
+   the remaining violations reported by location, so that a slow tail does
+   not cost the whole run.

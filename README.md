@@ -31,12 +31,19 @@ chains by place, leaf pads are capped, gates without a tree get leaf
 buffers, and the global-route stage repairs once more on routed estimates
 and mends the setup that its reroute takes back by threshold-voltage swaps.
 It reached global route at +5.2 ps of setup and +1.1 ps of hold on routed
-estimates (third pass: -3.9 ps and -7.0 ps), with no congested cell; its
-detailed route, the ECO stage's new threshold-voltage swaps on a routed
-block of this pass, and its sign-off run are not yet recorded. On the third
-pass's routed block, the swaps took hold at FF from -15.4 to -11.9 ps and
-setup from -0.1 to +9.0 ps without changing a wire (a trial of flow/eco.tcl,
-not a sign-off run).
+estimates (third pass: -3.9 ps and -7.0 ps), with no congested cell, but
+its detailed route did not converge: 24 violations were left after seven
+iterations and 20 during the eighth, when it was stopped after about four
+hours, so that pass has no routed block and no sign-off run. Its cells
+crowded a strip by the west edge (81% covered, with 1,313 clock pads and
+1,552 hold buffers). Commit 1327d10 pads the chains at their ends instead
+of each leaf and lowers the first hold margin at global route; judged at
+global route on the same placement, it met +5.1 ps of setup and +3.8 ps of
+hold with 83,251 cells (88,458 before) and the strip 68% covered. Its
+detailed route and sign-off run are the next step. The ECO stage now
+repairs by threshold-voltage swaps first, which change no wire; on the
+third pass's routed block they took hold at FF from -15.4 to -11.9 ps and
+setup from -0.1 to +9.0 ps (a trial of flow/eco.tcl, not a sign-off run).
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
 a clean clone of 5fc5a8c (the frozen outline) in about 17 minutes.
