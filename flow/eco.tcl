@@ -123,11 +123,75 @@ proc vt_hold_swaps {} {
   }
   return [list $swaps $refused]
 }
-# The global router follows every change from here, as the resizer's swaps
-# report to it, and the extraction stands for the parasitics.
+# Setup by swaps to the next faster flavour, RVT to LVT and LVT to SLVT,
+# along the worst path to each endpoint under vt_setup_target, while the hold
+# slack through the cell's output stays at least vt_hold_target. The
+# resizer's own swap repair is not used here: on the third pass's routed
+# block it rerouted the nets of the one cell it swapped and left them
+# without wires.
+set vt_setup_target 5
+proc faster_flavour {master} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+    return ${base}_ASAP7_75t_SL
+  }
+  return ""
+}
+proc vt_setup_swaps {} {
+  set swaps 0
+  set tried [dict create]
+  for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max $::vt_setup_target \
+                -group_path_count 20000 -endpoint_path_count 1]
+    set misses {}
+    foreach end $ends {
+      set drivers {}
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend drivers [get_full_name $pin]
+        }
+      }
+      lappend misses [list [get_full_name [get_property $end endpoint]] $drivers]
+    }
+    set count [llength $ends]
+    unset ends
+    set round_swaps 0
+    foreach miss $misses {
+      lassign $miss endpoint drivers
+      foreach driver $drivers {
+        if {[get_property [get_pins $endpoint] slack_max] >= $::vt_setup_target} break
+        set inst [get_cells -of_objects [get_pins $driver]]
+        set master [get_property $inst ref_name]
+        if {[dict exists $tried [get_full_name $inst],$master]} continue
+        dict set tried [get_full_name $inst],$master 1
+        if {$master eq $::clock_buffer || [string match ICG* $master]} continue
+        set faster [faster_flavour $master]
+        if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
+        replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+        if {[get_property [get_pins $driver] slack_min] < $::vt_hold_target} {
+          replace_cell $inst [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        incr swaps
+        incr round_swaps
+      }
+    }
+    puts "vt eco setup round $round: $count endpoints under $::vt_setup_target ps, $round_swaps swaps"
+    if {!$round_swaps} break
+  }
+  return $swaps
+}
+
+# The global router is started before the first swap: a swap without it
+# crashed in the router's callback (signal 11 in
+# GRouteDbCbk::instItermsDirty). The extraction stands for the parasitics.
 global_route -start_incremental -allow_congestion
 est::set_parasitics_src detailed_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence "vt_swap"
+set vt_setup_swaps [vt_setup_swaps]
+sta::find_timing_cmd 1
 lassign [vt_hold_swaps] vt_swaps vt_refused
 # The worst-slack cache can go stale across swaps (it read -1,077.5 ps
 # where the paths showed +9.0 ps in a trial on the third pass's block), so
@@ -143,13 +207,17 @@ puts [format "vt eco: %d hold swaps, %d undone for setup; setup %.1f ps, hold %.
 set vt_closed [expr {$setup_vt >= 0 && $hold_vt >= 0 && $slew_vt == 0}]
 set no_reroute [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"}]
 if {$vt_closed || $no_reroute} {
-  global_route -end_incremental -allow_congestion
+  # The incremental global route is left open: ending it reroutes every net
+  # that a swap marked and destroys that net's wires (1,464 nets lost theirs
+  # in a trial on the third pass's routed block, and hold then read -30.8
+  # ps on the new extraction). A swap changes no wire.
   save_stage eco
   extract_corners $stage_dir/fhgw.spef
   write_stage_report $stage_dir eco
   set handle [open $stage_dir/eco.rpt a]
   puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
   puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
+  puts $handle "vt_setup_swaps $vt_setup_swaps"
   puts $handle "vt_hold_swaps $vt_swaps"
   puts $handle "vt_swaps_undone $vt_refused"
   puts $handle "cells_added 0"
