@@ -15,7 +15,7 @@ stages showed:
   estimates, and repairs the setup that its incremental reroute takes back
   with threshold-voltage swaps (commits d08b28c and 657556e);
 * the ECO stage repairs by threshold-voltage swaps first, which leave every
-  wire as routed (commit 292acdd).
+  wire as routed (commits 292acdd and a9ec439).
 
 The stages ran one after another from the working checkout with ``make``
 targets, not as one ``make signoff`` from a clean clone. Synthesis was
@@ -187,6 +187,34 @@ the session, so it was stopped in its eighth iteration, after about four
 hours. No routed database was written, so this pass has no ECO, finishing,
 GDS, views or sign-off run, and the last whole sign-off run stays the third
 pass's.
+
+ECO stage on the third pass's block
+-----------------------------------
+
+Since this pass has no routed block, the ECO stage's new swap path was run
+whole (``ECO_ROUTE=0``: swaps, save, new extraction) on the third pass's
+routed block, in a scratch build folder. The first runs showed two faults,
+fixed in commit a9ec439: ending the incremental global route after the
+swaps rerouted every net that a swap had marked and destroyed its wires
+(1,464 signal nets without wires; hold then read -30.8 ps on the new
+extraction), and the resizer's own swap repair for setup left the four
+nets of the one cell it swapped without wires. The stage now leaves the
+incremental route open and swaps for setup by its own procedure. From that
+run's build/flow/eco/eco.rpt::
+
+    setup_wns_ps 9.0
+    hold_wns_ps -11.9
+    hold_tns_ps -48.2
+    setup_wns_before_ps -0.1
+    hold_wns_before_ps -15.4
+    vt_setup_swaps 2
+    vt_hold_swaps 443
+    vt_swaps_undone 1
+    eco_failure misses remain after the threshold-voltage swaps (setup 9.0 ps, hold -11.9 ps, 0 slew), and ECO_ROUTE=0 ran no rerouting repair
+
+A count on the saved database found no signal net without wires. The swaps
+alone do not close hold at FF on that block: after three rounds, 29
+endpoints under 2 ps had no cell left to swap.
 
 Diagnosis
 ---------

@@ -41,9 +41,12 @@ of each leaf and lowers the first hold margin at global route; judged at
 global route on the same placement, it met +5.1 ps of setup and +3.8 ps of
 hold with 83,251 cells (88,458 before) and the strip 68% covered. Its
 detailed route and sign-off run are the next step. The ECO stage now
-repairs by threshold-voltage swaps first, which change no wire; on the
-third pass's routed block they took hold at FF from -15.4 to -11.9 ps and
-setup from -0.1 to +9.0 ps (a trial of flow/eco.tcl, not a sign-off run).
+repairs by threshold-voltage swaps first, which change no wire. Run whole
+on the third pass's routed block with `ECO_ROUTE=0` (commit a9ec439), it
+made 2 setup and 443 hold swaps, left every net's wires in place, and on
+the new extraction took setup from -0.1 to +9.0 ps and hold at FF from
+-15.4 to -11.9 ps (-565.1 to -48.2 ps in all); this was a trial of the
+stage, not a sign-off run.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
 a clean clone of 5fc5a8c (the frozen outline) in about 17 minutes.
