@@ -213,8 +213,8 @@ run's build/flow/eco/eco.rpt::
     eco_failure misses remain after the threshold-voltage swaps (setup 9.0 ps, hold -11.9 ps, 0 slew), and ECO_ROUTE=0 ran no rerouting repair
 
 A count on the saved database found no signal net without wires. The swaps
-alone do not close hold at FF on that block: after three rounds, 29
-endpoints under 2 ps had no cell left to swap.
+alone do not close hold at FF on that block: the third and last round
+still found 29 endpoints under 2 ps and made one swap.
 
 Diagnosis
 ---------
