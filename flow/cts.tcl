@@ -817,6 +817,46 @@ foreach root [list $clock_net $pclk_net] {
 }
 estimate_parasitics -placement
 
+# Registers on mixed nets
+# Only a net whose loads are all registers or macros counts as a leaf and is
+# padded. Registers on a net that also drives tree buffers or gates were
+# left as they came: on the fourth pass's trial tree, four pclk registers
+# (u_apb_bridge/u_core_reset_sync/data_out_reg among them) stood at 226 ps
+# at SS while the padded pclk leaves began at 317 ps, 109 ps of skew against
+# the 80 ps limit. Such registers now get a leaf buffer of their own, at
+# their centre, and are padded with the other leaves.
+set mixed_leaf_count 0
+proc split_mixed_leaves {root} {
+  set moved 0
+  foreach net [clock_nets $root] {
+    set sinks {}
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[is_sink $iterm]} {
+        lappend sinks [list $iterm {*}[pin_centre $iterm]]
+      } elseif {[$master getName] eq $::clock_buffer || [string match ICG* [$master getName]]} {
+        set tree 1
+      }
+    }
+    if {!$tree || ![llength $sinks]} continue
+    lassign [legal_point {*}[centre $sinks]] x y
+    set leaf_net [add_clock_buffer clock_mixed_leaf_[incr ::mixed_leaf_count] $net $x $y]
+    foreach item $sinks {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr moved
+    }
+  }
+  return $moved
+}
+foreach root [list $clock_net $pclk_net] {
+  puts "registers on mixed nets under [$root getName] given leaf buffers: [split_mixed_leaves $root]"
+}
+estimate_parasitics -placement
+
 set pad_count 0
 # The SRAMs are padded to 30 ps ahead of the registers. Their views ask
 # 50 ps of hold at every input, against a few ps at a register, and their
