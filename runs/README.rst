@@ -278,3 +278,14 @@ commits 01dd099 and e0e0266.
      - 83,251
      - 13,644
      - Fourth full pass: frozen outline, shared clock chains, repair on routed estimates (Trial at global route)
+   * - mixed-net leaves, trial
+     - a669d4c
+     - global route
+     - +5.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     -
+     - 83,239
+     - 13,644
+     - Fourth full pass: frozen outline, shared clock chains, repair on routed estimates (Trial at global route)

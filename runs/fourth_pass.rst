@@ -293,16 +293,52 @@ this pass's placement (build folder of the trial, not a full pass):
 The clock tree's leaves span the same 271.4 to 325.5 ps on placement
 estimates. The strip is still the fullest part of the block.
 
+The own clock check (``make own-clock-tree`` with ``OWN_CLOCK_ODB`` at the
+trial's global-route checkpoint, so on placement-estimated parasitics and
+an estimate) then found pclk skew of 108.9 ps at SS against the 80 ps
+limit: four pclk registers (u_apb_bridge/u_core_reset_sync/data_out_reg,
+first_stage_reg, u_apb_bridge/answer_error_reg and
+u_apb_hop/s_apb_penable_reg) stood at 226 ps on a net that also drove tree
+buffers, which the leaf padding passes by, while the padded pclk leaves
+began at 317 ps. The same tree code built this pass's own tree, so its
+pclk had the same fault. Commit a669d4c gives such registers a leaf buffer
+of their own before the padding. With it, on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own clock check, placement estimates
+     - SS
+     - TT
+     - FF
+   * - clk insertion / skew (ps)
+     - 336.5 / 64.9
+     - 271.2 / 59.3
+     - 235.7 / 56.4
+   * - pclk insertion / skew (ps)
+     - 333.5 / 19.9
+     - 265.1 / 15.5
+     - 227.9 / 14.1
+
+The check passed in both modes. At TT the slowest register clock pin sees
+62.7 ps of slew on these estimates, nine pclk pins of u_apb_hop over the
+sign-off's 60 ps; the tree's own buffers see up to 129.7 ps at their
+inputs. The global-route stage after it met +5.1 ps of setup and +3.0 ps of
+hold on routed estimates with 83,239 cells and no congested cell.
+
 Next fixes
 ----------
 
 1. The detailed route, ECO, finishing, views and a whole sign-off run of
-   the trial's block (commit 1327d10), started early in a session, since
+   the trial's block (commit a669d4c), started early in a session, since
    the route alone takes two to four hours.
-2. Room in the west strip if the router's last violations stand there:
+2. The pclk leaf of u_apb_hop whose register pins see 62.7 ps of clock
+   slew at TT on estimates: a leaf cut to 40 um or fewer registers, judged
+   on the routed block's extraction.
+3. Room in the west strip if the router's last violations stand there:
    the port buffers, the trunk and root buffers of both clocks and the
    chains leave from there beside u_symbol_buffer's scale entries; a soft
    placement blockage or cell padding there, judged at global route.
-3. A bound on the router's iterations, with the routed database saved and
+4. A bound on the router's iterations, with the routed database saved and
    the remaining violations reported by location, so that a slow tail does
    not cost the whole run.

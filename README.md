@@ -39,8 +39,13 @@ crowded a strip by the west edge (81% covered, with 1,313 clock pads and
 1,552 hold buffers). Commit 1327d10 pads the chains at their ends instead
 of each leaf and lowers the first hold margin at global route; judged at
 global route on the same placement, it met +5.1 ps of setup and +3.8 ps of
-hold with 83,251 cells (88,458 before) and the strip 68% covered. Its
-detailed route and sign-off run are the next step. The ECO stage now
+hold with 83,251 cells (88,458 before) and the strip 68% covered. The own
+clock check on that checkpoint (placement estimates) then found 108.9 ps of
+pclk skew from four registers that the padding passed by; commit a669d4c
+pads them too, and the check passed with clk at 336.5 ps of insertion and
+64.9 ps of skew and pclk at 19.9 ps of skew at SS (estimates), with the
+global route at +5.1 ps of setup and +3.0 ps of hold. The detailed route and
+sign-off run of that block are the next step. The ECO stage now
 repairs by threshold-voltage swaps first, which change no wire. Run whole
 on the third pass's routed block with `ECO_ROUTE=0` (commit a9ec439), it
 made 2 setup and 443 hold swaps, left every net's wires in place, and on
@@ -49,7 +54,8 @@ the new extraction took setup from -0.1 to +9.0 ps and hold at FF from
 stage, not a sign-off run.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
-a clean clone of 5fc5a8c (the frozen outline) in about 17 minutes.
+a clean clone of f1d9d09 in about 20 minutes (the commits after it change
+only the clock-tree stage, which the test command does not run).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
