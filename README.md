@@ -55,7 +55,8 @@ stage, not a sign-off run.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
 a clean clone of f1d9d09 in about 20 minutes (the commits after it change
-only the clock-tree stage, which the test command does not run).
+only the clock-tree stage, which the test command does not run, and the
+records).
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
