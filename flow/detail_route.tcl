@@ -8,13 +8,15 @@ file mkdir $stage_dir
 # Detailed route
 # Guides come from the global route saved in the database. M1 carries only
 # the cells' own pins and the rails.
-# The router runs at most nine optimization iterations. The third pass converged in
-# six; on the fourth pass the count stood between 20 and 31 from the sixth
-# iteration on, each one taking about 19 minutes on one thread, and the stage
-# ended without a database. A bounded run saves the block with whatever the
-# router leaves, and drc.rpt lists those violations with their locations.
+# The router runs at most seven optimization iterations. The third pass
+# converged in six; on the fourth pass the count stood between 20 and 31 from
+# the sixth iteration on, each one taking 13 to 27 minutes on one thread, and
+# the stage ended without a database. A bounded run saves the block with
+# whatever the router leaves, and drc.rpt lists those violations with their
+# locations; the ECO stage then runs its threshold-voltage swaps alone,
+# since that repair is judged against a clean route.
 detailed_route \
-  -output_drc $stage_dir/drc.rpt -droute_end_iter 9 -verbose 1
+  -output_drc $stage_dir/drc.rpt -droute_end_iter 7 -verbose 1
 
 # Violations left by the router
 set handle [open $stage_dir/drc.rpt]

@@ -206,8 +206,17 @@ puts [format "vt eco: %d hold swaps, %d undone for setup; setup %.1f ps, hold %.
         $vt_swaps $vt_refused $setup_vt $hold_vt $slew_vt]
 # The swapped block is kept when it meets timing, or when ECO_ROUTE=0 asks
 # for no rerouting; the report then names what still misses.
+# The rerouting repair is also left off when the detailed route itself left
+# violations: its router is judged against a clean route, and it would spend
+# its iterations on the standing ones.
 set vt_closed [expr {$setup_vt >= 0 && $hold_vt >= 0 && $slew_vt == 0}]
-set no_reroute [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0"}]
+set handle [open $flow_dir/detail_route/detail_route.rpt]
+set found [regexp -line {^router_violations (\d+)$} [read $handle] -> route_violations]
+close $handle
+if {!$found} {
+  error "eco: detail_route.rpt has no router_violations line"
+}
+set no_reroute [expr {([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0") || $route_violations > 0}]
 if {$vt_closed || $no_reroute} {
   # The incremental global route is left open: ending it reroutes every net
   # that a swap marked and destroys that net's wires (1,464 nets lost theirs
@@ -224,11 +233,16 @@ if {$vt_closed || $no_reroute} {
   puts $handle "vt_swaps_undone $vt_refused"
   puts $handle "cells_added 0"
   puts $handle "nets_rerouted 0"
-  puts $handle "router_violations 0"
+  puts $handle "router_violations $route_violations"
   puts $handle "eco_applied 1"
   if {!$vt_closed} {
-    puts $handle [format "eco_failure misses remain after the threshold-voltage swaps (setup %.1f ps, hold %.1f ps, %d slew), and ECO_ROUTE=0 ran no rerouting repair" \
-                    $setup_vt $hold_vt $slew_vt]
+    if {$route_violations > 0} {
+      set why "the detailed route left $route_violations violations"
+    } else {
+      set why "ECO_ROUTE=0"
+    }
+    puts $handle [format "eco_failure misses remain after the threshold-voltage swaps (setup %.1f ps, hold %.1f ps, %d slew), and no rerouting repair ran (%s)" \
+                    $setup_vt $hold_vt $slew_vt $why]
   }
   close $handle
   puts [exec cat $stage_dir/eco.rpt]
