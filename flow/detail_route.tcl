@@ -14,7 +14,7 @@ file mkdir $stage_dir
 # the stage ended without a database. A bounded run saves the block with
 # whatever the router leaves, and drc.rpt lists those violations with their
 # locations; the ECO stage then runs its threshold-voltage swaps alone,
-# since that repair is judged against a clean route.
+# since its rerouting repair is judged against a clean route.
 detailed_route \
   -output_drc $stage_dir/drc.rpt -droute_end_iter 7 -verbose 1
 
