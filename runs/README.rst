@@ -289,3 +289,36 @@ commits 01dd099 and e0e0266.
      - 83,239
      - 13,644
      - Fourth full pass: frozen outline, shared clock chains, repair on routed estimates (Trial at global route)
+   * - fifth pass, global route
+     - 43e870c
+     - global route
+     - +5.1
+     - 0
+     - +3.0 (FF)
+     - 0
+     -
+     - 83,241
+     - 13,644
+     - Fifth full pass: mixed-net pclk leaves, bounded router, whole sign-off run
+   * - fifth pass, detailed route
+     - 43e870c
+     - detailed route
+     - +2.4
+     - 0
+     - -21.1 (FF)
+     - 0
+     - 0 from the router
+     - 83,241
+     - 13,644
+     - Fifth full pass: mixed-net pclk leaves, bounded router, whole sign-off run
+   * - fifth pass, signed off
+     - 43e870c
+     - GDS, views, whole sign-off run (ECO swaps only)
+     - +5.2 (func); +232.2 (shift)
+     - 0
+     - -8.7 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 83,241
+     - 13,644
+     - Fifth full pass: mixed-net pclk leaves, bounded router, whole sign-off run
