@@ -211,8 +211,42 @@ sdc, routing and goals. runs/signoff.csv holds the run's 15 recorded
 figures. Hold through the SRAM inputs, the worst path among them, rests on
 the typical-only views and is an estimate.
 
-The own checks (``make signoff-own``) were still running when this record
-was first written; their results follow in the next commit.
+The own checks all passed (``signoff-own: PASS``, build/own/summary.txt);
+``make signoff`` exited 2 on the sign-off verdict alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Limit
+   * - Clock insertion / skew, clk, SS / TT / FF
+     - 323.2 / 68.1, 252.9 / 52.0, 219.3 / 49.0 ps
+     - 350 / 80 ps
+   * - Clock insertion / skew, pclk, SS / TT / FF
+     - 311.5 / 18.3, 247.8 / 15.1, 214.5 / 16.0 ps
+     - 350 / 80 ps
+   * - Liberty views against the block
+     - 0.9 ps
+     - 10 ps
+   * - SLVT share
+     - 3.99%
+     - 32%
+   * - Scan flush
+     - 8 chains, longest 2,384, 16,859 flops, no mismatch
+     -
+   * - Reset in four states
+     - no control output unknown (RTL, synthesis, final)
+     -
+   * - Floorplan
+     - 53.02%, aspect 1:1.594
+     - 53% and 1.6
+
+The clk insertion at SS has 26.8 ps of room under 350 ps, where the third
+pass had 0.8 ps. The same figures hold in shift. The SDC sets no
+clock-path transition limit, so the check reports the tree's slew (109.6 ps
+at SS, at a tree buffer's input) without judging it; the sign-off's 60 ps
+limit at register clock pins passed.
 
 Diagnosis
 ---------

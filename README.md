@@ -59,11 +59,11 @@ the records; it was not run again on the new machine.
 | Static IR drop | 3% per rail | 2.10% VDD, 2.04% VSS at 96.2 mW (estimate) | fifth pass, 43e870c | met |
 | Constraints | within the locked limits | sdc, constrained and exceptions pass | fifth pass, 43e870c | met |
 | RTL against the final netlist | equal | rtl passes, 7 of 7 items | fifth pass, 43e870c | met |
-| SLVT share | at most 32% of cells | 4.77% | third pass, own check, ccb61a2 | met |
-| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 349.2 ps and 74.8 ps at SS, skew 59.8 ps at TT and 57.2 ps at FF; pclk 283.1 ps and 26.3 ps at SS | third pass, own check, ccb61a2 | met |
-| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | third pass, own checks, ccb61a2 | met |
-| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | third pass, own check, ccb61a2 | met |
-| Liberty views against the block | 10 ps | 0.5 ps at worst over SS, TT and FF | third pass, own check, ccb61a2 | met |
+| SLVT share | at most 32% of cells | 3.99% | fifth pass, own check, 43e870c | met |
+| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 323.2 ps and 68.1 ps at SS, skew 52.0 ps at TT and 49.0 ps at FF; pclk 311.5 ps and 18.3 ps at SS | fifth pass, own check, 43e870c | met |
+| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | fifth pass, own checks, 43e870c | met |
+| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | fifth pass, own check, 43e870c | met |
+| Liberty views against the block | 10 ps | 0.9 ps at worst over SS, TT and FF | fifth pass, own check, 43e870c | met |
 
 Two figures rest on choices made at the first synthesis. The cell count
 came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
