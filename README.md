@@ -39,7 +39,7 @@ Figures name the run and the commit that made them.
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
 a clean clone of f1d9d09 in about 20 minutes. The commits after it change
 only the stages after placement, which the test command does not run, and
-the records; it was not run again on the new machine.
+the records; it has not been run since.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -115,7 +115,7 @@ at `$FLOW_HOME/platforms/asap7`.
 | `make ci` | The test command: lock, design and bench checks, the flow through placement, the early sign-off run and the floorplan check |
 | `make bench` | `signoff run signoff/fhgw.toml --only design,bench` |
 | `make synth floorplan place` | The flow stages, each with a checkpoint under build/flow/; the floorplan holds the frozen die, `DIE_WIDTH` x `DIE_HEIGHT` (201.036 x 320.362 um) |
-| `make cts global-route detail-route eco finish gds picture` | The back-end stages, each from the checkpoint before it; `eco` repairs the routed block's last setup and hold misses on its extraction, first by threshold-voltage swaps, which change no wire, then, unless `ECO_ROUTE=0`, by buffers and sizing with a reroute of the nets that they touch |
+| `make cts global-route detail-route eco finish gds picture` | The back-end stages, each from the checkpoint before it; `eco` repairs the routed block's last setup and hold misses on its extraction, first by threshold-voltage swaps, which change no wire, then, unless `ECO_ROUTE=0` or the detailed route left violations, by buffers and sizing with a reroute of the nets that they touch |
 | `make views` | Hand-off views of the finished block: GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF |
 | `make signoff` | Builds to GDS from a clean checkout, then the views, the whole `signoff run signoff/fhgw.toml` and the own checks (`make signoff-own`), with a summary in build/own/summary.txt; `ECO_SKIP=1` passes the routed block through the ECO stage unchanged, as the second and third passes did, and `ECO_ROUTE=0` keeps the ECO stage to its swaps |
 | `make cases` | Regenerates tests/cases/ from the reference model |
