@@ -163,8 +163,16 @@ verdict line and the failed items, from build/signoff/fhgw::
 
 Setup and clock slew, two of the third pass's three misses, now pass, and
 the two pending rows that held them failed as stale; they are taken out of
-signoff/pending in the commit that records this run. The run was not
-repeated with the new pending rows. Figures from the run's report:
+signoff/pending in the commit that records this run (ee37869). On the
+same finished block with those rows,
+``signoff run signoff/fhgw.toml --only slack,clocks --out build/signoff/pending_check``
+gave::
+
+    PASS  clocks       16 of 16 items passed
+    OPEN  slack        34 of 36 items passed   (hold/func/FF and hold/shift/FF, -0.008677 ns, under the pending row)
+    SIGNOFF PARTIAL fhgw (not signed off): 1 passed; open: slack; not run: (every other check)
+
+The other checks were not run again. Figures from the run's report:
 
 .. list-table::
    :header-rows: 1

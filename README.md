@@ -32,7 +32,10 @@ slack and clocks.
   estimate. It is listed in signoff/pending with its figure.
 * The clocks check failed only on its stale pending row for clock slew, and
   slack also on the stale row for setup; both rows are taken out of
-  signoff/pending, and the run was not repeated with the new rows.
+  signoff/pending. `signoff run signoff/fhgw.toml --only slack,clocks` on
+  the same finished block with the new rows (commit ee37869) then gave
+  clocks PASS (16 of 16) and slack OPEN, its only misses the hold rows
+  above; the other checks were not run again.
 
 Figures name the run and the commit that made them.
 
