@@ -40,9 +40,11 @@ slack and clocks.
 Figures name the run and the commit that made them.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
-a clean clone of f1d9d09 in about 20 minutes. The commits after it change
-only the stages after placement, which the test command does not run, and
-the records; it has not been run since.
+a clean clone of be7c8a9 in about 28 minutes: lock, design, bench, coverage
+and mutants, the flow through placement, the floorplan check and the early
+sign-off run. That clone had no locked limits beside it, so the command's
+lock check was not applicable there and compared nothing. Later commits
+change only the records.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
