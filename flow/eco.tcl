@@ -62,10 +62,13 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
 # are swapped one at a time to the next slower flavour, SLVT to LVT and LVT
 # to RVT, until the endpoint meets it. A swap stands only while the setup
 # slack through the cell's output stays at least vt_setup_margin at every
-# corner; otherwise it is undone. Clock-tree cells are left alone. Timing is
-# in functional mode, where the scan inputs' hold checks are timed as well.
+# corner; otherwise it is undone. Clock-tree cells are left to the clock
+# swaps below. Timing is in functional mode, where the scan inputs' hold
+# checks are timed as well.
 set vt_hold_target 2
 set vt_setup_margin 10
+# Each swap that stands, as cell and former master, in order
+set swap_journal {}
 proc slower_flavour {master} {
   if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
     return ${base}_ASAP7_75t_L
@@ -116,6 +119,7 @@ proc vt_hold_swaps {} {
           incr refused
           continue
         }
+        lappend ::swap_journal [list $name $master]
         incr swaps
         incr round_swaps
       }
@@ -187,6 +191,139 @@ proc vt_setup_swaps {} {
   return $swaps
 }
 
+# Clock-buffer ECO
+# On the fifth pass's routed block the swaps above left 75 endpoints short
+# of hold at the fast corner, 73 of them SRAM inputs. Their launching
+# registers hang on branches whose delay is mostly wire, and the SRAMs on
+# chains of pad buffers whose delay is mostly cells: against the estimate at
+# global route, memory_write_data[0][36]_reg was clocked 24.0 ps earlier
+# once routed (202.6 to 178.6 ps at FF) and its SRAM 4.1 ps earlier (204.2
+# to 200.1 ps), while the SRAM inputs' hold slack fell by 7.4 ps on average
+# and the other endpoints' by 0.8 ps. The launching side is therefore
+# slowed where it came out early: a clock buffer above the launching
+# register of a missing endpoint, leaf first and up to five levels, is
+# swapped to the next slower flavour, as the data cells are. Its footprint
+# and wires stay as routed.
+# A swap stands when setup at the slow corner stays at least
+# clock_setup_floor (or where it was, if lower), the total hold miss at the
+# fast corner shrinks, and the worst hold slack falls by no more than
+# clock_hold_give: a leaf that mends many endpoints can bring a capture
+# path below it a few ps under, which the data swaps of the same round then
+# mend. Hold is counted against the swaps' target by raising the hold
+# uncertainty by vt_hold_target during the rounds. After each round the
+# figures are read again in full, since the worst-slack cache goes stale
+# across the data swaps (it read -1,079.2 ps of setup where the full update
+# read +5.2 ps in a trial on the fifth pass's block), and the swaps after
+# the round with the best worst hold slack are undone at the end.
+set clock_setup_floor 3
+set clock_hold_give 3
+# The constraints' hold uncertainty, to which the rounds add the target
+set handle [open $func_sdc]
+set found [regexp -line {^set_clock_uncertainty -hold (\S+) \[all_clocks\]$} [read $handle] -> hold_uncertainty]
+close $handle
+if {!$found} {
+  error "eco: $func_sdc has no hold uncertainty for all clocks"
+}
+proc clock_drivers {register depth} {
+  set found {}
+  set pin [get_pins -quiet $register/CLK]
+  for {set level 0} {$pin ne "" && $level < $depth} {incr level} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUFx12_ASAP7_75t_* [get_property $cell ref_name]]} break
+    lappend found [get_full_name $cell]
+    set pin [get_pins -quiet [get_full_name $cell]/A]
+  }
+  return $found
+}
+proc clock_round {} {
+  set swaps 0
+  sta::find_timing_cmd 1
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+              -group_path_count 20000 -endpoint_path_count 1]
+  set starts {}
+  foreach end $ends {
+    set inst [get_cells -quiet -of_objects [get_property $end startpoint]]
+    if {$inst ne ""} {
+      lappend starts [get_full_name $inst]
+    }
+  }
+  unset ends
+  foreach start [lsort -unique $starts] {
+    foreach buffer [clock_drivers $start 5] {
+      set inst [get_cells $buffer]
+      set master [get_property $inst ref_name]
+      set slower [slower_flavour $master]
+      if {$slower eq ""} continue
+      set setup_old [sta::worst_slack -max -corner slow]
+      set hold_old [sta::worst_slack -min -corner fast]
+      set tns_old [sta::total_negative_slack -min -corner fast]
+      replace_cell $inst [lindex [get_lib_cells */$slower] 0]
+      set setup_new [sta::worst_slack -max -corner slow]
+      set hold_new [sta::worst_slack -min -corner fast]
+      set tns_new [sta::total_negative_slack -min -corner fast]
+      if {$setup_new < min($setup_old, $::clock_setup_floor) ||
+          $hold_new < $hold_old - $::clock_hold_give || $tns_new <= $tns_old + 0.05} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      lappend ::swap_journal [list $buffer $master]
+      puts [format "clock swap %s %s to %s: setup %.1f ps, hold %.1f ps, hold tns %.1f ps" \
+              $buffer $master $slower $setup_new $hold_new $tns_new]
+      incr swaps
+      break
+    }
+  }
+  return $swaps
+}
+proc clock_hold_swaps {} {
+  set journal_start [llength $::swap_journal]
+  set clock_swaps 0
+  set data_swaps 0
+  set target $::vt_hold_target
+  set_clock_uncertainty -hold [expr {$::hold_uncertainty + $target}] [all_clocks]
+  set ::vt_hold_target 0
+  sta::find_timing_cmd 1
+  set best [list [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast] \
+              [llength $::swap_journal]]
+  for {set round 1} {$round <= 8} {incr round} {
+    set round_clock [clock_round]
+    lassign [vt_hold_swaps] round_data
+    incr clock_swaps $round_clock
+    incr data_swaps $round_data
+    sta::find_timing_cmd 1
+    set hold [sta::worst_slack -min -corner fast]
+    set tns [sta::total_negative_slack -min -corner fast]
+    puts [format "clock eco round %d: %d clock swaps, %d data swaps; hold %.2f ps, hold tns %.2f ps past the target" \
+            $round $round_clock $round_data $hold $tns]
+    lassign $best best_hold best_tns
+    if {$hold > $best_hold || ($hold == $best_hold && $tns > $best_tns)} {
+      set best [list $hold $tns [llength $::swap_journal]]
+    }
+    if {$round_clock + $round_data == 0 || $hold >= 0} break
+  }
+  set undone 0
+  while {[llength $::swap_journal] > [lindex $best 2]} {
+    lassign [lindex $::swap_journal end] name master
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+    set ::swap_journal [lrange $::swap_journal 0 end-1]
+    incr undone
+  }
+  set ::vt_hold_target $target
+  set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
+  sta::find_timing_cmd 1
+  set clock_kept 0
+  foreach entry [lrange $::swap_journal $journal_start end] {
+    if {[string match BUFx12_* [lindex $entry 1]]} {
+      incr clock_kept
+    }
+  }
+  return [list $clock_kept [expr {[llength $::swap_journal] - $journal_start - $clock_kept}] $undone]
+}
+
 # The global router is started before the first swap: a swap without it
 # crashed in the router's callback (signal 11 in
 # GRouteDbCbk::instItermsDirty). The extraction stands for the parasitics.
@@ -195,6 +332,13 @@ est::set_parasitics_src detailed_routing
 set vt_setup_swaps [vt_setup_swaps]
 sta::find_timing_cmd 1
 lassign [vt_hold_swaps] vt_swaps vt_refused
+sta::find_timing_cmd 1
+set clock_swaps 0
+set clock_data_swaps 0
+set clock_undone 0
+if {[sta::worst_slack -min -corner fast] < $vt_hold_target} {
+  lassign [clock_hold_swaps] clock_swaps clock_data_swaps clock_undone
+}
 # The worst-slack cache can go stale across swaps (it read -1,077.5 ps
 # where the paths showed +9.0 ps in a trial on the third pass's block), so
 # timing is brought up to date in full before the figures are read.
@@ -202,8 +346,8 @@ sta::find_timing_cmd 1
 set setup_vt [sta::worst_slack -max -corner slow]
 set hold_vt [sta::worst_slack -min -corner fast]
 set slew_vt [sta::max_slew_violation_count]
-puts [format "vt eco: %d hold swaps, %d undone for setup; setup %.1f ps, hold %.1f ps, %d slew misses" \
-        $vt_swaps $vt_refused $setup_vt $hold_vt $slew_vt]
+puts [format "vt eco: %d hold swaps, %d undone for setup; clock eco: %d clock and %d data swaps, %d undone; setup %.1f ps, hold %.1f ps, %d slew misses" \
+        $vt_swaps $vt_refused $clock_swaps $clock_data_swaps $clock_undone $setup_vt $hold_vt $slew_vt]
 # The swapped block is kept when it meets timing, or when ECO_ROUTE=0 asks
 # for no rerouting; the report then names what still misses.
 # The rerouting repair is also left off when the detailed route itself left
@@ -231,6 +375,9 @@ if {$vt_closed || $no_reroute} {
   puts $handle "vt_setup_swaps $vt_setup_swaps"
   puts $handle "vt_hold_swaps $vt_swaps"
   puts $handle "vt_swaps_undone $vt_refused"
+  puts $handle "clock_swaps $clock_swaps"
+  puts $handle "clock_round_data_swaps $clock_data_swaps"
+  puts $handle "clock_round_swaps_undone $clock_undone"
   puts $handle "cells_added 0"
   puts $handle "nets_rerouted 0"
   puts $handle "router_violations $route_violations"
@@ -257,7 +404,8 @@ if {$vt_closed || $no_reroute} {
 write_db $stage_dir/vt.odb.tmp
 file rename -force $stage_dir/vt.odb.tmp $stage_dir/vt.odb
 set handle [open $stage_dir/vt_figures.tcl w]
-foreach name {setup_before hold_before setup_vt hold_vt slew_vt vt_setup_swaps vt_swaps vt_refused vt_hold_target} {
+foreach name {setup_before hold_before setup_vt hold_vt slew_vt vt_setup_swaps vt_swaps vt_refused vt_hold_target
+              clock_swaps clock_data_swaps clock_undone} {
   puts $handle [list set $name [set $name]]
 }
 close $handle

@@ -28,7 +28,7 @@ source $stage_dir/vt_figures.tcl
 # keeps the figures after the swaps and says why.
 proc keep_routed_block {failure {extra {}}} {
   global flow_dir stage_dir setup_before hold_before setup_vt hold_vt
-  global vt_setup_swaps vt_swaps vt_refused
+  global vt_setup_swaps vt_swaps vt_refused clock_swaps clock_data_swaps clock_undone
   file copy -force $stage_dir/vt.odb $stage_dir/fhgw.odb
   file copy -force $flow_dir/detail_route/fhgw.spef $stage_dir/fhgw.spef
   file copy -force $stage_dir/before.timing.rpt $stage_dir/eco.timing.rpt
@@ -40,6 +40,9 @@ proc keep_routed_block {failure {extra {}}} {
   puts $handle "vt_setup_swaps $vt_setup_swaps"
   puts $handle "vt_hold_swaps $vt_swaps"
   puts $handle "vt_swaps_undone $vt_refused"
+  puts $handle "clock_swaps $clock_swaps"
+  puts $handle "clock_round_data_swaps $clock_data_swaps"
+  puts $handle "clock_round_swaps_undone $clock_undone"
   foreach {key value} $extra {
     puts $handle "$key $value"
   }
@@ -312,6 +315,9 @@ puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
 puts $handle "vt_setup_swaps $vt_setup_swaps"
 puts $handle "vt_hold_swaps $vt_swaps"
 puts $handle "vt_swaps_undone $vt_refused"
+puts $handle "clock_swaps $clock_swaps"
+puts $handle "clock_round_data_swaps $clock_data_swaps"
+puts $handle "clock_round_swaps_undone $clock_undone"
 puts $handle "cells_added $added"
 puts $handle "nets_rerouted $rerouted"
 puts $handle "router_violations $violations"
