@@ -311,7 +311,7 @@ commits 01dd099 and e0e0266.
      - 83,241
      - 13,644
      - Fifth full pass: mixed-net pclk leaves, bounded router, whole sign-off run
-   * - fifth pass, signed off
+   * - fifth pass, sign-off run
      - 43e870c
      - GDS, views, whole sign-off run (ECO swaps only)
      - +5.2 (func); +232.2 (shift)
@@ -322,3 +322,25 @@ commits 01dd099 and e0e0266.
      - 83,241
      - 13,644
      - Fifth full pass: mixed-net pclk leaves, bounded router, whole sign-off run
+   * - sixth pass, ECO
+     - 31187ab
+     - ECO on the fifth pass's routed block (data and clock-buffer swaps)
+     - +5.2
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0 from the router
+     - 83,241
+     - 13,644
+     - Sixth pass: clock-buffer swaps in the ECO stage, whole sign-off run
+   * - sixth pass, signed off
+     - 5cdcdad
+     - GDS, views, whole sign-off run: SIGNOFF PASS
+     - +5.2 (func); +232.2 (shift)
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 83,241
+     - 13,644
+     - Sixth pass: clock-buffer swaps in the ECO stage, whole sign-off run

@@ -6,10 +6,10 @@ fhgw,core_area_um2,63239.2
 fhgw,die_area_um2,64404.3
 fhgw,excepted_endpoints,4848
 fhgw,exceptions,16
-fhgw,hold_slack_ns,-0.008677
+fhgw,hold_slack_ns,0.000515
 fhgw,max_delays_ns,0.941
 fhgw,period_ns,0.941
-fhgw,power_mw,96.2388
+fhgw,power_mw,96.1549
 fhgw,setup_slack_ns,0.005186
 fhgw,synth_cells,72863
 fhgw,timed_endpoints,69743

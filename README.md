@@ -13,29 +13,29 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-The RTL is frozen. The last whole sign-off run is the fifth full pass's
-(runs/fifth_pass.rst): `make global-route` and then `make signoff` in an
-empty build folder on a new checkout of commit 43e870c built every stage to
-GDS, the hand-off views, a whole `signoff run` in both modes and the own
-checks. Its ECO stage's rerouting repair did not converge and was stopped,
-so the run was finished with `ECO_ROUTE=0` (the ECO stage's threshold-
-voltage swaps alone) on the same routed block. The block is **not signed
-off**: the run ended in SIGNOFF FAIL with 26 checks passed and two failed,
-slack and clocks.
+The RTL is frozen. The block is **signed off**: the sixth pass
+(runs/sixth_pass.rst) ended in `SIGNOFF PASS fhgw: 28 passed` in both
+modes, and the own checks passed. That run was `make eco` and then
+`make signoff SIGNOFF_RECORD=--record` at commit 5cdcdad (ECO stage of
+31187ab) in the fifth pass's build folder: the stages up to the detailed
+route had the same inputs as at 43e870c, where the fifth pass built them
+from an empty build folder on a new checkout, so `make` reused them by
+their content-hash stamps, and the ECO stage, finishing, GDS, the views,
+the whole `signoff run` and the own checks ran again. CLEAN_REBUILD
 
-* Closed since the third pass: setup (+5.2 ps at SS in func, +232.2 ps in
-  shift), clock slew (52.7 ps at TT against 60 ps, no pin over; 656 pins
-  were over), and the detailed route converged to no violation inside its
-  bound of seven iterations.
-* Open: hold at FF, -8.7 ps on 75 endpoints in both modes (TT and SS meet
-  it), worst on an SRAM write-data input whose view is typical-only, so an
-  estimate. It is listed in signoff/pending with its figure.
-* The clocks check failed only on its stale pending row for clock slew, and
-  slack also on the stale row for setup; both rows are taken out of
-  signoff/pending. `signoff run signoff/fhgw.toml --only slack,clocks` on
-  the same finished block with the new rows (commit ee37869) then gave
-  clocks PASS (16 of 16) and slack OPEN, its only misses the hold rows
-  above; the other checks were not run again.
+* Closed in the sixth pass: hold, the fifth pass's last miss (-8.7 ps at
+  FF on 75 endpoints, 73 of them SRAM inputs). The routed clock wires are
+  faster than the estimate at global route, so the registers' wire-heavy
+  branches came out about 20 ps early against the SRAMs' chains of pad
+  buffers. The ECO stage now swaps clock buffers above the launching
+  registers to slower threshold-voltage flavours, without touching a wire.
+  Hold is +0.5 ps at FF (an SRAM input, so an estimate), +3.0 ps at TT and
+  +2.6 ps at SS; setup is +5.2 ps at SS.
+* Open: nothing; signoff/pending is empty. Weak points: the margins are
+  thin (0.5 ps of hold at FF, 5.2 ps of setup at SS, 4.6 ps of clk skew
+  at SS under 80 ps after the clock swaps), and the ECO stage's
+  rerouting repair, not used on this block, has not been seen to converge
+  (runs/fifth_pass.rst).
 
 Figures name the run and the commit that made them.
 
@@ -44,31 +44,32 @@ a clean clone of be7c8a9 in about 28 minutes: lock, design, bench, coverage
 and mutants, the flow through placement, the floorplan check and the early
 sign-off run. That clone had no locked limits beside it, so the command's
 lock check was not applicable there and compared nothing. Later commits
-change only the records.
+change the ECO stage (flow/eco.tcl and flow/eco_route.tcl), which the test
+command does not run, signoff/pending and the records.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | fifth pass, 43e870c | met |
-| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | fifth pass, 43e870c | met |
-| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | fifth pass, 43e870c | met |
-| Mutants, coverage | as in the specification; 90% of lines and branches | mutants and coverage checks pass | fifth pass, 43e870c | met |
-| Setup, every corner and mode | no negative slack | +5.2 ps at SS in func, +232.2 ps at SS in shift | fifth pass, 43e870c | met |
-| Hold, every corner and mode | no negative slack | -8.7 ps at FF in both modes (75 endpoints, -267 ps in all; worst at an SRAM input, an estimate), +2.4 ps at TT, +2.6 ps at SS | fifth pass, 43e870c (ECO swaps only) | open |
-| Data slew and capacitance | 320 ps | electrical passes, worst 279 ps at SS | fifth pass, 43e870c | met |
-| Clock slew | 60 ps at a clock pin (TT) | 52.7 ps, 0 of 16,859 pins over | fifth pass, 43e870c | met |
-| Port skew | 47 ps (5% of the period) | 26.0 ps at SS, 0 of 186 clk port registers over | fifth pass, 43e870c | met |
-| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,863 after synthesis, 83,241 routed | fifth pass, 43e870c | over the statement of work |
+| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | sixth pass, 5cdcdad | met |
+| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | sixth pass, 5cdcdad | met |
+| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | sixth pass, 5cdcdad | met |
+| Mutants, coverage | as in the specification; 90% of lines and branches | mutants and coverage checks pass | sixth pass, 5cdcdad | met |
+| Setup, every corner and mode | no negative slack | +5.2 ps at SS in func, +232.2 ps at SS in shift | sixth pass, 5cdcdad | met |
+| Hold, every corner and mode | no negative slack | +0.5 ps at FF in both modes (at an SRAM input, an estimate), +3.0 ps at TT, +2.6 ps at SS | sixth pass, 5cdcdad | met |
+| Data slew and capacitance | 320 ps | electrical passes, worst 279 ps at SS | sixth pass, 5cdcdad | met |
+| Clock slew | 60 ps at a clock pin (TT) | 52.7 ps, 0 of 16,859 pins over | sixth pass, 5cdcdad | met |
+| Port skew | 47 ps (5% of the period) | 26.3 ps at SS, 0 of 186 clk port registers over | sixth pass, 5cdcdad | met |
+| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,863 after synthesis, 83,241 routed | sixth pass, 5cdcdad | over the statement of work |
 | Outline | 1:1.6 at 53% utilization | 53.02% at the floorplan; die 201.036 x 320.362 um, the frozen outline, held by `DIE_WIDTH` and `DIE_HEIGHT` | fourth pass, 5fc5a8c (floorplan) | met |
-| Routing and DRC | M1 to M7, no violations | router 0 after 7 iterations; signoff routing and drc pass | fifth pass, 43e870c | met |
-| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | fifth pass, 43e870c | met |
-| Static IR drop | 3% per rail | 2.10% VDD, 2.04% VSS at 96.2 mW (estimate) | fifth pass, 43e870c | met |
-| Constraints | within the locked limits | sdc, constrained and exceptions pass | fifth pass, 43e870c | met |
-| RTL against the final netlist | equal | rtl passes, 7 of 7 items | fifth pass, 43e870c | met |
-| SLVT share | at most 32% of cells | 3.99% | fifth pass, own check, 43e870c | met |
-| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 323.2 ps and 68.1 ps at SS, skew 52.0 ps at TT and 49.0 ps at FF; pclk 311.5 ps and 18.3 ps at SS | fifth pass, own check, 43e870c | met |
-| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | fifth pass, own checks, 43e870c | met |
-| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | fifth pass, own check, 43e870c | met |
-| Liberty views against the block | 10 ps | 0.9 ps at worst over SS, TT and FF | fifth pass, own check, 43e870c | met |
+| Routing and DRC | M1 to M7, no violations | router 0 after 7 iterations (fifth pass); signoff routing and drc pass | sixth pass, 5cdcdad | met |
+| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | sixth pass, 5cdcdad | met |
+| Static IR drop | 3% per rail | 2.04% VDD, 2.10% VSS at 96.2 mW (estimate) | sixth pass, 5cdcdad | met |
+| Constraints | within the locked limits | sdc, constrained and exceptions pass | sixth pass, 5cdcdad | met |
+| RTL against the final netlist | equal | rtl passes, 7 of 7 items | sixth pass, 5cdcdad | met |
+| SLVT share | at most 32% of cells | 3.96% | sixth pass, own check, 5cdcdad | met |
+| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 330.5 ps and 75.4 ps at SS, skew 58.7 ps at TT and 50.4 ps at FF; pclk 311.5 ps and 18.3 ps at SS | sixth pass, own check, 5cdcdad | met |
+| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | sixth pass, own checks, 5cdcdad | met |
+| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | sixth pass, own check, 5cdcdad | met |
+| Liberty views against the block | 10 ps | 0.9 ps at worst over SS, TT and FF | sixth pass, own check, 5cdcdad | met |
 
 Two figures rest on choices made at the first synthesis. The cell count
 came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
@@ -101,7 +102,7 @@ netlist then has 72,863 cells, and the outline stands.
 
 ## Layout
 
-![Fifth pass (43e870c), routed block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
+![Sixth pass (5cdcdad), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
 
 The five 2048x39 buffers stand along the north edge with their read ends
 south, the transform fills the south part around its two delay-line
@@ -120,7 +121,7 @@ at `$FLOW_HOME/platforms/asap7`.
 | `make ci` | The test command: lock, design and bench checks, the flow through placement, the early sign-off run and the floorplan check |
 | `make bench` | `signoff run signoff/fhgw.toml --only design,bench` |
 | `make synth floorplan place` | The flow stages, each with a checkpoint under build/flow/; the floorplan holds the frozen die, `DIE_WIDTH` x `DIE_HEIGHT` (201.036 x 320.362 um) |
-| `make cts global-route detail-route eco finish gds picture` | The back-end stages, each from the checkpoint before it; `eco` repairs the routed block's last setup and hold misses on its extraction, first by threshold-voltage swaps, which change no wire, then, unless `ECO_ROUTE=0` or the detailed route left violations, by buffers and sizing with a reroute of the nets that they touch |
+| `make cts global-route detail-route eco finish gds picture` | The back-end stages, each from the checkpoint before it; `eco` repairs the routed block's last setup and hold misses on its extraction, first by threshold-voltage swaps of data cells and then of clock buffers above the launching registers of hold misses, which change no wire, then, unless `ECO_ROUTE=0` or the detailed route left violations, by buffers and sizing with a reroute of the nets that they touch |
 | `make views` | Hand-off views of the finished block: GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF |
 | `make signoff` | Builds to GDS from a clean checkout, then the views, the whole `signoff run signoff/fhgw.toml` and the own checks (`make signoff-own`), with a summary in build/own/summary.txt; `ECO_SKIP=1` passes the routed block through the ECO stage unchanged, as the second and third passes did, and `ECO_ROUTE=0` keeps the ECO stage to its swaps |
 | `make cases` | Regenerates tests/cases/ from the reference model |
