@@ -21,7 +21,9 @@ modes, and the own checks passed. That run was `make eco` and then
 route had the same inputs as at 43e870c, where the fifth pass built them
 from an empty build folder on a new checkout, so `make` reused them by
 their content-hash stamps, and the ECO stage, finishing, GDS, the views,
-the whole `signoff run` and the own checks ran again. CLEAN_REBUILD
+the whole `signoff run` and the own checks ran again. A rebuild of the
+same commits from an empty build folder on a new clone, to show that the
+committed files give the same block, has not finished at this commit.
 
 * Closed in the sixth pass: hold, the fifth pass's last miss (-8.7 ps at
   FF on 75 endpoints, 73 of them SRAM inputs). The routed clock wires are
