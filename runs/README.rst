@@ -344,3 +344,14 @@ commits 01dd099 and e0e0266.
      - 83,241
      - 13,644
      - Sixth pass: clock-buffer swaps in the ECO stage, whole sign-off run
+   * - sixth pass, clean rebuild
+     - 5cdcdad
+     - GDS, views, whole sign-off run from an empty build folder: SIGNOFF PASS
+     - +18.0 (func); +237.3 (shift)
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 83,241
+     - 13,644
+     - Sixth pass: clock-buffer swaps in the ECO stage, whole sign-off run (Clean rebuild)

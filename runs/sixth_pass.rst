@@ -23,7 +23,7 @@ What ran
   block; the ECO stage and everything after it ran again.
 * A clean rebuild: ``make global-route`` at 31187ab and then
   ``make signoff`` at 5cdcdad, in an empty build folder on a new clone
-  (see Clean rebuild below).
+  (see Clean rebuild below). It signed off as well.
 
 Diagnosis
 ---------
@@ -239,10 +239,68 @@ where one is over. Here 19.5 ps of insertion and 4.6 ps of skew remain.
 Clean rebuild
 -------------
 
-The new clone's ``make global-route`` gave the fifth pass's figures
-(setup +5.1 ps, hold +3.0 ps at FF, 83,241 cells, 0 congested global
-cells). Its ``make signoff`` had not finished at the commit that records
-this section; its detailed route was running.
+In a new clone with an empty build folder (build linked to an empty
+folder), ``make global-route`` ran at 31187ab and ``make signoff`` at
+5cdcdad; the second command rebuilt nothing that the first had built. The
+global route gave the fifth pass's figures (setup +5.1 ps, hold +3.0 ps at
+FF, 83,241 cells, 0 congested global cells), but the block is not
+bit-identical: checkpoints up to placement have the same bytes, and the
+tree stage's last detailed placement mirrored 28,519 cells against
+28,506 in the fifth pass, its only difference in the log. The detailed
+route then took 4,136 violations at 30% of its first iteration against
+4,090, and ended after iteration 6 with none (24,154, 3,183, 2,249, 90,
+10, 10, 0). The routed block read setup -0.6 ps and hold -20.9 ps.
+
+From the ECO stage's log::
+
+    vt eco setup round 1: 1 endpoints under 5 ps, 4 swaps
+    vt eco round 1: 318 endpoints under 2 ps, 398 swaps
+    vt eco round 2: 91 endpoints under 2 ps, 7 swaps
+    clock eco round 1: 38 clock swaps, 6 data swaps; hold -2.97 ps, hold tns -9.53 ps past the target
+    ...
+    clock eco round 6: 1 clock swaps, 0 data swaps; hold -0.52 ps, hold tns -0.92 ps past the target
+    clock eco round 7: 0 clock swaps, 0 data swaps; hold -0.52 ps, hold tns -0.92 ps past the target
+    vt eco: 405 hold swaps, 0 undone for setup; clock eco: 46 clock and 6 data swaps, 0 undone; setup 18.0 ps, hold 1.5 ps, 0 slew misses
+
+The sign-off run (``-j 8``, no ``--record``; its record check compared
+the figures with runs/signoff.csv of 5cdcdad, the fifth pass's) ended::
+
+    SIGNOFF PASS fhgw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean rebuild
+     - First run of this pass
+   * - Setup slack, func SS / TT / FF (ps)
+     - +18.0 / +111.5 / +146.9
+     - +5.2 / +110.4 / +145.1
+   * - Setup slack, shift SS (ps)
+     - +237.3
+     - +232.2
+   * - Hold slack, SS / TT / FF, both modes (ps)
+     - +2.2 / +2.8 / +1.6
+     - +2.6 / +3.0 / +0.5
+   * - Clock slew, TT; port skew, clk, SS (ps)
+     - 52.7; 26.4
+     - 52.7; 26.3
+   * - Data slew, worst, SS (ps)
+     - 294
+     - 279
+   * - Static IR drop, VDD / VSS (estimate)
+     - 2.04% / 2.10%
+     - 2.04% / 2.10%
+   * - Power (estimate); wire length
+     - 96.1 mW; 502,633 um
+     - 96.2 mW; 502,659 um
+   * - clk insertion / skew at SS, own check (ps)
+     - 331.3 / 75.4
+     - 330.5 / 75.4
+
+The worst hold path at FF is again an SRAM write-data input
+(``memory_write_data[0][27]_reg`` to ``u_sb0/u_mem/wd_in[27]``), an
+estimate. OWN_CLEAN
 
 Next fixes
 ----------

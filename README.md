@@ -22,8 +22,13 @@ route had the same inputs as at 43e870c, where the fifth pass built them
 from an empty build folder on a new checkout, so `make` reused them by
 their content-hash stamps, and the ECO stage, finishing, GDS, the views,
 the whole `signoff run` and the own checks ran again. A rebuild of the
-same commits from an empty build folder on a new clone, to show that the
-committed files give the same block, has not finished at this commit.
+same commits from an empty build folder on a new clone (`make
+global-route`, then `make signoff`) also ended in `SIGNOFF PASS fhgw: 29
+passed` with the own checks passing: setup +18.0 ps at SS, hold +1.6 ps at
+FF, +2.8 ps at TT and +2.2 ps at SS. It is not the same bytes (the tree
+stage's detailed placement mirrored 13 more cells, and the router's
+iterations differed from there), so the table below keeps the first run's
+figures, which runs/signoff.csv and the layout picture also hold.
 
 * Closed in the sixth pass: hold, the fifth pass's last miss (-8.7 ps at
   FF on 75 endpoints, 73 of them SRAM inputs). The routed clock wires are
@@ -35,7 +40,9 @@ committed files give the same block, has not finished at this commit.
   +2.6 ps at SS; setup is +5.2 ps at SS.
 * Open: nothing; signoff/pending is empty. Weak points: the margins are
   thin (0.5 ps of hold at FF, 5.2 ps of setup at SS, 4.6 ps of clk skew
-  at SS under 80 ps after the clock swaps), and the ECO stage's
+  at SS under 80 ps after the clock swaps, which the ECO stage does not
+  bound; the own check after it does), the flow is not bit-exact from the
+  tree stage on, and the ECO stage's
   rerouting repair, not used on this block, has not been seen to converge
   (runs/fifth_pass.rst).
 
