@@ -49,12 +49,11 @@ figures, which runs/signoff.csv and the layout picture also hold.
 Figures name the run and the commit that made them.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed on
-a clean clone of be7c8a9 in about 28 minutes: lock, design, bench, coverage
+a clean clone of e7a0bc6 in about 25 minutes: lock, design, bench, coverage
 and mutants, the flow through placement, the floorplan check and the early
 sign-off run. That clone had no locked limits beside it, so the command's
 lock check was not applicable there and compared nothing. Later commits
-change the ECO stage (flow/eco.tcl and flow/eco_route.tcl), which the test
-command does not run, signoff/pending and the records.
+change only the records.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
