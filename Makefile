@@ -20,7 +20,7 @@ STA_FATAL = --fatal '\[WARNING STA-[0-9]+\] .* not found' --fatal 'STA-0471'
 SETUP_FATAL = --fatal '^Warning: There (is|are) [0-9]+ '
 SHARED = flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: synth floorplan macros pins pdn place audit check-floorplan early flow-faults ci-flow clean-flow
+.PHONY: synth floorplan macros pins pdn global-place place audit check-floorplan early flow-faults ci-flow clean-flow
 
 synth:
 	@$(STAGE) --name synth --dir $(FLOW_DIR)/synth \
@@ -56,19 +56,26 @@ pdn: pins
 	  --outputs $(FLOW_DIR)/pdn/fhgw.odb \
 	  -- $(OPENROAD) flow/pdn.tcl
 
-place: pdn
+global-place: pdn
+	@$(STAGE) --name global_place --dir $(FLOW_DIR)/global_place $(STA_FATAL) $(SETUP_FATAL) \
+	  --inputs flow/global_place.tcl flow/scan.tcl $(SHARED) $(FLOW_DIR)/pdn/fhgw.odb \
+	  --outputs $(FLOW_DIR)/global_place/fhgw.odb \
+	  -- $(OPENROAD) flow/global_place.tcl
+
+place: global-place
 	@$(STAGE) --name place --dir $(FLOW_DIR)/place $(STA_FATAL) $(SETUP_FATAL) \
-	  --inputs flow/place.tcl flow/scan.tcl $(SHARED) $(FLOW_DIR)/pdn/fhgw.odb \
+	  --inputs flow/place.tcl flow/scan.tcl $(SHARED) $(FLOW_DIR)/global_place/fhgw.odb \
 	  --outputs $(FLOW_DIR)/place/fhgw.odb \
 	  -- $(OPENROAD) flow/place.tcl
 	@cat $(FLOW_DIR)/place/place.rpt
 
 # Checks on the placed block
 # Each reads what an earlier run left and fails when it is missing, so that
-# the fault runner can point them at damaged copies.
-AUDIT_ODB ?= $(FLOW_DIR)/place/fhgw.odb
+# the fault runner can point them at damaged copies. They read the legalized
+# global placement, where continuous integration stops.
+AUDIT_ODB ?= $(FLOW_DIR)/global_place/fhgw.odb
 AUDIT_DIR ?= $(FLOW_DIR)/audit
-PLACED_ODB ?= $(FLOW_DIR)/place/fhgw.odb
+PLACED_ODB ?= $(FLOW_DIR)/global_place/fhgw.odb
 export AUDIT_ODB
 
 audit:
@@ -81,14 +88,15 @@ check-floorplan:
 	  --floorplan $(FLOW_DIR)/floorplan/fhgw.odb --placed $(PLACED_ODB)
 
 early:
-	signoff run signoff/fhgw.toml --early $(FLOW_DIR)/place/fhgw.odb
+	signoff run signoff/fhgw.toml --early $(PLACED_ODB)
 
 flow-faults:
 	$(PYTHON) tests/faults/run.py --flow-dir $(FLOW_DIR)
 
-# Synthesis through placement, then every check of the placed block
+# Synthesis through legalized global placement, then every check of the
+# placed block
 ci-flow:
-	$(MAKE) place
+	$(MAKE) global-place
 	$(MAKE) audit
 	$(MAKE) check-floorplan
 	$(MAKE) early
@@ -117,7 +125,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # The test command: function checks on the RTL, then the flow through
-# placement with every check of the placed block.
+# legalized global placement with every check of the placed block.
 ci:
 	signoff run signoff/fhgw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
 	$(MAKE) ci-flow

@@ -1,8 +1,8 @@
 source flow/setup.tcl
 
-# The placed block, or the checkpoint named in AUDIT_ODB
+# The legalized global placement, or the checkpoint named in AUDIT_ODB
 read_slow_corner
-read_db [expr {[info exists ::env(AUDIT_ODB)] && $::env(AUDIT_ODB) ne "" ? $::env(AUDIT_ODB) : "$flow_dir/place/fhgw.odb"}]
+read_db [expr {[info exists ::env(AUDIT_ODB)] && $::env(AUDIT_ODB) ne "" ? $::env(AUDIT_ODB) : "$flow_dir/global_place/fhgw.odb"}]
 read_sdc $func_sdc
 
 # Constraints

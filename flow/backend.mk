@@ -4,8 +4,14 @@ BACKEND = flow/setup.tcl flow/backend.tcl $(FUNC_SDC)
 # ECO_SKIP=1 passes the routed block to finishing without the ECO stage's repair.
 ECO_SKIP ?= 0
 export ECO_SKIP
-# ECO_ROUTE=0 keeps the threshold-voltage swaps and runs no rerouting repair.
-ECO_ROUTE ?= 1
+# ECO_ROUTE=1 adds the rerouting repair (buffers, sizing and incremental
+# detailed route, flow/eco_route.tcl) after the threshold-voltage swaps. It
+# is off by default: it has not been seen to converge (on the fifth pass's
+# routed block the router left 2,580 violations after 28 buffers, cause not
+# found), and no step that has not been seen to work runs in the sign-off
+# build. With it off, a miss that the swaps leave is reported by the ECO
+# stage and fails sign-off.
+ECO_ROUTE ?= 0
 export ECO_ROUTE
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -14,8 +20,12 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 cts: place
 	@$(STAGE) --name cts --dir $(FLOW_DIR)/cts $(STA_FATAL) \
 	  --inputs flow/cts.tcl flow/scan.tcl $(BACKEND) $(FLOW_DIR)/place/fhgw.odb \
-	  --outputs $(FLOW_DIR)/cts/fhgw.odb \
+	  --outputs $(FLOW_DIR)/cts/repaired.odb \
 	  -- $(OPENROAD) flow/cts.tcl
+	@$(STAGE) --name cts_mirror --dir $(FLOW_DIR)/cts $(STA_FATAL) \
+	  --inputs flow/cts_mirror.tcl $(BACKEND) $(FLOW_DIR)/cts/repaired.odb \
+	  --outputs $(FLOW_DIR)/cts/fhgw.odb \
+	  -- $(OPENROAD) flow/cts_mirror.tcl
 	@cat $(FLOW_DIR)/cts/tree.rpt $(FLOW_DIR)/cts/cts.rpt
 
 global-route: cts

@@ -52,7 +52,7 @@ proc load_built_stage {name} {
   read_db $flow_dir/$name/fhgw.odb
   set_dont_use $::dont_use
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_clock_wire_rc
   set ::clock_tree_built 1
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]

@@ -11,10 +11,8 @@ set stage_dir $flow_dir/cts
 file mkdir $stage_dir
 set block [ord::get_db_block]
 
-# Clock wires
-# The platform estimates clock wires at 51 ohm/um. The tree runs on M5, which
-# has 19.
-set_wire_rc -clock -layer M5
+# Clock wires as routed (set_clock_wire_rc)
+set_clock_wire_rc
 
 # SRAM clocks off the tree
 # The tree builder would put the macros on a tree of their own, clocked well
@@ -1112,12 +1110,6 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Legal placement
+# Mirroring follows in a session of its own (flow/cts_mirror.tcl).
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-check_macros
-global_connect
-
-estimate_parasitics -placement
-write_stage_report $stage_dir cts
-save_stage cts
+write_db $stage_dir/repaired.odb

@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 # The routed block's own extraction is read at both corners. Where setup at
 # the slow corner, hold at the fast one or a slew limit misses, threshold-
 # voltage swaps, which change no wire, repair it first. What they leave is
-# repaired, unless ECO_ROUTE=0, by buffers and sizing in flow/eco_route.tcl,
+# repaired, only where ECO_ROUTE=1 asks for it (off by default, since it has
+# not been seen to converge: flow/backend.mk), by buffers and sizing in flow/eco_route.tcl,
 # where only the new and changed cells are legalized and the router rebuilds
 # the nets whose pins changed. Every other net keeps its wires.
 read_spef -corner slow $flow_dir/detail_route/fhgw.spef
@@ -239,6 +240,103 @@ proc clock_drivers {register depth} {
   }
   return $found
 }
+# Tree limits
+# A clock swap changes the tree, so it stands only while every clock keeps
+# its insertion delay within clock_insertion_limit and its skew within
+# clock_skew_limit at the slow and the fast corner, both as the own clock
+# check measures them (no derates; 350 and 80 ps less a 2 ps guard). Late
+# arrivals at the slow corner carry the constraints' late derate of 1.05 and
+# early ones at the fast corner the early derate of 0.95, and both are taken
+# off here. The typical corner lies between the two. A swap slows only the
+# sinks below it, so it is judged by their new latest arrival against the
+# clock's earliest; the figures are read again in full after each round.
+set clock_insertion_limit 348
+set clock_skew_limit 78
+set tree_derate {slow 1.05 fast 0.95}
+proc sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$master isBlock] || ([regexp {^(SDF|DFF)} [$master getName]] && $pin eq "CLK")} {
+        lappend found [get_pins [$iterm getName /]]
+      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]] || ([string match ICG* [$master getName]] && $pin eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+proc tree_arrival {pin corner} {
+  if {$corner eq "slow"} {
+    return [expr {[get_property $pin arrival_max_rise] / [dict get $::tree_derate slow]}]
+  }
+  return [expr {[get_property $pin arrival_min_rise] / [dict get $::tree_derate fast]}]
+}
+# Sinks of each clock, and the earliest and latest arrival at each corner
+proc tree_figures {} {
+  global tree_sinks tree_span
+  if {![info exists tree_sinks]} {
+    foreach port {clk pclk} {
+      dict set tree_sinks $port [sinks_below [[[ord::get_db_block] findBTerm $port] getNet]]
+    }
+  }
+  set tree_span {}
+  foreach port {clk pclk} {
+    foreach corner {slow fast} {
+      set values [lmap pin [dict get $tree_sinks $port] {tree_arrival $pin $corner}]
+      dict set tree_span $port $corner [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+  return $tree_span
+}
+proc tree_report {} {
+  set lines {}
+  dict for {port corners} $::tree_span {
+    dict for {corner span} $corners {
+      lassign $span earliest latest
+      lappend lines [format "%s %s insertion %.1f ps skew %.1f ps" $port $corner $latest [expr {$latest - $earliest}]]
+    }
+  }
+  return [join $lines "; "]
+}
+proc tree_within {} {
+  dict for {port corners} $::tree_span {
+    dict for {corner span} $corners {
+      lassign $span earliest latest
+      if {$latest > $::clock_insertion_limit || $latest - $earliest > $::clock_skew_limit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+# Whether the sinks below a swapped buffer stay within the limits
+proc swap_within {buffer} {
+  set sinks [sinks_below [[[ord::get_db_block] findInst $buffer] findITerm Y] getNet]]
+  if {![llength $sinks]} {
+    return 1
+  }
+  set port [expr {[lsearch -exact [dict get $::tree_sinks pclk] [lindex $sinks 0]] >= 0 ? "pclk" : "clk"}]
+  foreach corner {slow fast} {
+    lassign [dict get $::tree_span $port $corner] earliest latest
+    foreach pin $sinks {
+      set arrival [tree_arrival $pin $corner]
+      if {$arrival > $::clock_insertion_limit || $arrival - $earliest > $::clock_skew_limit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 proc clock_round {} {
   set swaps 0
   sta::find_timing_cmd 1
@@ -266,7 +364,8 @@ proc clock_round {} {
       set hold_new [sta::worst_slack -min -corner fast]
       set tns_new [sta::total_negative_slack -min -corner fast]
       if {$setup_new < min($setup_old, $::clock_setup_floor) ||
-          $hold_new < $hold_old - $::clock_hold_give || $tns_new <= $tns_old + 0.05} {
+          $hold_new < $hold_old - $::clock_hold_give || $tns_new <= $tns_old + 0.05 ||
+          ![swap_within $buffer]} {
         replace_cell $inst [lindex [get_lib_cells */$master] 0]
         continue
       }
@@ -283,6 +382,12 @@ proc clock_hold_swaps {} {
   set journal_start [llength $::swap_journal]
   set clock_swaps 0
   set data_swaps 0
+  set tree_undone 0
+  sta::find_timing_cmd 1
+  tree_figures
+  puts "clock eco: tree before the swaps: [tree_report]"
+  set within_before [tree_within]
+  set ::tree_before [tree_report]
   set target $::vt_hold_target
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $target}] [all_clocks]
   set ::vt_hold_target 0
@@ -290,7 +395,21 @@ proc clock_hold_swaps {} {
   set best [list [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast] \
               [llength $::swap_journal]]
   for {set round 1} {$round <= 8} {incr round} {
+    set round_start [llength $::swap_journal]
     set round_clock [clock_round]
+    sta::find_timing_cmd 1
+    tree_figures
+    # A swap also changes the load on the net above it, so the round's
+    # clock swaps are undone from the last while the tree is past a limit.
+    while {![tree_within] && [llength $::swap_journal] > $round_start} {
+      lassign [lindex $::swap_journal end] name master
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+      set ::swap_journal [lrange $::swap_journal 0 end-1]
+      incr round_clock -1
+      incr tree_undone
+      sta::find_timing_cmd 1
+      tree_figures
+    }
     lassign [vt_hold_swaps] round_data
     incr clock_swaps $round_clock
     incr data_swaps $round_data
@@ -315,6 +434,13 @@ proc clock_hold_swaps {} {
   set ::vt_hold_target $target
   set_clock_uncertainty -hold $::hold_uncertainty [all_clocks]
   sta::find_timing_cmd 1
+  tree_figures
+  puts "clock eco: tree after the swaps: [tree_report]; $tree_undone clock swaps undone for the tree's limits"
+  set ::tree_after [tree_report]
+  set ::tree_undone $tree_undone
+  if {$within_before && ![tree_within]} {
+    error "eco: the clock swaps took the tree past its limits: [tree_report]"
+  }
   set clock_kept 0
   foreach entry [lrange $::swap_journal $journal_start end] {
     if {[string match BUFx12_* [lindex $entry 1]]} {
@@ -336,6 +462,9 @@ sta::find_timing_cmd 1
 set clock_swaps 0
 set clock_data_swaps 0
 set clock_undone 0
+set tree_before "no clock swaps"
+set tree_after "no clock swaps"
+set tree_undone 0
 if {[sta::worst_slack -min -corner fast] < $vt_hold_target} {
   lassign [clock_hold_swaps] clock_swaps clock_data_swaps clock_undone
 }
@@ -348,8 +477,8 @@ set hold_vt [sta::worst_slack -min -corner fast]
 set slew_vt [sta::max_slew_violation_count]
 puts [format "vt eco: %d hold swaps, %d undone for setup; clock eco: %d clock and %d data swaps, %d undone; setup %.1f ps, hold %.1f ps, %d slew misses" \
         $vt_swaps $vt_refused $clock_swaps $clock_data_swaps $clock_undone $setup_vt $hold_vt $slew_vt]
-# The swapped block is kept when it meets timing, or when ECO_ROUTE=0 asks
-# for no rerouting; the report then names what still misses.
+# The swapped block is kept when it meets timing, or when the rerouting
+# repair is off (ECO_ROUTE is not 1); the report then names what still misses.
 # The rerouting repair is also left off when the detailed route itself left
 # violations: its router is judged against a clean route, and it would spend
 # its iterations on the standing ones.
@@ -360,7 +489,7 @@ close $handle
 if {!$found} {
   error "eco: detail_route.rpt has no router_violations line"
 }
-set no_reroute [expr {([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "0") || $route_violations > 0}]
+set no_reroute [expr {!([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "1") || $route_violations > 0}]
 if {$vt_closed || $no_reroute} {
   # The incremental global route is left open: ending it reroutes every net
   # that a swap marked and destroys that net's wires (1,464 nets lost theirs
@@ -378,6 +507,9 @@ if {$vt_closed || $no_reroute} {
   puts $handle "clock_swaps $clock_swaps"
   puts $handle "clock_round_data_swaps $clock_data_swaps"
   puts $handle "clock_round_swaps_undone $clock_undone"
+  puts $handle "clock_swaps_undone_for_tree $tree_undone"
+  puts $handle "tree_before_clock_swaps $tree_before"
+  puts $handle "tree_after_clock_swaps $tree_after"
   puts $handle "cells_added 0"
   puts $handle "nets_rerouted 0"
   puts $handle "router_violations $route_violations"
@@ -386,7 +518,7 @@ if {$vt_closed || $no_reroute} {
     if {$route_violations > 0} {
       set why "the detailed route left $route_violations violations"
     } else {
-      set why "ECO_ROUTE=0"
+      set why "the rerouting repair is off (ECO_ROUTE=1 turns it on)"
     }
     puts $handle [format "eco_failure misses remain after the threshold-voltage swaps (setup %.1f ps, hold %.1f ps, %d slew), and no rerouting repair ran (%s)" \
                     $setup_vt $hold_vt $slew_vt $why]
@@ -405,7 +537,7 @@ write_db $stage_dir/vt.odb.tmp
 file rename -force $stage_dir/vt.odb.tmp $stage_dir/vt.odb
 set handle [open $stage_dir/vt_figures.tcl w]
 foreach name {setup_before hold_before setup_vt hold_vt slew_vt vt_setup_swaps vt_swaps vt_refused vt_hold_target
-              clock_swaps clock_data_swaps clock_undone} {
+              clock_swaps clock_data_swaps clock_undone tree_undone tree_before tree_after} {
   puts $handle [list set $name [set $name]]
 }
 close $handle

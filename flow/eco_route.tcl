@@ -1,9 +1,10 @@
 # Rerouting repair of the ECO stage
 # Run by flow/eco.tcl in a session of its own, on the block that the
 # threshold-voltage swaps left (vt.odb), when those swaps did not close
-# timing and ECO_ROUTE is not 0. Buffers and sizing repair what is left,
-# only the new and changed cells are legalized, and the router rebuilds the
-# nets whose pins changed; every other net keeps its wires.
+# timing and ECO_ROUTE is 1 (off by default: flow/backend.mk). Buffers and
+# sizing repair what is left, only the new and changed cells are legalized,
+# and the router rebuilds the nets whose pins changed; every other net keeps
+# its wires.
 source flow/setup.tcl
 source flow/backend.tcl
 set stage_dir $flow_dir/eco
@@ -11,7 +12,7 @@ read_corners
 read_db $stage_dir/vt.odb
 set_dont_use $::dont_use
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
+set_clock_wire_rc
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -28,7 +29,7 @@ source $stage_dir/vt_figures.tcl
 # keeps the figures after the swaps and says why.
 proc keep_routed_block {failure {extra {}}} {
   global flow_dir stage_dir setup_before hold_before setup_vt hold_vt
-  global vt_setup_swaps vt_swaps vt_refused clock_swaps clock_data_swaps clock_undone
+  global vt_setup_swaps vt_swaps vt_refused clock_swaps clock_data_swaps clock_undone tree_undone tree_before tree_after
   file copy -force $stage_dir/vt.odb $stage_dir/fhgw.odb
   file copy -force $flow_dir/detail_route/fhgw.spef $stage_dir/fhgw.spef
   file copy -force $stage_dir/before.timing.rpt $stage_dir/eco.timing.rpt
@@ -43,6 +44,12 @@ proc keep_routed_block {failure {extra {}}} {
   puts $handle "clock_swaps $clock_swaps"
   puts $handle "clock_round_data_swaps $clock_data_swaps"
   puts $handle "clock_round_swaps_undone $clock_undone"
+puts $handle "clock_swaps_undone_for_tree $tree_undone"
+puts $handle "tree_before_clock_swaps $tree_before"
+puts $handle "tree_after_clock_swaps $tree_after"
+  puts $handle "clock_swaps_undone_for_tree $tree_undone"
+  puts $handle "tree_before_clock_swaps $tree_before"
+  puts $handle "tree_after_clock_swaps $tree_after"
   foreach {key value} $extra {
     puts $handle "$key $value"
   }
@@ -318,6 +325,9 @@ puts $handle "vt_swaps_undone $vt_refused"
 puts $handle "clock_swaps $clock_swaps"
 puts $handle "clock_round_data_swaps $clock_data_swaps"
 puts $handle "clock_round_swaps_undone $clock_undone"
+puts $handle "clock_swaps_undone_for_tree $tree_undone"
+puts $handle "tree_before_clock_swaps $tree_before"
+puts $handle "tree_after_clock_swaps $tree_after"
 puts $handle "cells_added $added"
 puts $handle "nets_rerouted $rerouted"
 puts $handle "router_violations $violations"

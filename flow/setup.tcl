@@ -22,6 +22,22 @@ set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
 
+# Clock wires
+# The platform estimates clock wires at 51 ohm/um and 0.145 fF/um, and the
+# tree runs on M4 to M7. The estimate takes M5's 19.3 ohm/um with
+# 0.1485 fF/um, 0.865 times M5's 0.1716: that is the routed to estimated
+# wire capacitance over the 3,230 clock nets of the fifth pass's routed block
+# (7,627 against 8,816 fF; scripts/clock_rc). With it, the clock arrivals
+# at that block's 16,859 register and 7 SRAM clock pins came 3.2 ps late on
+# the mean at the slow corner (standard deviation 4.6 ps, latest 20.6 ps)
+# and 1.0 ps at the fast corner, where M5's own figures read 14.4 ps
+# (5.9, 37.8) and 7.9 ps late. The routed resistance, vias included, was
+# 1.31 times the estimate's, but taking it moved the arrivals 12 ps further
+# from the routed ones, so the resistance stays M5's (runs/seventh_pass.rst).
+proc set_clock_wire_rc {} {
+  set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.1485
+}
+
 # Slow corner
 # The macros have only typical views, which stand in at every corner.
 proc read_slow_corner {} {

@@ -122,7 +122,7 @@ if {$view eq "spef"} {
 # Views come from the extracted SPEF. The placement estimate serves only to
 # try the script on a database that is not routed yet.
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_clock_wire_rc
 if {$parasitics eq "extracted"} {
   read_spef $views_dir/fhgw.spef
 } else {

@@ -126,3 +126,9 @@ max = 52000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 2300
+
+# outline fixed at RTL freeze: 201.036 x 320.362 um, 53% utilization at 1:1.6
+[[goal]]
+figure = "die_area_um2"
+min = 64404
+max = 64405

@@ -68,7 +68,8 @@ if {$routed} {
   puts "CLOCK NOTE parasitics extracted"
 } else {
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  # The flow's clock-wire estimate (set_clock_wire_rc in flow/setup.tcl)
+  set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.1485
   estimate_parasitics -placement
   puts "CLOCK NOTE parasitics estimated"
 }

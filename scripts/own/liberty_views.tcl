@@ -43,7 +43,8 @@ if {$side eq "block"} {
   # database, with models written from the same estimate.
   if {$::env(VIEWS_PARASITICS) eq "estimated"} {
     source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
+    # The flow's clock-wire estimate (set_clock_wire_rc in flow/setup.tcl)
+    set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.1485
     estimate_parasitics -placement
   } else {
     set routed 0

@@ -26,9 +26,9 @@ def main():
     parser.add_argument("--flow-dir", default="build/flow")
     args = parser.parse_args()
 
-    placed = os.path.join(args.flow_dir, "place", "fhgw.odb")
+    placed = os.path.join(args.flow_dir, "global_place", "fhgw.odb")
     if not os.path.isfile(placed):
-        sys.exit(f"faults: {placed} is missing; run make place first")
+        sys.exit(f"faults: {placed} is missing; run make global-place first")
 
     passed = failed = 0
     for name, source, target, expected in FAULTS:
