@@ -113,6 +113,9 @@ include flow/backend.mk
 # Hand-off views
 include flow/views.mk
 
+# Checks of the six-instance column on the views
+include flow/column.mk
+
 # Bench, cases and continuous integration
 SIGNOFF_JOBS ?= 8
 

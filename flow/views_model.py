@@ -82,11 +82,14 @@ def set_constraint(group, table, value):
 def read_ports(path):
     setups = {}
     outputs = {}
+    area = None
     for number, line in enumerate(open(path), 1):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
-        if words[0] == "setup" and len(words) == 5:
+        if words[0] == "area" and len(words) == 2:
+            area = float(words[1])
+        elif words[0] == "setup" and len(words) == 5:
             port, clock, rf, value = words[1:]
             setups.setdefault((port, clock), {})[rf] = float(value)
         elif words[0] == "clock_to_output" and len(words) == 7:
@@ -94,10 +97,12 @@ def read_ports(path):
             outputs.setdefault((port, clock, edge), {})[rf] = (float(earliest), float(latest))
         else:
             raise ModelError(f"{path} line {number} not understood: {line.strip()}")
-    return setups, outputs
+    if area is None:
+        raise ModelError(f"{path} gives no area")
+    return setups, outputs, area
 
 
-def complete(text, setups, outputs):
+def complete(text, setups, outputs, area):
     if not re.search(r'time_unit\s*:\s*"1ps";', text):
         raise ModelError("the library's time unit is not 1ps")
     types = set(re.findall(r"timing_type : (\w+);", text))
@@ -148,13 +153,20 @@ def complete(text, setups, outputs):
     cell = re.search(r'^( *)cell ?\("fhgw"\) \{\n', text, re.M)
     if cell is None:
         raise ModelError("no cell fhgw")
+    cell_end = group_end(text, cell.start())
+    found = list(re.finditer(r'^( *area : )[0-9.]+ *;?', text[cell.start():cell_end], re.M))
+    if len(found) != 1:
+        raise ModelError(f"cell fhgw has {len(found)} area attributes")
+    begin, finish = cell.start() + found[0].start(), cell.start() + found[0].end()
+    text = text[:begin] + f"{found[0].group(1)}{area:.3f};" + text[finish:]
+    cell = re.search(r'^( *)cell ?\("fhgw"\) \{\n', text, re.M)
     indent = cell.group(1) + "  "
     definition = (f"{indent}mode_definition({MODE}) {{\n{indent}  mode_value({MODE_VALUE}) {{\n"
                   f"{indent}  }}\n{indent}}}\n")
     text = text[:cell.end()] + definition + text[cell.end():]
 
     bounded = ", ".join(sorted({port for port, _ in setups})) or "no port"
-    added = (f" Completed by flow/views_model.py, which added {len(outputs)} earliest clock-to-output arcs"
+    added = (f" Completed by flow/views_model.py, which set the area to the die's {area:.3f} um2, added {len(outputs)} earliest clock-to-output arcs"
              f" (mode {MODE} {MODE_VALUE}) and wrote the setup arcs of {bounded} as data delay plus setup"
              f" time, because the constraints bound these ports with set_max_delay -ignore_clock_latency.")
     text, count = re.subn(r'(comment : "[^"]*)";', lambda found: found.group(1) + added + '";', text, count=1)
@@ -168,8 +180,8 @@ def main():
         sys.exit("usage: views_model.py RAW.lib PORTS.txt OUT.lib")
     raw, ports, out = sys.argv[1:]
     try:
-        setups, outputs = read_ports(ports)
-        text, changes, earliest_shift = complete(open(raw).read(), setups, outputs)
+        setups, outputs, area = read_ports(ports)
+        text, changes, earliest_shift = complete(open(raw).read(), setups, outputs, area)
     except (ModelError, OSError, ValueError) as error:
         sys.exit(f"views_model: {error}")
     with open(out, "w") as handle:
@@ -177,6 +189,7 @@ def main():
     for change in changes:
         print(f"views_model: setup {change}")
     print(f"views_model: {len(outputs)} earliest clock-to-output arcs, up to {earliest_shift:.1f} ps before the latest")
+    print(f"views_model: area {area:.3f} um2, the die")
     print(f"views_model: {out}")
 
 

@@ -1,0 +1,28 @@
+# Checks of the six-instance column
+# Reads the hand-off views and the own clock check's logs, and fails on a
+# missing one. COLUMN_REPORT can point away from VIEWS_DIR when the views are
+# another build's and must stay untouched.
+
+COLUMN_REPORT ?= $(VIEWS_DIR)/column.rpt
+COLUMN_WORK ?= $(FLOW_DIR)/column
+
+.PHONY: column column-faults
+
+# Every script runs, and the target fails if any one did.
+column:
+	@mkdir -p $(dir $(COLUMN_REPORT))
+	@status=0; \
+	{ \
+	  $(PYTHON) scripts/column/check_column.py $(VIEWS_DIR)/fhgw.lef || status=1; \
+	  echo; \
+	  $(PYTHON) scripts/column/hop_timing.py --sdc $(VIEWS_DIR)/fhgw_func.sdc \
+	    --liberty $(VIEWS_DIR)/fhgw_SS.lib $(VIEWS_DIR)/fhgw_TT.lib $(VIEWS_DIR)/fhgw_FF.lib || status=1; \
+	  echo; \
+	  $(PYTHON) scripts/column/insertion.py --logs $(OWN_DIR)/clock_tree || status=1; \
+	} > $(COLUMN_REPORT) 2>&1; \
+	cat $(COLUMN_REPORT); \
+	if [ $$status -ne 0 ]; then echo "column: FAIL, see $(COLUMN_REPORT)"; exit 1; fi; \
+	echo "column: PASS, report in $(COLUMN_REPORT)"
+
+column-faults:
+	$(PYTHON) tests/faults/column_moved_pin.py --lef $(VIEWS_DIR)/fhgw.lef --work $(COLUMN_WORK)/faults
