@@ -56,4 +56,9 @@ puts [exec cat $stage_dir/scan_chains.rpt]
 # integration, and check_placement wants every cell on a legal site.
 detailed_placement
 check_placement -verbose
+
+# Supplies of the buffers that timing-driven placement adds
+global_connect
+check_supplies
+
 save_stage global_place

@@ -30,6 +30,22 @@ def main():
     if not os.path.isfile(placed):
         sys.exit(f"faults: {placed} is missing; run make global-place first")
 
+    # Baseline
+    # A fault counts as caught only if the same checks pass on the unplanted
+    # checkpoint; without this, a checkpoint that fails on its own would make
+    # every fault look caught.
+    baseline = os.path.join(args.flow_dir, "faults", "baseline")
+    shutil.rmtree(baseline, ignore_errors=True)
+    os.makedirs(baseline)
+    for target in sorted({target for _, _, target, _ in FAULTS}):
+        command = ["make", "--no-print-directory", target, f"AUDIT_DIR={baseline}/audit",
+                   "FUNC_SDC=constraints/fhgw_func.sdc", f"AUDIT_ODB={placed}", f"PLACED_ODB={placed}"]
+        result = subprocess.run(command, capture_output=True, text=True)
+        if result.returncode != 0:
+            print((result.stdout + result.stderr)[-3000:])
+            sys.exit(f"faults: make {target} fails on the unplanted checkpoint {placed}, so no fault can be judged")
+        print(f"baseline: make {target} passes on {placed}")
+
     passed = failed = 0
     for name, source, target, expected in FAULTS:
         work = os.path.join(args.flow_dir, "faults", name)
