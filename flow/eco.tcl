@@ -253,8 +253,13 @@ proc clock_drivers {register depth} {
 # The typical corner lies between the two. A swap slows only the
 # sinks below it, so it is judged by their new latest arrival against the
 # clock's earliest; the figures are read again in full after each round.
+# The skew bound is 72 ps, not the 78 that the limit allows, so that the
+# swaps leave the tree near the 70 ps aimed at and run-to-run variation
+# short of 80. On the fifth pass's routed block a bound of 72 took the same
+# number of swaps as 78, skew 71.0 against 75.4 ps, with hold and setup
+# unchanged (seventh pass record, section "ECO clock swaps bounded by the tree").
 set clock_insertion_limit 348
-set clock_skew_limit 78
+set clock_skew_limit 72
 set tree_derate {slow 1.05 fast 0.95}
 proc sinks_below {net} {
   set found {}

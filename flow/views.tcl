@@ -55,10 +55,84 @@ set block [ord::get_db_block]
 puts "views: $view from $database"
 
 # Abstract
-# Every occupied layer is blocked over the whole block. flow/views_lef.py
-# then holds the pins to their layers.
+# Signals route on M2 to M7, so M1 to M7 are blocked over the whole block and
+# the chip routes over it on nothing. The supply mesh takes M8 and M9: its
+# straps on both become shapes of the VDD and VSS pins, so that the chip sees
+# them as the block's supply and no layer above M7 needs an obstruction.
+# write_abstract_lef blocks every occupied layer, implants and M8 to M9 too;
+# those obstructions are taken out of the written file. flow/views_lef.py
+# then checks the pins' layers and the obstructions.
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/fhgw.lef
+  set tech [[ord::get_db] getTech]
+  set supply_layers {M8 M9}
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$net eq "NULL" || $bterm eq "NULL"} {
+      error "lef: no $name net or pin"
+    }
+    set bpins [$bterm getBPins]
+    if {[llength $bpins] == 0} {
+      error "lef: the $name pin has no shape"
+    }
+    set bpin [lindex $bpins 0]
+    set added 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          continue
+        }
+        set layer [$sbox getTechLayer]
+        if {[$layer getName] ne "M8"} {
+          continue
+        }
+        odb::dbBox_create $bpin $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        incr added
+      }
+    }
+    if {$added == 0} {
+      error "lef: no M8 strap of $name"
+    }
+    puts "lef: $added M8 straps added to the $name pin"
+  }
+  set written $work_dir/fhgw.abstract.lef
+  write_abstract_lef -bloat_occupied_layers $written
+
+  # Obstructions on M1 to M7 and the cuts between them only
+  set kept_layers {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6}
+  set handle [open $written]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set out {}
+  set in_obs 0
+  set keep 1
+  set dropped {}
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    set first [lindex $words 0]
+    if {!$in_obs && $first eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $first eq "END"} {
+      set in_obs 0
+      set keep 1
+    } elseif {$in_obs && $first eq "LAYER"} {
+      set keep [expr {[lindex $words 1] in $kept_layers}]
+      if {!$keep && [lindex $words 1] ni $dropped} {
+        lappend dropped [lindex $words 1]
+      }
+    }
+    if {!$in_obs || $first eq "OBS" || $keep} {
+      lappend out $line
+    }
+  }
+  if {[llength $dropped] == 0} {
+    puts "lef: no obstruction outside M1 to M7 to take out"
+  } else {
+    puts "lef: obstructions on [join $dropped { }] taken out"
+  }
+  set handle [open $views_dir/fhgw.lef w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
   exit
 }
 

@@ -7,6 +7,9 @@ import sys
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 SUPPLY_LAYERS = {"M8", "M9"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+# The chip routes over the block on nothing: M1 to M7 and the cuts between
+# them are blocked, and the supply mesh on M8 and M9 is all pin.
+OBSTRUCTION_LAYERS = SIGNAL_LAYERS | {f"V{index}" for index in range(1, 7)}
 
 # Statements that may stand inside a PIN or OBS group
 PIN_WORDS = {"DIRECTION", "USE", "SHAPE", "PORT", "LAYER", "RECT", "POLYGON", "END",
@@ -77,6 +80,16 @@ def check(path):
         signals += not supply
     if not obstruction_layers:
         faults.append("no obstruction")
+    stray = sorted(obstruction_layers - OBSTRUCTION_LAYERS)
+    if stray:
+        faults.append(f"obstructions on {' '.join(stray)}, outside M1 to M7")
+    missing = sorted(SIGNAL_LAYERS - obstruction_layers)
+    if missing:
+        faults.append(f"no obstruction on {' '.join(missing)}")
+    for supply in SUPPLIES:
+        if supply in pins and pins[supply]["layers"] != SUPPLY_LAYERS:
+            faults.append(f"{supply} has shapes on {' '.join(sorted(pins[supply]['layers']))},"
+                          f" not on both of {' '.join(sorted(SUPPLY_LAYERS))}")
     supplies = " ".join(sorted(set(pins) & set(SUPPLIES)))
     layers = " ".join(sorted(obstruction_layers, key=lambda text: (int(re.sub(r"\D", "", text) or 0), text)))
     print(f"views_lef: {macro}, {signals} signal pins, supplies {supplies}, obstructions on {layers}")
