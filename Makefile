@@ -94,12 +94,11 @@ flow-faults:
 	$(PYTHON) tests/faults/run.py --flow-dir $(FLOW_DIR)
 
 # Synthesis through legalized global placement, then every check of the
-# placed block
+# placed block. The three checks read the checkpoint and write apart, so
+# they run side by side; make fails if any of them fails.
 ci-flow:
 	$(MAKE) global-place
-	$(MAKE) audit
-	$(MAKE) check-floorplan
-	$(MAKE) early
+	$(MAKE) -j3 --output-sync=target audit check-floorplan early
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -116,10 +115,13 @@ include flow/views.mk
 # Checks of the six-instance column on the views
 include flow/column.mk
 
+# Static drop under a chip-wide bump array at the phases of the column
+include flow/phases.mk
+
 # Bench, cases and continuous integration
 SIGNOFF_JOBS ?= 8
 
-.PHONY: bench cases ci signoff
+.PHONY: bench cases ci ci-checks signoff
 
 bench:
 	signoff run signoff/fhgw.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
@@ -127,8 +129,12 @@ bench:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# The test command: function checks on the RTL, then the flow through
-# legalized global placement with every check of the placed block.
+# The test command: function checks on the RTL beside the flow through
+# legalized global placement with every check of the placed block. The two
+# share nothing, so they run side by side, each with its output kept
+# together; make fails if either fails.
 ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-checks ci-flow
+
+ci-checks:
 	signoff run signoff/fhgw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/ci/signoff
-	$(MAKE) ci-flow
