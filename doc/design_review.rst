@@ -85,7 +85,9 @@ fix now in the specification, and the test or run that covers it. Runs named
      - serious
      - Budget of 56,500 cells, a clock gate per scale-table entry,
        three-product multipliers. ``CARRIERS`` is chosen from the measured
-       count.
+       count. The first synthesis measured about 73,000 cells, and the
+       specification corrects the planned size to that figure (Size and
+       floorplan).
      - First synthesis for ``CARRIERS`` 2 and 3 (runs/), and the cell count
        after hold repair at placement
    * - m1
@@ -110,7 +112,9 @@ fix now in the specification, and the test or run that covers it. Runs named
      - A 612 ps port budget leaves 301 ps of setup inside, not 329 ps.
      - minor
      - Budgets derived as ``941 - 612 - 28``, west inputs registered at the
-       pin, the timing hop register placed at mid-height.
+       pin, the timing hop register placed at mid-height. The flow holds it
+       at 40% of the height from the south edge, because the south leg
+       carries the output inverter and buffer (runs/, Placement runs 6 to 8).
      - Placed timing of the west inputs and both timing hops at the slow
        corner (runs/)
    * - S1

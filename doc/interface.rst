@@ -49,19 +49,29 @@ Ports
      -
      - core clock (941 ps) and APB clock (8 ns)
    * - west centre
-     - ``rst_n``, ``presetn``
+     - ``rst_n``
      - in
-     -
-     - resets of the clk and pclk domains, active low
+     - clk, asynchronous
+     - reset of the clk domain, active low
    * - west centre
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``
+     - ``presetn``
      - in
-     -
-     - scan shift enable, test mode, chain inputs
+     - pclk, asynchronous
+     - reset of the pclk domain, active low
    * - west centre
-     - ``scan_out[7:0]``
+     - ``scan_en``, ``test_mode``
+     - in
+     - none
+     - scan shift enable and test mode, both held low in functional mode
+   * - west centre
+     - ``scan_in[6:0]``, ``scan_in[7]``
+     - in
+     - clk, pclk
+     - chain inputs (chains 0 to 6 on clk, chain 7 on pclk)
+   * - west centre
+     - ``scan_out[6:0]``, ``scan_out[7]``
      - out
-     -
+     - clk, pclk
      - chain outputs
    * - east
      - ``iq_valid``, ``iq_i[14:0]``, ``iq_q[14:0]``, ``iq_carrier[1:0]``,
@@ -107,10 +117,34 @@ Ports
      - clk
      - timing bus to the south
 
+Every port is sampled and launched at the rising edge of its clock. Ports
+are timed against the mean clock arrival at the block's registers, and the
+constraints leave these budgets outside the block in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the block
+   * - ``sec_*``, ``wgt_*``, ``n_tim_*``, ``s_tim_*``
+     - 612 ps of the 941 ps ``clk`` period
+   * - ``iq_*``
+     - 376 ps of the ``clk`` period
+   * - ``n_apb_*``, ``s_apb_*``, ``inst_id``
+     - 4,400 ps of the 8,000 ps ``pclk`` period
+   * - ``rst_n``, ``presetn``
+     - no budget; at most 941 ps from the pin to the first flop of each
+       reset chain, and no hold check
+
+In shift mode both clocks run at 10 ns, and the tester drives the inputs
+and samples the outputs at mid-period, the resets as in functional mode.
+
 Both streams are AXI4-Stream: a beat is taken in a cycle with ``tvalid`` and
 ``tready`` high at the rising edge of ``clk``. ``tready`` comes straight from
-a flop and is low while ``rst_n`` is asserted and until the reset chain has
-released.
+a flop. It falls at the fifth rising edge of ``clk`` after ``rst_n`` falls
+(four through the reset chain and one for the flop) and rises again at the
+fifth edge after ``rst_n`` rises. In ``test_mode`` the reset chain is bypassed
+and ``tready`` follows ``rst_n`` at the next edge.
 
 Section stream
 ==============
@@ -165,7 +199,8 @@ odd.
 A section is dropped and counted as ``SEC_FRAMING`` when a field is out of
 range, when ``tlast`` comes on another beat than the last, when a header comes
 before the last data beat, or when a data beat comes with no header before it.
-Its beats up to and including the next ``tlast`` or header are discarded. A
+Its beats are discarded up to and including the first beat with ``tlast``,
+unless a header comes first, since a header always starts a new section. A
 dropped section leaves nothing visible, because its PRBs are marked written
 only when its last beat is taken.
 
@@ -250,15 +285,16 @@ decides what is read.
 Samples
 =======
 
-The block sends one antenna's symbol at a time, 2,048 samples in natural
-time order, carrier 0 antenna 0 first and carrier ``CARRIERS-1`` antenna 7
-last. ``iq_first`` marks sample 0 and ``iq_last`` sample 2047, and
-``iq_carrier``, ``iq_antenna`` and ``iq_symbol`` tag every sample. A sample is
-taken at a rising edge of ``clk`` with ``iq_valid`` and ``iq_ready`` high.
-Once ``iq_valid`` is high it stays high, with the data unchanged, until the
-sample is taken. ``iq_ready`` may change in any cycle. Skipped transforms of an
-overrun symbol send nothing. ``iq_valid`` is low while ``rst_n`` is asserted
-and until the reset chain has released.
+The block sends one antenna's symbol at a time, 2,048 samples in natural time
+order, carrier 0 antenna 0 first and carrier ``CARRIERS-1`` antenna 7 last.
+``iq_first`` marks sample 0 and ``iq_last`` sample 2047, and ``iq_carrier``,
+``iq_antenna`` and ``iq_symbol`` tag every sample. A sample is taken at a
+rising edge of ``clk`` with ``iq_valid`` and ``iq_ready`` high. Once
+``iq_valid`` is high it stays high, with the data unchanged, until the sample
+is taken. ``iq_ready`` may change in any cycle. Skipped transforms of an
+overrun symbol send nothing. ``iq_valid`` falls at the fifth rising edge of
+``clk`` after ``rst_n`` falls, as ``tready`` does, and stays low until the
+reset chain has released and a sample is ready.
 
 APB chain
 =========
@@ -314,44 +350,53 @@ Registers are in the ``clk`` domain and reset by ``rst_n``.
 
    * - Offset
      - Name
+     - Bits
      - Access
      - Reset
      - Meaning
    * - 0x000
      - ``ID``
+     - ``[31:0]``
      - RO
      - 0x46480001
      - block identifier and version
    * - 0x004
      - ``SCRATCH``
+     - ``[31:0]``
      - RW
      - 0
      - 32 bits with no effect
    * - 0x008
      - ``IFFT_SCALE``
+     - ``[10:0]``
      - RW
      - 0x7FF
      - bit ``s`` halves the outputs of transform stage ``s``. Taken at the
        first input of each transform.
    * - 0x00C
      - ``STATUS``
+     - ``[7:0]``
      - RW1C
      - 0
      - bit ``e`` is set by each event ``e`` below and cleared by writing 1
    * - 0x010
      - ``TIMING``
+     - ``[8:0]``
      - RO
      - 0
      - ``[3:0]`` symbol and ``[7:4]`` subframe of the last sync, ``[8]`` a
        sync has been seen since reset
    * - 0x020 + 4e
      - ``COUNT0`` to ``COUNT7``
+     - ``[15:0]``
      - RO, write clears
      - 0
-     - number of events ``e``, 16 bits, saturating at 0xFFFF
+     - number of events ``e``, saturating at 0xFFFF. A write of any value
+       clears it.
 
-Reads return 0 in unused bits. Writes to ``ID`` and ``TIMING`` are ignored
-without error.
+Reads return 0 in the bits above those listed. Writes to ``ID`` and
+``TIMING`` are ignored without error. Offsets 0x014 to 0x01C and 0x040 to
+0xFFC are unmapped.
 
 .. list-table:: Events
    :header-rows: 1

@@ -31,19 +31,20 @@ Units
    * - Module
      - Job
    * - ``fhgw_ingress``
-     - Parses the section stream, keeps the section table and writes indices
-       into the symbol buffer
+     - Parses the section stream, owns the two halves with their tags and
+       slot counts, and writes indices into the symbol buffer
    * - ``fhgw_symbol_buffer``
      - Two 2048x39 macros (``u_sb0`` for layer 0, ``u_sb1`` for layer 1), the
        write queue, read priority, the scale table and the PRB written-map
    * - ``fhgw_weight_loader``
-     - Parses the weight stream and counts each carrier's words in order
+     - Parses the weight stream, owns the two weight sets with their tags,
+       and counts each carrier's words in order for the completeness flags
    * - ``fhgw_weight_buffer``
-     - Three 2048x39 macros (``u_wb0`` to ``u_wb2``), set selection, the write
-       queue and the completeness flags
+     - Three 2048x39 macros (``u_wb0`` to ``u_wb2``) and the write queue
    * - ``fhgw_scheduler``
      - Walks carrier, antenna and bin in bit-reversed order at each symbol
-       strobe, and hands halves and sets back
+       strobe, hands halves and sets back, and raises ``WGT_MISSING``,
+       ``HALF_STALE`` and ``OVERRUN``
    * - ``fhgw_expander``
      - Index to point, scale, weight, layer sum and rounding to 16 bits
    * - ``fhgw_ifft``
@@ -59,7 +60,8 @@ Units
    * - ``fhgw_regs``
      - Register file and event counters
    * - ``fhgw``
-     - Wiring, reset synchronizers and the datapath clock gate
+     - Wiring, reset synchronizers, the block's own timing register, the
+       datapath enable and its clock gate
 
 SRAMs, clock gates and synchronizers sit behind wrappers
 (``fhgw_sram_2048x39``, ``fhgw_sram_256x256``, ``fhgw_sram_64x256``,
@@ -131,7 +133,7 @@ Inverse FFT
 
 The transform takes the 2,048 bins in bit-reversed order and gives the time
 samples in natural order. Its input stream position ``t`` carries bin
-``bitrev11(t)``. We define it on an array ``x[0..2047]`` in stream order, with
+``bitrev11(t)``. It is defined on an array ``x[0..2047]`` in stream order, with
 ``W(N, e) = exp(+2*pi*j*e/N)`` and 16-bit twiddles
 
 ``C(N, e) = sat(floor(32768*cos(2*pi*e/N) + 0.5), 16)``, ``S`` likewise with
@@ -179,8 +181,10 @@ Symbol walk
 -----------
 
 The timing bus gives a one-cycle ``sync`` at each symbol start, with the
-symbol number (0 to 13) and subframe (0 to 9). The block uses the sync after
-its own hop register. Sections for symbol ``n`` arrive during symbol ``n-1``,
+symbol number (0 to 13) and subframe (0 to 9). The hop register drives the
+south pins alone, and a second register of the same inputs
+(``u_timing_local``) feeds the block, so the block uses the sync one cycle
+after the north pins. Sections for symbol ``n`` arrive during symbol ``n-1``,
 and processing of symbol ``n`` starts at its sync. The scheduler walks carrier
 0 to ``CARRIERS-1``, within each carrier antenna 0 to 7, and within each
 antenna all 2,048 bins in bit-reversed order, one bin per enabled cycle and
@@ -338,16 +342,38 @@ Throughput and latency
 ======================
 
 Sample 0 of an inverse transform is the sum of all 2,048 inputs, so latency is
-at least 2,048 cycles. The budget is 2,048 for the last input, 40 for the
-transform's pipeline, 12 for the reads and the expander and 4 for the egress,
-2,104 cycles against the limit of 2,300.
+at least 2,048 cycles. Latency is counted from the rising edge of ``clk`` at
+which ``n_tim_sync`` is high to the edge that takes sample 0 of the symbol's
+first transform, with ``iq_ready`` high and the write queues empty. The RTL
+gives 2,102 cycles against the limit of 2,300:
 
-With transforms back to back and ``iq_ready`` high, one symbol takes
-``24 * 2048 + 2104 = 51,256`` cycles against the limit of 52,000, which leaves
-744 cycles for the start of the walk, the drain of the write queues and any
-bubble. The testbench measures both figures from the sync at the north port,
-so its ``latency_cycles`` and ``symbol_cycles`` also include the timing hop and
-the start of the walk and are upper bounds of the figures defined here.
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Sync seen by ingress and scheduler, half granted, walk started, and
+       ``advance`` raised one cycle after ``walk_busy``
+     - 4
+   * - Read pipeline of the scheduler (6 stages), expander (5) and the
+       transform's input register (1)
+     - 12
+   * - Transform, from its first input to sample 0 (2,047 further inputs,
+       then 36 cycles of pipeline)
+     - 2,083
+   * - Egress FIFO, output register and the edge that takes the sample
+     - 3
+   * - Total
+     - 2,102
+
+With transforms back to back and ``iq_ready`` high, the last sample of a
+symbol leaves ``24 * 2048 - 1 = 49,151`` cycles after its first, so one symbol
+takes 51,253 cycles from the sync to the edge that takes its last sample,
+against the limit of 52,000. That leaves 747 cycles for the drain of the write
+queues before the walk starts and for any bubble. The testbench measures both
+figures in the same way (``latency_cycles`` and ``symbol_cycles``). The
+sign-off run of commit 5cdcdad recorded 2,102 and 51,253 cycles (runs/, Sixth
+pass: clock-buffer swaps in the ECO stage, whole sign-off run, Sign-off).
 
 Clocks, resets and modes
 ========================
@@ -368,14 +394,19 @@ Clocks, resets and modes
      - 10 ns
      - APB hop, APB target and the pclk half of the bridge
 
+In both modes setup is checked with 28 ps of clock uncertainty and hold with
+10 ps. Cell and wire delays are derated by 5% (0.95 early, 1.05 late), and
+the SRAM cells by 10%, because their views are typical only.
+
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 is passed through four flops of its domain (``fhgw_reset_sync``), so both
-assertion and release reach the logic at a clock edge. This corrects the plan,
-which asserted the resets asynchronously: an assertion that reaches
-synchronously reset logic without a launching edge can land in the setup
-window of flops that feed live neighbours (``iq_valid``, ``sec_tready``). All
-other flops use synchronous reset, because no ASAP7 scan flop has an
-asynchronous one. In ``test_mode`` the four-flop chains are bypassed.
+assertion and release reach the logic at the fourth clock edge after the pin
+changes. This corrects the plan, which asserted the resets asynchronously: an
+assertion that reaches synchronously reset logic without a launching edge can
+land in the setup window of flops that feed live neighbours (``iq_valid``,
+``sec_tready``). Flops that are reset use a synchronous reset, because no
+ASAP7 scan flop has an asynchronous one. In ``test_mode`` the four-flop chains
+are bypassed and each reset pin drives its domain's reset directly.
 
 Each reset must be held for at least 16 ``pclk`` periods (128 ns) with both
 clocks running. This covers the four-flop chains, the two-flop crossing of
@@ -385,16 +416,21 @@ start state needs up to twelve hops to leave the column. The plan's four
 periods were too short for a column of six.
 
 The hop registers of the APB chain and the timing bus, the ``penable``
-edge detector, the answer-owed flag and the answer flops have no reset and
+edge detector, the answer-owed flags and the answer flops have no reset and
 retime every cycle, so a reset of one instance never cuts the column and an
 access under way when a reset comes still gets its one answer. The stages of
-the two-flop synchronizers have no reset either. The APB target refuses
-accesses from the second flop of the ``presetn`` chain, two ``pclk`` edges
-after the pin falls, so that an access met by ``presetn`` early is refused
-rather than answered from a half that is about to be cleared. While either domain of an instance is in
-reset, its target answers every access addressed to it with ``pslverr`` and
-does nothing else. No input port accepts a transfer while the logic behind it
-is in reset.
+the two-flop synchronizers have no reset either, and nor have the pin
+registers of both streams or the flops that hold data rather than state
+(pipeline, delay-line and twiddle data, tags and header fields, the scale
+table, queue, skid-buffer and FIFO entries, and the bridge's held address,
+write data and read data).
+
+The APB target refuses accesses from the second flop of the ``presetn`` chain,
+two ``pclk`` edges after the pin falls, so that an access met by ``presetn``
+early is refused rather than answered from a half that is about to be cleared.
+While either domain of an instance is in reset, its target answers every
+access addressed to it with ``pslverr`` and does nothing else. No input port
+accepts a transfer while the logic behind it is in reset.
 
 The only crossings are the two reset chains and the APB bridge. The bridge
 uses a four-phase level handshake with held address, write data and read
@@ -417,18 +453,23 @@ Size and floorplan
 
 The first synthesis gave 72,826 cells with ``CARRIERS = 3`` and 69,508 with
 ``CARRIERS = 2`` (runs/, Trial synthesis for CARRIERS 2 and 3). Both are well
-above the planned 50,000, mostly because the transform takes 45,500 cells
-(its butterflies and delay-line staging were not in the plan's estimate) and
-the symbol buffer 11,000. Since neither value comes near the plan, the
+above the planned 50,000, mostly because of the transform (its butterflies
+and delay-line staging were not in the plan's estimate) and the symbol
+buffer. The same record's later pair of runs, on commit db969c6, gave 73,030
+and 69,660 cells, of which the transform takes 45,856 and the symbol buffer
+11,014 with ``CARRIERS = 3``. Since neither value comes near the plan, the
 planned size is corrected here to about 73,000 cells, and ``CARRIERS`` stays
 at 3, which the statement of work's scope of three carriers per radio and its
 throughput target assume. Going to 2 would save 5% of the cells and a third
-of the function. The RTL of commit a827ca1 synthesizes to 73,174 cells.
+of the function. The RTL of commit a827ca1 synthesizes to 73,174 cells
+(runs/, Placement runs 6 to 8, Run 8).
 
 The core area is (standard-cell area + macro area) / 0.53, as OpenROAD
 computes utilization, with height 1.6 times width. With 12,256 um\ :sup:`2`
 of cells after the scan flops are swapped in (commit a827ca1) and
-21,284 um\ :sup:`2` of macros, that gives a core of 198.8 x 318.1 um.
+21,284 um\ :sup:`2` of macros, that gives a core of 198.9 x 318.2 um, which
+the rows fill as 198.828 x 318.060 um on the site grid (0.054 um sites,
+0.27 um rows).
 
 .. list-table::
    :header-rows: 1
@@ -449,34 +490,136 @@ of cells after the scan flops are swapped in (commit a827ca1) and
      - core height less the macro row, for the expander, the transform and
        both delay-line macros
    * - Delay lines
-     - 256x256 at x = 135.6 um, 64x256 at x = 82.3 um, both on the south edge
+     - 33.25 x 84 um (256x256) and 33.25 x 46.8 um (64x256), both on the
+       south edge
      - 30 um east spine, 20 um channel between them, pins facing west
 
-The five 2048x39 macros stand upright along the north edge with their read
-ends to the south, nearest the expander. SB0 (MY) and SB1 (R0) face each
-other across a channel, as do WB0 and WB1, and WB2 faces the east strip.
-Backs that abut share one keep-out. Macros are R0 or MY only, because their
-pins are M4 stubs on one long edge. Every macro has a 2 um hard placement
-keep-out. Rows are cut there, and taps are placed every 25 um.
+The macro stage places the seven macros at fixed points that follow from
+these strips on the frozen outline (lower-left corners in die coordinates).
+The row's y is the highest multiple of the 0.048 um M4 pitch that keeps the
+macros inside the core, and the delay lines' y is the core's edge rounded up
+to that pitch.
 
-Signals route on M1 to M7. West and east pins are on M4, north and south
-pins on M5, and every ``n_`` pin has its ``s_`` twin at the same x offset so
-that instances abut. Clock and scan pins sit at the centre of the west edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_sb0``
+     - 2048x39
+     - 21.080, 152.496
+     - MY
+   * - ``u_sb1``
+     - 2048x39
+     - 56.410, 152.496
+     - R0
+   * - ``u_wb0``
+     - 2048x39
+     - 76.740, 152.496
+     - MY
+   * - ``u_wb1``
+     - 2048x39
+     - 112.070, 152.496
+     - R0
+   * - ``u_wb2``
+     - 2048x39
+     - 132.400, 152.496
+     - MY
+   * - ``u_dl_small``
+     - 64x256
+     - 83.408, 1.104
+     - R0
+   * - ``u_dl_large``
+     - 256x256
+     - 136.658, 1.104
+     - R0
+
+The five 2048x39 macros stand upright along the north edge with their read
+ends to the south, nearest the expander. Their pins are M4 stubs on the west
+edge in R0, with the read data at the south end and the clock at the north
+end. SB0 (MY) and SB1 (R0) face each other across a channel, as do WB0 and
+WB1, and WB2 faces the east strip. Backs that abut share one keep-out. Macros
+are R0 or MY only, because their pins are on one long edge. Every macro has a
+2 um hard placement keep-out, clipped to the core. Rows are cut there, and
+taps are placed every 25 um.
+
+Signals route on M2 to M7 and clock nets on M4 to M7. M1 carries only the
+cells' own pins and the rails, and M8 and M9 are left to the supply mesh.
+West and east pins are on M4, north and south pins on M5. The clock, reset,
+scan and ``test_mode`` pins sit at the centre of the west edge at a 0.48 um
+pitch, with the clocks in the middle. The section stream takes the west edge
+above them and the weight stream and ``inst_id`` the west edge below. The
+sample pins are on the east edge between 5% and 40% of the height, beside the
+egress. The north and south pins are spread over the east 30 um of the block
+on M5 tracks clear of the grid's M5 straps, and every ``n_`` pin has its
+``s_`` twin at the same x offset so that instances abut.
+
 The grid has rails on M1 and M2, straps on M5, M6 and M7 over cells and
-macros, each joined to the next layer up, and a mesh on M8 and M9 with one
-1.8 um strap of each net every 6 um. The block's supply pins are its M9
-straps.
+macros, and a mesh on M8 and M9 with one 1.8 um strap of each net every
+6 um. The rails connect to the M5 straps, and each strap layer from M5 up to
+the next one. Over a macro, its own M5 straps meet its M4 supply pins. The
+block's supply pins are its M9 straps.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 82cbd83, and the first full pass through the
 layout runs on it. It synthesizes to 73,174 cells with ``CARRIERS = 3``. At
-53% utilization and an aspect of 1.6 the floorplan gives a core of
-198.828 x 318.060 um inside a 1.08 um margin, so the die is
+53% utilization and an aspect of 1.6 the floorplan sizes the core at
+198.876 x 318.202 um and adds a 1.08 um margin on every side, so the die is
 201.036 x 320.362 um (64,404 um\ :sup:`2`), which can be held as a goal on
-``die_area_um2``. A later RTL change needs a reason from a report, a review
-or a failing test, and the run record that calls for it names it.
+``die_area_um2``. The rows fill 198.828 x 318.060 um of the core. The flow
+now takes the die from these two figures rather than from the utilization.
+Commit eadcaa1 later changed how synthesis maps register arrays, not the
+RTL, and the netlist then has 72,863 cells (runs/, Third full pass: own clock
+trees, synthesis names, completed views, Synthesis). A later RTL change needs
+a reason from a report, a review or a failing test, and the run record that
+calls for it names it.
+
+Clock tree and closure
+======================
+
+Both clocks enter at the centre of the west edge, and each port drives one
+BUFx12 at its pin. The tree is built from BUFx12 in SLVT, with clock wires on
+M4 to M7, and it is balanced by the tree stage (flow/cts.tcl) at the slow
+corner on the placement estimate of the clock wires.
+
+The ``clk`` pin feeds three trees. The ungated registers and the 9,184
+registers behind ``u_datapath_gate`` get trees built by the flow itself,
+which splits the registers at the median of their wider spread, level by
+level, into groups of at most 36 with one buffer at each group's centre and
+a repeater every 90 um. The other clock gates are fed from a spine of
+buffers every 150 um and get their trees from OpenROAD's builder. Gates
+whose registers would end more than 30 ps after the datapath's mean, and
+the seven SRAM clock pins, are fed instead by chains from trunk buffers at
+the pin. Leaves whose registers come early are padded with clock buffers
+towards the 95th percentile of the arrivals, and the SRAM pins are padded
+to about 30 ps ahead of the registers, because the SRAM views ask 50 ps of
+hold at every input. The ``pclk`` tree comes from the builder and is
+balanced by moving early and late leaf buffers to other ``pclk`` nets.
+
+The placement estimate of a clock wire takes M5's resistance of 19.3
+ohm/um and 0.1485 fF/um. The capacitance is the routed one: over the 3,230
+clock nets of the fifth pass's routed block the extraction gave 0.865 times
+the estimate's wire capacitance at M5's 0.1716 fF/um, and the estimate with
+the corrected figure puts the 16,866 clock pins within 3.2 ps of their
+routed arrival on average at the slow corner, against 14.4 ps before
+(runs/, Seventh pass).
+
+Setup and hold are repaired after the tree is built, setup at the slow
+corner in the functional mode and hold at the fast corner with a margin of
+5 ps, with ``scan_en`` and ``test_mode`` free so that shift paths are
+repaired as well. After detailed routing, the ECO stage (flow/eco.tcl)
+repairs what the extraction shows by threshold-voltage swaps, which change
+no wire. Data cells are swapped first. For hold misses that remain, the
+clock buffers above the launching registers are swapped to slower flavours,
+one at a time, and a swap stands only while setup keeps its margin and each
+clock's insertion delay and skew stay within 348 ps and 72 ps at the slow and
+the fast corner, against the limits of 350 ps and 80 ps. The ECO stage can also insert buffers and reroute the
+nets that they touch, but that repair is off in the sign-off build, because
+it has not been seen to converge.
 
 Targets measured by the project's own scripts
 =============================================

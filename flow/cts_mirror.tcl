@@ -4,7 +4,9 @@
 # identical checkpoints before the last detailed placement and identical
 # logs up to it, and then mirrored 28,506 and 28,519 cells (23 cells
 # differed in orientation, none in place). Started on a read checkpoint, it
-# gave the same DEF in three sessions out of three (runs/seventh_pass.rst).
+# gave the same DEF in three sessions out of three (runs/, Seventh pass:
+# repeatable tree stage, clock wires as routed, clean sign-off run,
+# Repeatability).
 source flow/setup.tcl
 source flow/backend.tcl
 set stage_dir $flow_dir/cts

@@ -33,7 +33,9 @@ set m5_strap_offset 0.3
 # and 1.0 ps at the fast corner, where M5's own figures read 14.4 ps
 # (5.9, 37.8) and 7.9 ps late. The routed resistance, vias included, was
 # 1.31 times the estimate's, but taking it moved the arrivals 12 ps further
-# from the routed ones, so the resistance stays M5's (runs/seventh_pass.rst).
+# from the routed ones, so the resistance stays M5's (runs/, Seventh pass:
+# repeatable tree stage, clock wires as routed, clean sign-off run, Clock
+# wires as routed).
 proc set_clock_wire_rc {} {
   set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.1485
 }

@@ -4,8 +4,9 @@ Fifth full pass: mixed-net pclk leaves, bounded router, whole sign-off run
 This run took the frozen RTL (commit 82cbd83) through every stage, from
 synthesis to GDS, the hand-off views, a whole ``signoff run`` in both modes
 and the own checks, in an empty build folder on a new checkout. It carries
-the fixes of the fourth pass (runs/fourth_pass.rst) and of its trials at
-global route:
+the fixes of the fourth pass (Fourth full pass: frozen outline, shared
+clock chains, repair on routed estimates) and of its trials at global
+route:
 
 * chains of clock gates are padded at their ends before the leaves, and the
   first hold margin at global route is 5 ps (commit 1327d10);

@@ -1,10 +1,10 @@
 Fourth full pass: frozen outline, shared clock chains, repair on routed estimates
-================================================================================
+=================================================================================
 
 This run took the frozen RTL (commit 82cbd83) through every stage again,
 from the floorplan on, in a new build folder, with the fixes that the third
-pass (runs/third_pass.rst) called for and the ones that this run's own
-stages showed:
+pass (Third full pass: own clock trees, synthesis names, completed views)
+called for and the ones that this run's own stages showed:
 
 * the die is held at the frozen outline, 201.036 x 320.362 um (commit
   5fc5a8c);

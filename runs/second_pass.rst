@@ -4,7 +4,7 @@ Second full pass: make signoff from a clean checkout
 This run took the frozen RTL (commit 82cbd83) through every stage to GDS
 with one command, ``make signoff SIGNOFF_RECORD=--record``, in a fresh clone
 whose build folder started empty. It carries the fixes that the first pass
-(runs/first_pass.rst) called for:
+(First full pass to GDS) called for:
 
 * the supply grid joins each layer to the next (M5, M6, M7 straps, then a
   mesh of 1.8 um straps every 6 um per net on M8 and M9), in place of the

@@ -1,8 +1,9 @@
 Sixth pass: clock-buffer swaps in the ECO stage, whole sign-off run
 ===================================================================
 
-The fifth pass (runs/fifth_pass.rst) ended with hold at FF short by
-8.7 ps on 75 endpoints after the ECO stage's threshold-voltage swaps, and
+The fifth pass (Fifth full pass: mixed-net pclk leaves, bounded router,
+whole sign-off run) ended with hold at FF short by 8.7 ps on 75 endpoints
+after the ECO stage's threshold-voltage swaps, and
 with the stage's rerouting repair stopped unconverged. This pass finds the
 cause in the clock tree, repairs it in the ECO stage without touching a
 wire, and runs the whole sign-off again.

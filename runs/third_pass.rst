@@ -1,9 +1,10 @@
 Third full pass: own clock trees, synthesis names, completed views
 ==================================================================
 
-This run took the frozen RTL (commit 82cbd83) through every stage again,
-in an empty build folder, with the fixes that the second pass
-(runs/second_pass.rst) called for or that its sign-off run pointed at:
+This run took the frozen RTL (commit 82cbd83) through every stage again, in
+an empty build folder, with the fixes that the second pass (Second full
+pass: make signoff from a clean checkout) called for or that its sign-off
+run pointed at:
 
 * synthesis maps the RTL's register arrays to flop words before Yosys's
   memory passes and keeps the state machines' coding (commit eadcaa1);
