@@ -25,54 +25,79 @@ set_load 10 [all_outputs]
 set_load 5 [get_ports {n_apb_prdata* n_apb_pready n_apb_pslverr s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr* s_apb_pwdata* s_tim_*}]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set apb [at_mean_arrival pclk]
+# The flow's sessions with two corners name the corner whose register the
+# port budgets count from, as sign-off's session of that corner takes it
+# (constraints/port_reference.tcl). Sign-off's own sessions name none.
+# Hold margin at the ports before routing
+# Where the flow repairs hold on the placement estimate (the tree stage and
+# global route), it sets ::port_hold_margin, and every port's -min delay
+# below is that much below zero, so that a port path leaves the repair with
+# more hold slack than an inner one. Estimate and extraction part most at
+# the registers beside the ports: on the release run's block (commit
+# 4163b5c) four input paths that global route left at +3.8 ps or more failed
+# hold at the fast corner by up to 6.3 ps once routed, and no
+# threshold-voltage swap could repair them, their only cells being the
+# port's RVT buffer and the register. Sign-off and the routed stages set no
+# margin, so the -min delays are 0 there.
+if {[info exists ::port_hold_margin]} {
+  set port_min [expr {-$::port_hold_margin}]
+} else {
+  set port_min 0
+}
+if {[info exists ::port_reference_corner]} {
+  source constraints/port_reference.tcl
+  set core [at_mean_arrival_at clk $::port_reference_corner]
+  set apb [at_mean_arrival_at pclk $::port_reference_corner]
+} else {
+  set core [at_mean_arrival clk]
+  set apb [at_mean_arrival pclk]
+}
 
 # clk: section and weight streams, west edge
 set west_inputs [get_ports {sec_tdata* sec_tvalid sec_tlast sec_tuser wgt_tdata* wgt_tvalid wgt_tlast wgt_tuser}]
 set west_outputs [get_ports {sec_tready wgt_tready}]
 set_input_delay {*}$core -max 612 $west_inputs
-set_input_delay {*}$core -min 0 $west_inputs
+set_input_delay {*}$core -min $port_min $west_inputs
 set_output_delay {*}$core -max 612 $west_outputs
-set_output_delay {*}$core -min 0 $west_outputs
+set_output_delay {*}$core -min $port_min $west_outputs
 
 # clk: samples, east edge
 set east_inputs [get_ports iq_ready]
 set east_outputs [get_ports {iq_valid iq_i* iq_q* iq_carrier* iq_antenna* iq_symbol* iq_first iq_last}]
 set_input_delay {*}$core -max 376 $east_inputs
-set_input_delay {*}$core -min 0 $east_inputs
+set_input_delay {*}$core -min $port_min $east_inputs
 set_output_delay {*}$core -max 376 $east_outputs
-set_output_delay {*}$core -min 0 $east_outputs
+set_output_delay {*}$core -min $port_min $east_outputs
 
 # clk: timing bus, north in and south out
 set_input_delay {*}$core -max 612 [get_ports n_tim_*]
-set_input_delay {*}$core -min 0 [get_ports n_tim_*]
+set_input_delay {*}$core -min $port_min [get_ports n_tim_*]
 set_output_delay {*}$core -max 612 [get_ports s_tim_*]
-set_output_delay {*}$core -min 0 [get_ports s_tim_*]
+set_output_delay {*}$core -min $port_min [get_ports s_tim_*]
 
 # pclk: APB requests southward, responses northward
 set apb_inputs [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr* n_apb_pwdata* s_apb_prdata* s_apb_pready s_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr* s_apb_pwdata* n_apb_prdata* n_apb_pready n_apb_pslverr}]
 set_input_delay {*}$apb -max 4400 $apb_inputs
-set_input_delay {*}$apb -min 0 $apb_inputs
+set_input_delay {*}$apb -min $port_min $apb_inputs
 set_output_delay {*}$apb -max 4400 $apb_outputs
-set_output_delay {*}$apb -min 0 $apb_outputs
+set_output_delay {*}$apb -min $port_min $apb_outputs
 
 # pclk: instance strap
 set_input_delay {*}$apb -max 4400 [get_ports inst_id*]
-set_input_delay {*}$apb -min 0 [get_ports inst_id*]
+set_input_delay {*}$apb -min $port_min [get_ports inst_id*]
 
 # Scan ports
 # The chains are idle in this mode, but their ports are timed as in shift so
 # that every port keeps a check. Half a period is left outside.
 set_input_delay {*}$core -max 470 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -min $port_min [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$core -max 470 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -min $port_min [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[7]}]
-set_input_delay {*}$apb -min 0 [get_ports {scan_in[7]}]
+set_input_delay {*}$apb -min $port_min [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[7]}]
-set_output_delay {*}$apb -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb -min $port_min [get_ports {scan_out[7]}]
 
 # Asynchronous resets
 set_input_delay {*}$core 0 [get_ports rst_n]

@@ -25,6 +25,9 @@ proc read_corners {} {
   # few of its cells have arcs that the slow view lacks.
   suppress_message STA 1111
   define_corners slow fast
+  # Port budgets count from the register that sign-off's session of the
+  # fast corner takes, where hold is repaired (constraints/port_reference.tcl).
+  set ::port_reference_corner fast
   foreach {corner tag} {slow SS fast FF} {
     foreach vt {L R SL} {
       foreach pattern [list AO_${vt}VT_${tag}_nldm_211120 INVBUF_${vt}VT_${tag}_nldm_220122 \
@@ -45,14 +48,26 @@ proc read_corners {} {
 
 # Checkpoint with a built clock tree
 # The SDC is read once the tree exists, so that its port budgets count from
-# the registers' mean clock arrival.
-proc load_built_stage {name} {
+# the registers' mean clock arrival. The port budgets' reference register is
+# chosen when the SDC is read, on the parasitics loaded then, and kept after
+# a later read_spef. A routed stage therefore names its extraction (SPEF),
+# which is read first, as sign-off reads it. The ECO stage of the release
+# run (commit 4163b5c) read it after the SDC: the register chosen on the
+# placement estimate arrived 7 ps after the extraction's choice at the fast
+# corner, and four input paths that the stage saw pass failed hold there by
+# up to 6.3 ps on the extraction (runs/, Seventh pass: repeatable tree stage,
+# clock wires as routed, clean sign-off run, Release run).
+proc load_built_stage {name {spef ""}} {
   global flow_dir func_sdc
   read_corners
   read_db $flow_dir/$name/fhgw.odb
   set_dont_use $::dont_use
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_clock_wire_rc
+  if {$spef ne ""} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
   set ::clock_tree_built 1
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]

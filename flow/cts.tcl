@@ -1093,7 +1093,10 @@ write_db $stage_dir/tree.odb
 detailed_placement
 
 # Constraints on the built tree
+# Port paths are repaired to 10 ps more hold slack than inner ones
+# (constraints/fhgw_func.sdc, hold margin at the ports).
 set ::clock_tree_built 1
+set ::port_hold_margin 10
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

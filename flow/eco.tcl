@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/backend.tcl
-load_built_stage detail_route
+load_built_stage detail_route $flow_dir/detail_route/fhgw.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir $flow_dir/eco
 file mkdir $stage_dir
@@ -15,8 +15,6 @@ set block [ord::get_db_block]
 # not been seen to converge: flow/backend.mk), by buffers and sizing in flow/eco_route.tcl,
 # where only the new and changed cells are legalized and the router rebuilds
 # the nets whose pins changed. Every other net keeps its wires.
-read_spef -corner slow $flow_dir/detail_route/fhgw.spef
-read_spef -corner fast $flow_dir/detail_route/fhgw.spef
 write_stage_report $stage_dir before
 set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]

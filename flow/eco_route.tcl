@@ -13,14 +13,15 @@ read_db $stage_dir/vt.odb
 set_dont_use $::dont_use
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_clock_wire_rc
+# A swap changes no wire, so the routed block's extraction stands. It is read
+# before the SDC, whose port budgets take their reference register on it.
+read_spef -corner slow $flow_dir/detail_route/fhgw.spef
+read_spef -corner fast $flow_dir/detail_route/fhgw.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-# A swap changes no wire, so the routed block's extraction stands.
-read_spef -corner slow $flow_dir/detail_route/fhgw.spef
-read_spef -corner fast $flow_dir/detail_route/fhgw.spef
 source $stage_dir/vt_figures.tcl
 
 # Block passed on after a failed reroute

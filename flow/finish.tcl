@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/backend.tcl
-load_built_stage eco
+load_built_stage eco $flow_dir/eco/fhgw.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir $flow_dir/final
 file mkdir $stage_dir
