@@ -25,25 +25,22 @@ set_load 10 [all_outputs]
 set_load 5 [get_ports {n_apb_prdata* n_apb_pready n_apb_pslverr s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr* s_apb_pwdata* s_tim_*}]
 
 source /opt/signoff/sdc.tcl
-# The flow's sessions with two corners name the corner whose register the
-# port budgets count from, as sign-off's session of that corner takes it
-# (constraints/port_reference.tcl). Sign-off's own sessions name none.
 # Hold margin at the ports before routing
-# Where the flow repairs hold on the placement estimate (the tree stage and
+# Where the flow repairs hold on estimated parasitics (the tree stage and
 # global route), it sets ::port_hold_margin, and every port's -min delay
 # below is that much below zero, so that a port path leaves the repair with
-# more hold slack than an inner one. Estimate and extraction part most at
-# the registers beside the ports: on the release run's block (commit
-# 4163b5c) four input paths that global route left at +3.8 ps or more failed
-# hold at the fast corner by up to 6.3 ps once routed, and no
-# threshold-voltage swap could repair them, their only cells being the
-# port's RVT buffer and the register. Sign-off and the routed stages set no
-# margin, so the -min delays are 0 there.
+# more hold slack than an inner one: the routed stages cannot repair a port
+# path without new wires, and routing made input-port paths faster than
+# estimated (flow/backend.tcl, port_hold_margin_before_route). Sign-off and
+# the routed stages set no margin, so the -min delays are 0 there.
 if {[info exists ::port_hold_margin]} {
   set port_min [expr {-$::port_hold_margin}]
 } else {
   set port_min 0
 }
+# The flow's sessions with two corners name the corner whose register the
+# port budgets count from, as sign-off's session of that corner takes it
+# (constraints/port_reference.tcl). Sign-off's own sessions name none.
 if {[info exists ::port_reference_corner]} {
   source constraints/port_reference.tcl
   set core [at_mean_arrival_at clk $::port_reference_corner]

@@ -3,15 +3,15 @@
 # (/opt/signoff/sdc.tcl) takes the register whose clock arrival is nearest
 # the clock's mean at that corner. A flow session with the slow and the fast
 # corner loaded takes instead the register nearest the mean at both at once.
-# On the release run's routed block (commit 4163b5c) that register's arrival
-# at the fast corner was about 7 ps later than sign-off's choice there, so
-# the flow's hold repair saw four input paths pass that sign-off's fast
-# corner failed by up to 6.3 ps (runs/, Seventh pass: repeatable tree stage,
-# clock wires as routed, clean sign-off run, Release run). The flow
-# sessions set ::port_reference_corner to the fast corner, where hold is
-# repaired, and the functional constraints then take the register that
-# sign-off's session of that corner takes. Setup at the ports, judged at the
-# slow corner against the same register, has hundreds of ps to spare.
+# On the release run's routed block (commit 4163b5c), read with its
+# extraction, that register put the worst hold at the fast corner at
+# -6.2 ps, and the register of sign-off's fast-corner session at -6.3 ps
+# (runs/, Seventh pass: repeatable tree stage, clock wires as routed, clean
+# sign-off run, Release run). The flow's two-corner sessions set
+# ::port_reference_corner to the fast corner, where hold is repaired, and
+# the functional constraints then take the register that sign-off's session
+# of that corner takes. Setup at the ports, judged at the slow corner
+# against the same register, kept about 60 ps on that block.
 proc at_mean_arrival_at {clock corner} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} {

@@ -15,6 +15,20 @@ foreach vt {L R SL} {
 # block's extraction shows.
 set hold_margin 5
 
+# Extra hold margin of the port paths before routing, in ps
+# The paths from input ports to their first registers came out faster once
+# routed than global route had estimated them. On the release run's block
+# (commit 4163b5c), over the 306 input-port hold paths at the fast corner,
+# global route's estimate less the extraction was 7.4 ps on the mean
+# (standard deviation 8.6 ps), over 10 ps on 122 paths, over 20 ps on 17 and
+# 30.8 ps at most, on long nets such as scan_in[5] to its chain's first
+# register, whose estimate gave its last wire 66 ps where the route gave 22.
+# No routed stage can repair a port path without new wires, so the tree
+# stage and global route repair port paths to this much more hold slack
+# than inner ones (constraints/fhgw_func.sdc, hold margin at the ports).
+# The 146 output-port paths kept 37.9 ps or more once routed.
+set port_hold_margin_before_route 30
+
 # Slow and fast corners
 # Setup is repaired at the slow corner and hold at the fast one. The macros
 # have only typical views, which stand in at both.

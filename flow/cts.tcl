@@ -1093,10 +1093,10 @@ write_db $stage_dir/tree.odb
 detailed_placement
 
 # Constraints on the built tree
-# Port paths are repaired to 10 ps more hold slack than inner ones
-# (constraints/fhgw_func.sdc, hold margin at the ports).
+# Port paths are repaired to more hold slack than inner ones
+# (port_hold_margin_before_route in flow/backend.tcl).
 set ::clock_tree_built 1
-set ::port_hold_margin 10
+set ::port_hold_margin $port_hold_margin_before_route
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

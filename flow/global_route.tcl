@@ -1,8 +1,8 @@
 source flow/setup.tcl
 source flow/backend.tcl
-# Port paths are repaired to 10 ps more hold slack than inner ones
-# (constraints/fhgw_func.sdc, hold margin at the ports).
-set ::port_hold_margin 10
+# Port paths are repaired to more hold slack than inner ones
+# (port_hold_margin_before_route in flow/backend.tcl).
+set ::port_hold_margin $port_hold_margin_before_route
 load_built_stage cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir $flow_dir/global_route
