@@ -9,17 +9,320 @@ instance is the same layout in the same orientation (R0). The section and
 weight streams enter on the west edge from the packet engine at the column's
 end, and the samples leave on the east edge to the CPRI mapper.
 
+The figures below come from the release run, ``make signoff`` at commit
+4163b5c from a new clone with an empty build folder (runs/, Seventh pass:
+repeatable tree stage, clock wires as routed, clean sign-off run, Release
+run), unless another run is named. That run did not sign off: hold at the
+fast corner missed by 6.3 ps on four paths from input ports, and the fix
+(commit 41fa17f) awaits a clean run, so the block is not released yet and
+its views are not for integration. The figures describe the block as routed
+in that run. Figures that rest on the typical-only SRAM views are
+estimates.
+
+Views
+-----
+
+``make signoff`` builds every view from the checked-out sources, in
+build/flow/views/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Taken from
+   * - Layout
+     - ``fhgw.gds``
+     - the final DEF, streamed with the kit's cell layouts by flow/gds.py.
+       The SRAMs stay empty cells, as the kit ships no layout for them.
+   * - Abstract
+     - ``fhgw.lef``
+     - ``write_abstract_lef`` of the final database, trimmed by
+       flow/views.tcl. Signal pins are on M4 (west and east) and M5 (north
+       and south). VDD and VSS are the straps of the supply mesh on M8 and
+       M9, so the supply layers carry pin shapes only. M1 to M7 and the cuts
+       between them are blocked over the whole block, so the chip's router
+       stays off it below M8 and reaches the supply through the bumps.
+   * - Netlist
+     - ``fhgw.v``
+     - the final netlist without taps, fillers and decaps, which have no
+       signal pins
+   * - Parasitics
+     - ``fhgw.spef``
+     - extraction of the final database with the kit's rules, one file for
+       every corner
+   * - Constraints
+     - ``fhgw_func.sdc``, ``fhgw_shift.sdc``
+     - the constraints of each mode, read on the built tree and written out
+       by ``write_sdc`` as plain commands: clocks, uncertainty, derates,
+       case analysis and the port budgets of every interface, with nothing
+       sourced
+   * - Timing models
+     - ``fhgw_SS.lib``, ``fhgw_TT.lib``, ``fhgw_FF.lib``
+     - ``write_timing_model`` in a session of each corner alone, completed
+       by flow/views_model.py with the earliest clock-to-output arcs, and
+       with the die's area of 64,404.694 um\ :sup:`2`
+
+The own Liberty check compares every port's setup, hold and clock-to-output
+in the models with the block's own timing at each corner. In the release run
+the largest difference was 0.8 ps, against a limit of 10 ps.
+
+Column
+------
+
+``make column`` places six copies of the LEF at R0, each 320.362 um above
+the last, and checks that every ``n_*`` pin meets the ``s_*`` pin of the
+same name in the instance north of it at the same x and layer, that no two
+instances' shapes overlap, and that the west and east pins stay on their
+edges. On the release run's LEF all 94 pairs met at each of the five
+seams.
+
+The chip must feed the six instances' ``clk`` and ``pclk`` ports at the same
+time. With that, a hop across a seam is timed inside one instance (from its
+clock port to the output) and inside the next (from the input to its
+registers), against the period less the setup uncertainty of 28 ps. The
+hops from the release run's timing models are below. The chip's skew between
+the clock ports of two neighbours comes out of the hold slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hop
+     - Clock
+     - Pins
+     - Worst setup slack
+     - Worst hold slack
+   * - SS
+     - timing bus
+     - ``clk``
+     - 9
+     - 565.6 ps
+     - 203.8 ps
+   * - SS
+     - APB chain
+     - ``pclk``
+     - 85
+     - 7,434.3 ps
+     - 232.7 ps
+   * - TT
+     - timing bus
+     - ``clk``
+     - 9
+     - 642.4 ps
+     - 149.2 ps
+   * - TT
+     - APB chain
+     - ``pclk``
+     - 85
+     - 7,580.0 ps
+     - 179.1 ps
+   * - FF
+     - timing bus
+     - ``clk``
+     - 9
+     - 686.0 ps
+     - 112.9 ps
+   * - FF
+     - APB chain
+     - ``pclk``
+     - 85
+     - 7,664.2 ps
+     - 139.5 ps
+
+These come from ``make column``'s hop script on the release run's timing
+models. They leave out the OCV derates, which the models are written
+without, and assume that the chip delivers each clock to the six
+instances' ports at the same time; any skew between two neighbours' clock
+ports comes out of these slacks. The hops were not timed in shift mode,
+whose models were not written; the scan chains themselves stay inside each
+instance.
+
+The clock insertion delay that the chip must balance between the instances
+and their neighbours is the block's own, from its clock port to its
+registers and SRAM clock pins, measured by the own clock check without
+derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Earliest sink
+     - Latest sink (insertion)
+     - Skew
+   * - SS
+     - ``clk``
+     - 253.4 ps
+     - 325.0 ps
+     - 71.5 ps
+   * - SS
+     - ``pclk``
+     - 286.0 ps
+     - 325.3 ps
+     - 39.3 ps
+   * - TT
+     - ``clk``
+     - 200.0 ps
+     - 260.6 ps
+     - 60.6 ps
+   * - TT
+     - ``pclk``
+     - 226.6 ps
+     - 260.7 ps
+     - 34.1 ps
+   * - FF
+     - ``clk``
+     - 169.3 ps
+     - 226.3 ps
+     - 57.0 ps
+   * - FF
+     - ``pclk``
+     - 193.4 ps
+     - 224.7 ps
+     - 31.3 ps
+
+The ``clk`` figures cover its 16,684 registers and the seven SRAM clock
+pins, the ``pclk`` figures its 175 registers; shift mode gives the same.
+They are the release run's (own clock check, read by ``make column``). The
+chip balances its own tree to the six ``clk`` ports and the six ``pclk``
+ports, and each port adds this latency behind it.
+
+Port budgets
+------------
+
+The constraints of the functional mode leave these budgets outside the block,
+counted from the clock edge as it reaches the block's registers (the mean
+arrival of each clock, taken as the ports' clock latency). The chip must
+deliver each input and take each output within them. The same budgets
+are in ``fhgw_func.sdc`` as input and output delays, and in the timing
+models as the block's own setup, hold and clock-to-output arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside the block
+   * - Section and weight streams
+     - ``sec_*``, ``wgt_*`` (west)
+     - ``clk``, 941 ps
+     - 612 ps
+   * - Timing bus
+     - ``n_tim_*`` (north), ``s_tim_*`` (south)
+     - ``clk``
+     - 612 ps
+   * - Samples
+     - ``iq_*`` (east)
+     - ``clk``
+     - 376 ps
+   * - APB chain and strap
+     - ``n_apb_*``, ``s_apb_*``, ``inst_id``
+     - ``pclk``, 8,000 ps
+     - 4,400 ps
+   * - Resets
+     - ``rst_n``, ``presetn``
+     - none
+     - no budget; at most 941 ps from the pin to the first flop of each
+       reset chain
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 6), ``pclk`` (chain 7)
+     - 470 ps and 4,000 ps in functional mode, where the chains are idle;
+       5,000 ps of the 10 ns shift period in shift mode
+   * - Test controls
+     - ``scan_en``, ``test_mode``
+     - none
+     - held by case analysis: both low in functional mode, both high in
+       shift mode
+
+Edges of the column
+-------------------
+
+The APB master sits at the north end of the column and drives the top
+instance's ``n_apb_*`` inputs. Each instance registers the request once and
+passes it south, and registers the answer from the south once, ORed with
+its own. At the south end the chip must tie ``s_apb_prdata``,
+``s_apb_pready`` and ``s_apb_pslverr`` of the last instance low, and leave
+its ``s_apb_*`` request outputs open. The master sees instance ``i`` (counted
+from the top, starting at 0) answer ``2*(i+1)`` ``pclk`` cycles later than a
+direct target would.
+
+The timing bus enters at the top instance's ``n_tim_*`` from the chip's
+timing source. Each instance registers it once, starts its symbol at the
+registered sync and passes it south, so each instance starts one ``clk``
+cycle after the one north of it. The last instance's ``s_tim_*`` outputs are
+left open.
+
+``inst_id[2:0]`` is a static strap on the west edge. Each instance must get
+its own value from 0 to 5. ``paddr[15:12]`` selects the instance and
+``paddr[11:2]`` the register. The instance strapped to 0 also refuses
+instance numbers 6 to 15 with ``pslverr``, so every address of the chain
+ends. The register map is in the interface specification (Register map).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each must be held low for at least 16 ``pclk`` periods (128 ns) with both
+clocks running. Either can come alone and in either order, because the APB
+bridge neither replays nor loses an access across a reset of one side. Each
+passes through four flops of its domain, and the core reset is brought into
+``pclk`` through two more. While either domain of an instance is in reset,
+its APB target answers every access addressed to it with ``pslverr``. The
+hop registers of the APB chain and the timing bus have no reset, so a reset
+of one instance never cuts the column. In ``test_mode`` the reset chains are
+bypassed.
+
+Scan
+----
+
+The block has eight scan chains, each from ``scan_in[k]`` to
+``scan_out[k]`` on the west edge. ``scan_en`` selects shift, and
+``test_mode`` holds the clock gates open and bypasses the reset chains. Both
+must be low in functional operation. Shift is timed at 10 ns on both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - ``clk``
+     - 2,383 or 2,384 each (chains 2, 4 and 6 have 2,384), 16,684 in all
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 175
+
+The chains are stitched by location after global placement and stitched
+again by clock arrival once the tree is built (release run, tree stage's
+chain report). Chains 0 to 6 share the ``clk`` registers in bands of about
+equal length, and chain 7 holds every ``pclk`` register. No chain ends on
+the first stage of a synchronizer. The kit's scan flops have a QN output
+only, which the patterns must allow for; the own scan check flushes every
+chain on the final netlist.
+
+Within each chain the ``clk`` registers run from the latest-clocked to the
+earliest, in bins of 15 ps of clock arrival as the tree stage estimates it,
+so that a shift link sees at most 15 ps of adverse skew there.
+
 Supply
 ------
 
 The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner.
-Its supply pins are the M9 straps of its grid, which run north to south
-across the full height. Each net has one strap every 6 um; the straps are
-1.8 um wide, and each VDD strap lies 3 um east of a VSS strap (the first VSS
-strap spans x = 1.18 to 2.98 um, the first VDD strap 4.18 to 5.98 um). The
-M8 straps below them run east to west at the same pitch and width. The M9
-straps end 1.2 um inside the die, so the grids of neighbouring instances are
-not joined and every instance is fed by its own bumps.
+Its supply pins are the straps of its mesh on M9 and M8. The M9 straps run
+north to south across the full height. Each net has one strap every 6 um;
+the straps are 1.8 um wide, and each VDD strap lies 3 um east of a VSS strap
+(the first VSS strap spans x = 1.18 to 2.98 um, the first VDD strap 4.18 to
+5.98 um). The M8 straps below them run east to west at the same pitch and
+width. The M9 straps end about 1.1 um and the M8 straps at least 1.18 um
+inside the die, so the grids of neighbouring instances are not joined and
+every instance is fed by its own bumps.
 
 Bump map
 --------
@@ -53,9 +356,87 @@ wherever it lands. The map centres the columns on the die.
 The rows are at y = 35.181 um and then every 50 um up to 285.181 um, in the
 block's own coordinates. In the column the bump rows therefore repeat with
 the instance pitch of 320.362 um, and the last row of one instance and the
-first row of the next are 70.362 um apart. A chip-wide array at a uniform
-50 um pitch does not meet this map, because the block's height is no multiple
-of the pitch.
+first row of the next are 70.362 um apart.
+
+A chip-wide array at a uniform 50 um pitch does not meet this map, because
+the instance pitch is 20.362 um off a multiple of 50 um. Such an array meets
+each of the six instances at a different phase in y (its columns can still
+be aligned in x). The drop at those phases is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row phase (um)
+     - Instance
+     - South edge to first row (um)
+     - Last row to north edge (um)
+     - Drop on VDD
+     - Drop on VSS
+   * - 3.733
+     - 4
+     - 53.733
+     - 16.629
+     - 2.17%
+     - 2.17%
+   * - 7.999
+     - none; the row farthest from the south edge
+     - 57.999
+     - 12.363
+     - 2.29%
+     - 2.19%
+   * - 12.363
+     - none; the row farthest from the north edge
+     - 12.363
+     - 57.999
+     - 1.99%
+     - 2.15%
+   * - 14.819
+     - 1
+     - 14.819
+     - 55.543
+     - 1.97%
+     - 2.25%
+   * - 24.095
+     - 3
+     - 24.095
+     - 46.267
+     - 2.00%
+     - 2.20%
+   * - 33.371
+     - 5
+     - 33.371
+     - 36.991
+     - 2.03%
+     - 2.12%
+   * - 35.181
+     - 0 (the block's own map)
+     - 35.181
+     - 35.181
+     - 2.03%
+     - 2.12%
+   * - 44.457
+     - 2
+     - 44.457
+     - 25.905
+     - 2.13%
+     - 2.10%
+
+Each phase has six rows of pads, and the instances are counted from the
+one whose rows fall on the block's own map (phase 35.181 um); instance
+``k`` sees the phase ``(35.181 - 320.362 k) mod 50`` um. A pad cut by the
+north or south edge is left out. The two phases that put a row as far as
+the pitch allows from the south or the north edge bound what any other
+placement of the array can give.
+
+The run is ``make bump-phases`` on the release run's finished block (its
+power and drop checks, one configuration a phase, 96.9 mW at SS in every
+run). Every phase stays under the 3% limit: at worst 2.29% on VDD and 2.19%
+on VSS at the bounding phase 7.999 um, and 2.17% on VDD (instance 4) and
+2.25% on VSS (instance 1) among the six instances. The block therefore
+needs no bump map of its own: a chip-wide array at a 50 um pitch with its
+columns on the block's column positions serves every instance of the
+column, whatever its phase in y. These figures rest on the typical-only
+SRAM views and are estimates.
 
 The feed points of the drop analysis are generated from the layout by
 ``scripts/bump_sources.py`` into ``signoff/fhgw.bumps.toml``, which the
@@ -71,7 +452,8 @@ The static drop limit of the specification is 3% of the supply on each rail
 (18.9 mV at 0.63 V). It is judged at the slow corner in the functional mode,
 with the activity of the testbench's workload run over its second symbol
 (55.05 to 103.275 us of simulated time), in which the 24 transforms run back
-to back. The SRAM macros are taken at their stated powers.
+to back. The statement of work gives the SRAM macros' powers for the drop
+analysis:
 
 .. list-table::
    :header-rows: 1
@@ -89,13 +471,13 @@ to back. The SRAM macros are taken at their stated powers.
      - 1
      - 3 mW
 
-The macros alone draw 24 mW, or 38 mA per instance at 0.63 V and 229 mA for
-the column. In the second full pass (runs/, Second full pass) the sign-off
-run gave the block 109.2 mW at SS, about 173 mA per instance and 1.04 A for
-the column, and a static drop of 2.28% on VDD (14.3 mV) and 2.11% on VSS
-(13.3 mV) with the bumps above. These figures rest on the stated macro
-powers and the typical-only SRAM views, so they are estimates, and the
-block is not yet signed off.
+These add to 24 mW. The sign-off's power check takes the macros' power from
+their Liberty views at the workload's activity instead, which came to
+45.2 mW in the release run, the larger figure and so the more pessimistic
+for drop. The release run gave the block 96.9 mW at SS, about 154 mA per
+instance at 0.63 V and 0.92 A for the column, and a static drop of 2.03% on
+VDD and 2.12% on VSS with the block's own bump map. These figures rest on
+the typical-only SRAM views, so they are estimates.
 
 The limit covers the block's own grid from the bumps down. The drop in the
 package and in the chip's bump and redistribution layers comes on top of it

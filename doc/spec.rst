@@ -611,7 +611,13 @@ routed arrival on average at the slow corner, against 14.4 ps before
 Setup and hold are repaired after the tree is built, setup at the slow
 corner in the functional mode and hold at the fast corner with a margin of
 5 ps, with ``scan_en`` and ``test_mode`` free so that shift paths are
-repaired as well. After detailed routing, the ECO stage (flow/eco.tcl)
+repaired as well. Paths from and to the ports get 30 ps more hold margin
+there, because routing makes input-port paths faster than the estimate
+(up to 30.8 ps on the release run's block) and no routed stage can repair a
+port path without new wires. The port budgets count from the register that
+sign-off's session of the fast corner takes, and a routed stage reads its
+extraction before the constraints, so that it takes that register on the
+routed clock arrivals. After detailed routing, the ECO stage (flow/eco.tcl)
 repairs what the extraction shows by threshold-voltage swaps, which change
 no wire. Data cells are swapped first. For hold misses that remain, the
 clock buffers above the launching registers are swapped to slower flavours,

@@ -355,3 +355,36 @@ commits 01dd099 and e0e0266.
      - 83,241
      - 13,644
      - Sixth pass: clock-buffer swaps in the ECO stage, whole sign-off run (Clean rebuild)
+   * - seventh pass, CI
+     - 8e794d3
+     - legalized global placement, audit, floorplan check, early run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Seventh pass: repeatable tree stage, clock wires as routed, clean sign-off run (CI to global placement)
+   * - seventh pass, release run
+     - 4163b5c
+     - GDS, views, whole sign-off run from an empty build folder: SIGNOFF FAIL (slack)
+     - +13.3 (func); +240.7 (shift)
+     - 0
+     - -6.3 (FF, 4 input-port paths)
+     - 0
+     - 0 from the router; drc passes
+     - 83,399
+     - 13,676
+     - Seventh pass: repeatable tree stage, clock wires as routed, clean sign-off run (Release run)
+   * - seventh pass, trial of 41fa17f
+     - 41fa17f
+     - global route (port paths repaired to 10 ps more hold slack)
+     - +5.2
+     - 0
+     - +3.7 (fast, with the port margin)
+     - 0 congested
+     - not routed
+     - 83,600
+     - 13,691
+     - Seventh pass: repeatable tree stage, clock wires as routed, clean sign-off run (Release run)
