@@ -14,10 +14,10 @@ The figures below come from the release run, ``make signoff`` at commit
 repeatable tree stage, clock wires as routed, clean sign-off run, Release
 run), unless another run is named. That run did not sign off: hold at the
 fast corner missed by 6.3 ps on four paths from input ports, and the fix
-(commit 41fa17f) awaits a clean run, so the block is not released yet and
-its views are not for integration. The figures describe the block as routed
-in that run. Figures that rest on the typical-only SRAM views are
-estimates.
+(commits 41fa17f and fa264f1) awaits a clean run, so the block is not
+released yet and its views are not for integration. The figures describe
+the block as routed in that run. Figures that rest on the typical-only SRAM
+views are estimates.
 
 Views
 -----
