@@ -388,3 +388,14 @@ commits 01dd099 and e0e0266.
      - 83,600
      - 13,691
      - Seventh pass: repeatable tree stage, clock wires as routed, clean sign-off run (Release run)
+   * - seventh pass, trial of fa264f1
+     - fa264f1
+     - global route (port paths repaired to 30 ps more hold slack)
+     - +5.4
+     - 0
+     - +3.7 (fast, with the port margin)
+     - 0 congested
+     - not routed
+     - 83,802
+     - 13,706
+     - Seventh pass: repeatable tree stage, clock wires as routed, clean sign-off run (Release run)

@@ -318,7 +318,10 @@ it at 8 threads, ``.ci/run`` passed in
 1,362 s (22.7 minutes): the RTL checks took 4.7 minutes beside synthesis and
 the power grid (4.6 minutes), global placement 15.4 minutes, and the three
 checks of the placed block 2.7 minutes side by side. Global placement, the
-stage that the sign-off build runs too, is now two thirds of CI.
+stage that the sign-off build runs too, is now two thirds of CI. On a new
+clone of feec8cc, after the hold fix had changed the functional
+constraints, ``.ci/run`` passed again in 1,269 s, beside a trial through
+global route at 8 threads.
 
 Abstract with obstructions on M1 to M7
 --------------------------------------
@@ -497,23 +500,46 @@ Fixes:
   finishing). The flow's two-corner sessions take the reference register
   at the fast corner alone (constraints/port_reference.tcl). Read so, the
   ECO stage's session gives -6.3 ps on the four endpoints, as sign-off.
-* Commit 41fa17f, then fa264f1: the tree stage and global route repair
-  port paths to more hold slack than inner ones, since the routed stages
-  cannot repair them without new wires: every port's ``-min`` delay is
+* Commit 41fa17f: the tree stage and global route repair port paths to
+  more hold slack than inner ones, since the routed stages cannot repair
+  them without new wires: every port's ``-min`` delay is
   ``-port_hold_margin_before_route`` in those sessions and 0 elsewhere.
-  41fa17f set 10 ps; the estimate error above calls for 30 ps, which
-  fa264f1 sets.
 
-Trial of 41fa17f (10 ps) from an empty build folder through global route:
-6,468 hold buffers in the tree stage (6,339 in the release run), and at
-global route setup +5.2 ps, hold +3.7 ps with the port margin applied,
-83,600 cells (201 more) and no congested gcell. On global route's estimate
-without the margin, every one of the 315 input-port hold paths read
-+14.5 ps or more, against +8.2 ps at worst in the release run. With 30 ps,
-174 of the release run's 306 input-port paths would have needed padding at
-global route (56 with 10 ps). A trial of fa264f1 through global route was not finished at the commit
-of this record. The miss stands in signoff/pending
-until a clean ``make signoff`` of fa264f1 or later.
+Trials of the margin through global route, the first from an empty build
+folder and the second in the same folder, which reused only its synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Tree stage
+     - Global route
+   * - 10 ps (41fa17f)
+     - 6,468 hold buffers (6,339 in the release run); setup +3.6 ps
+     - setup +5.2 ps, hold +3.7 ps with the margin, 83,600 cells (201
+       more), no congested gcell; every one of 315 input-port hold paths
+       at +14.5 ps or more on the estimate without the margin, against
+       +8.2 ps at worst in the release run
+   * - 30 ps (fa264f1)
+     - 6,771 hold buffers; setup -19.4 ps at SS, on u_weight_loader/pin_user_reg
+       and u_ingress/pin_data registers of the west inputs, whose setup
+       slack had been about 60 ps
+     - setup +5.4 ps, hold +3.7 ps with the margin, 83,802 cells (403
+       more than the release run), no congested gcell; every one of 315
+       input-port hold paths at +34.2 ps or more on the estimate without
+       the margin
+
+The 30 ps margin cost setup at the tree stage, whose repair does not
+reach the west inputs' first registers, and global route's setup repair
+won it back. Taking the release run's shift of each input path against the
+trials' estimates, 10 ps would leave one path short once routed (scan_in[5]
+to u_expander/tag_pipe[1][8]_reg/SI at about -8 ps, the long net whose
+estimate is three times its route), and 30 ps none, the least at +18.0 ps
+on the same path. The flow keeps 30 ps (fa264f1). The ECO stage now sees a
+port-path miss as sign-off does, but has no wire-free repair for one. A
+calibrated estimate of long signal nets, as was done for the clock wires,
+would let the margin shrink. The miss stands in signoff/pending until a
+clean ``make signoff`` closes it.
 
 
 Drop under a chip-wide bump array

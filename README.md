@@ -45,11 +45,11 @@ Release 1.0 is therefore not declared.
   cause: the routed stages read their extraction first, the flow takes the
   reference register as sign-off's fast-corner session does, and the tree
   stage and global route repair port paths to 30 ps more hold slack than
-  inner ones. A trial of 41fa17f (then 10 ps) through global route left
-  every input-port path at +14.5 ps or more on global route's estimate
-  with setup +5.2 ps and no congestion; fa264f1 itself has not been run
-  through global route yet. A clean `make signoff` of fa264f1 or later is
-  the next run.
+  inner ones. A trial of fa264f1 through global route gave setup +5.4 ps,
+  no congestion and every input-port path at +34.2 ps or more on global
+  route's estimate; with the release run's routing shifts the least would
+  be +18.0 ps once routed. It has not been routed. A clean `make signoff`
+  of fa264f1 or later is the next run.
 * Weak points: the detailed route's repeatability was not tried (one
   route takes two hours and up to 42 GB at 8 threads); the global route's
   database differs between the two machines with the same report, and its
@@ -70,8 +70,10 @@ the fix of the open item in the constraints and the back-end stages
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed
 on a new clone of 8e794d3 in 1,362 s (22.7 minutes), with the release run's
-tree stage and global route beside it; that clone had no locked limits
-beside it, so the command's lock check compared nothing.
+tree stage and global route beside it, and again on a new clone of feec8cc
+(after the hold fix) in 1,269 s, beside a trial through global route. Those
+clones had no locked limits beside them, so the command's lock check
+compared nothing.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
