@@ -66,7 +66,7 @@ Figures name the run and the commit that made them. The figures below are
 the release run's at 4163b5c. Later commits change the CI targets, the
 bump-phase runs, records and documents, comments of two flow scripts, and
 the fix of the open item in the constraints and the back-end stages
-(41fa17f), which the release run does not include.
+(41fa17f, fa264f1), which the release run does not include.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed
 on a new clone of 8e794d3 in 1,362 s (22.7 minutes), with the release run's
