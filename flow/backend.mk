@@ -43,8 +43,9 @@ detail-route: global-route
 	@cat $(FLOW_DIR)/detail_route/detail_route.rpt
 
 eco: detail-route
+	tclsh tests/cases/eco/slew_report.tcl
 	@$(STAGE) --name eco --dir $(FLOW_DIR)/eco $(STA_FATAL) --setting ECO_SKIP=$(ECO_SKIP) --setting ECO_ROUTE=$(ECO_ROUTE) \
-	  --inputs flow/eco.tcl flow/eco_route.tcl $(BACKEND) $(FLOW_DIR)/detail_route/fhgw.odb $(FLOW_DIR)/detail_route/fhgw.spef $(FLOW_DIR)/detail_route/detail_route.rpt \
+	  --inputs flow/eco.tcl flow/eco_route.tcl flow/slew_report.tcl $(BACKEND) $(FLOW_DIR)/detail_route/fhgw.odb $(FLOW_DIR)/detail_route/fhgw.spef $(FLOW_DIR)/detail_route/detail_route.rpt \
 	  --outputs $(FLOW_DIR)/eco/fhgw.odb \
 	  -- $(OPENROAD) flow/eco.tcl
 	@cat $(FLOW_DIR)/eco/eco.rpt

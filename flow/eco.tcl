@@ -61,7 +61,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
 # are swapped one at a time to the next slower flavour, SLVT to LVT and LVT
 # to RVT, until the endpoint meets it. A swap stands only while the setup
 # slack through the cell's output stays at least vt_setup_margin at every
-# corner; otherwise it is undone. Clock-tree cells are left to the clock
+# corner and the swap adds no slew miss; otherwise it is undone. Clock-tree cells are left to the clock
 # swaps below. Timing is in functional mode, where the scan inputs' hold
 # checks are timed as well.
 set vt_hold_target 2
@@ -112,8 +112,10 @@ proc vt_hold_swaps {} {
         if {$master eq $::clock_buffer || [string match ICG* $master]} continue
         set slower [slower_flavour $master]
         if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
+        set slew_old [sta::max_slew_violation_count]
         replace_cell $inst [lindex [get_lib_cells */$slower] 0]
-        if {[get_property [get_pins $driver] slack_max] < $::vt_setup_margin} {
+        if {[get_property [get_pins $driver] slack_max] < $::vt_setup_margin ||
+            [sta::max_slew_violation_count] > $slew_old} {
           replace_cell $inst [lindex [get_lib_cells */$master] 0]
           incr refused
           continue
@@ -185,6 +187,75 @@ proc vt_setup_swaps {} {
       }
     }
     puts "vt eco setup round $round: $count endpoints under $::vt_setup_target ps, $round_swaps swaps"
+    if {!$round_swaps} break
+  }
+  return $swaps
+}
+
+# Slew by swaps to the next faster flavour
+# The routed block can miss a slew limit by a few ps where the route's wire
+# is longer than global route's estimate of it. In the eighth pass's release
+# run a scan flop (SDFHx1, LVT) drove 15 loads and 25 fF, and its loads saw
+# 323.8 ps at SS against the library's 320 ps, where global route had
+# estimated no miss. A faster flavour of the driver has the same footprint
+# and pins and a faster output edge, so the driver of each pin over its
+# limit is swapped, up to twice (RVT to LVT to SLVT), while the hold slack
+# through its output stays at least vt_hold_target and the number of slew
+# misses falls. Clock-tree cells are left out. The hold swaps after it
+# refuse any swap that adds a slew miss.
+source flow/slew_report.tcl
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set pins [parse_slew_report [sta::redirect_string_end]]
+  if {![llength $pins] && [sta::max_slew_violation_count]} {
+    error "eco: [sta::max_slew_violation_count] slew misses counted and none read from the report"
+  }
+  return $pins
+}
+proc vt_slew_swaps {} {
+  set swaps 0
+  set tried [dict create]
+  for {set round 1} {$round <= 2} {incr round} {
+    set count [sta::max_slew_violation_count]
+    if {!$count} break
+    set drivers {}
+    foreach name [slew_violators] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers [get_full_name $pin]
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] == 1} {
+        lappend drivers [get_full_name $driver]
+      }
+    }
+    set round_swaps 0
+    foreach driver [lsort -unique $drivers] {
+      set inst [get_cells -of_objects [get_pins $driver]]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {[dict exists $tried $name,$master]} continue
+      dict set tried $name,$master 1
+      if {$master eq $::clock_buffer || [string match ICG* $master]} continue
+      set faster [faster_flavour $master]
+      if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
+      set slew_old [sta::max_slew_violation_count]
+      replace_cell $inst [lindex [get_lib_cells */$faster] 0]
+      set slew_new [sta::max_slew_violation_count]
+      if {[get_property [get_pins $driver] slack_min] < $::vt_hold_target || $slew_new >= $slew_old} {
+        replace_cell $inst [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      puts "slew swap $name $master to $faster: $slew_new slew misses"
+      incr swaps
+      incr round_swaps
+    }
+    puts "vt eco slew round $round: $count slew misses, $round_swaps swaps"
     if {!$round_swaps} break
   }
   return $swaps
@@ -463,6 +534,8 @@ global_route -start_incremental -allow_congestion
 est::set_parasitics_src detailed_routing
 set vt_setup_swaps [vt_setup_swaps]
 sta::find_timing_cmd 1
+set vt_slew_swaps [vt_slew_swaps]
+sta::find_timing_cmd 1
 lassign [vt_hold_swaps] vt_swaps vt_refused
 sta::find_timing_cmd 1
 set clock_swaps 0
@@ -507,7 +580,9 @@ if {$vt_closed || $no_reroute} {
   set handle [open $stage_dir/eco.rpt a]
   puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
   puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
+  puts $handle "slew_misses_before $slew_before"
   puts $handle "vt_setup_swaps $vt_setup_swaps"
+  puts $handle "vt_slew_swaps $vt_slew_swaps"
   puts $handle "vt_hold_swaps $vt_swaps"
   puts $handle "vt_swaps_undone $vt_refused"
   puts $handle "clock_swaps $clock_swaps"
@@ -542,7 +617,7 @@ if {$vt_closed || $no_reroute} {
 write_db $stage_dir/vt.odb.tmp
 file rename -force $stage_dir/vt.odb.tmp $stage_dir/vt.odb
 set handle [open $stage_dir/vt_figures.tcl w]
-foreach name {setup_before hold_before setup_vt hold_vt slew_vt vt_setup_swaps vt_swaps vt_refused vt_hold_target
+foreach name {setup_before hold_before slew_before setup_vt hold_vt slew_vt vt_setup_swaps vt_slew_swaps vt_swaps vt_refused vt_hold_target
               clock_swaps clock_data_swaps clock_undone tree_undone tree_before tree_after} {
   puts $handle [list set $name [set $name]]
 }

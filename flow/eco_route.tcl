@@ -30,7 +30,7 @@ source $stage_dir/vt_figures.tcl
 # keeps the figures after the swaps and says why.
 proc keep_routed_block {failure {extra {}}} {
   global flow_dir stage_dir setup_before hold_before setup_vt hold_vt
-  global vt_setup_swaps vt_swaps vt_refused clock_swaps clock_data_swaps clock_undone tree_undone tree_before tree_after
+  global slew_before vt_setup_swaps vt_slew_swaps vt_swaps vt_refused clock_swaps clock_data_swaps clock_undone tree_undone tree_before tree_after
   file copy -force $stage_dir/vt.odb $stage_dir/fhgw.odb
   file copy -force $flow_dir/detail_route/fhgw.spef $stage_dir/fhgw.spef
   file copy -force $stage_dir/before.timing.rpt $stage_dir/eco.timing.rpt
@@ -39,7 +39,9 @@ proc keep_routed_block {failure {extra {}}} {
   puts $handle [format "hold_wns_ps %.1f" $hold_vt]
   puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
   puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
+  puts $handle "slew_misses_before $slew_before"
   puts $handle "vt_setup_swaps $vt_setup_swaps"
+  puts $handle "vt_slew_swaps $vt_slew_swaps"
   puts $handle "vt_hold_swaps $vt_swaps"
   puts $handle "vt_swaps_undone $vt_refused"
   puts $handle "clock_swaps $clock_swaps"
@@ -320,7 +322,9 @@ write_stage_report $stage_dir eco
 set handle [open $stage_dir/eco.rpt a]
 puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
 puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
+puts $handle "slew_misses_before $slew_before"
 puts $handle "vt_setup_swaps $vt_setup_swaps"
+puts $handle "vt_slew_swaps $vt_slew_swaps"
 puts $handle "vt_hold_swaps $vt_swaps"
 puts $handle "vt_swaps_undone $vt_refused"
 puts $handle "clock_swaps $clock_swaps"
