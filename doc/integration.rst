@@ -9,15 +9,16 @@ instance is the same layout in the same orientation (R0). The section and
 weight streams enter on the west edge from the packet engine at the column's
 end, and the samples leave on the east edge to the CPRI mapper.
 
-The figures below come from the release run, ``make signoff`` at commit
-4163b5c from a new clone with an empty build folder (runs/, Seventh pass:
-repeatable tree stage, clock wires as routed, clean sign-off run, Release
-run), unless another run is named. That run did not sign off: hold at the
-fast corner missed by 6.3 ps on four paths from input ports, and the fix
-(commits 41fa17f and fa264f1) awaits a clean run, so the block is not
-released yet and its views are not for integration. The figures describe
-the block as routed in that run. Figures that rest on the typical-only SRAM
-views are estimates.
+The figures below come from the eighth pass's ECO-onward run: ``make
+signoff`` at commit cd750a0 from a new clone, in a copy of the build folder
+of the release run of commit ef148a2 through its detailed route (runs/,
+Eighth pass: clean sign-off run of the hold fix, slew repair in the ECO
+stage), unless another run is named. It ended in ``SIGNOFF PASS fhgw``
+with every own check passing. A clean ``make signoff`` of that commit, from
+an empty build folder, has not been run yet, so the block is not released
+and its views are not yet for integration; the release will be the clean
+run's views. Figures that rest on the typical-only SRAM views are
+estimates.
 
 Views
 -----
@@ -64,8 +65,8 @@ build/flow/views/.
        with the die's area of 64,404.694 um\ :sup:`2`
 
 The own Liberty check compares every port's setup, hold and clock-to-output
-in the models with the block's own timing at each corner. In the release run
-the largest difference was 0.8 ps, against a limit of 10 ps.
+in the models with the block's own timing at each corner. In the ECO-onward
+run the largest difference was 1.2 ps, against a limit of 10 ps.
 
 Column
 ------
@@ -74,14 +75,14 @@ Column
 the last, and checks that every ``n_*`` pin meets the ``s_*`` pin of the
 same name in the instance north of it at the same x and layer, that no two
 instances' shapes overlap, and that the west and east pins stay on their
-edges. On the release run's LEF all 94 pairs met at each of the five
+edges. On the ECO-onward run's LEF all 94 pairs met at each of the five
 seams.
 
 The chip must feed the six instances' ``clk`` and ``pclk`` ports at the same
 time. With that, a hop across a seam is timed inside one instance (from its
 clock port to the output) and inside the next (from the input to its
 registers), against the period less the setup uncertainty of 28 ps. The
-hops from the release run's timing models are below. The chip's skew between
+hops from the ECO-onward run's timing models are below. The chip's skew between
 the clock ports of two neighbours comes out of the hold slack.
 
 .. list-table::
@@ -97,40 +98,40 @@ the clock ports of two neighbours comes out of the hold slack.
      - timing bus
      - ``clk``
      - 9
-     - 565.6 ps
-     - 203.8 ps
+     - 528.6 ps
+     - 245.4 ps
    * - SS
      - APB chain
      - ``pclk``
      - 85
-     - 7,434.3 ps
-     - 232.7 ps
+     - 7,347.0 ps
+     - 232.3 ps
    * - TT
      - timing bus
      - ``clk``
      - 9
-     - 642.4 ps
-     - 149.2 ps
+     - 609.3 ps
+     - 180.9 ps
    * - TT
      - APB chain
      - ``pclk``
      - 85
-     - 7,580.0 ps
-     - 179.1 ps
+     - 7,517.6 ps
+     - 178.9 ps
    * - FF
      - timing bus
      - ``clk``
      - 9
-     - 686.0 ps
-     - 112.9 ps
+     - 655.4 ps
+     - 140.9 ps
    * - FF
      - APB chain
      - ``pclk``
      - 85
-     - 7,664.2 ps
-     - 139.5 ps
+     - 7,616.0 ps
+     - 139.3 ps
 
-These come from ``make column``'s hop script on the release run's timing
+These come from ``make column``'s hop script on the ECO-onward run's timing
 models. They leave out the OCV derates, which the models are written
 without, and assume that the chip delivers each clock to the six
 instances' ports at the same time; any skew between two neighbours' clock
@@ -153,38 +154,38 @@ derates:
      - Skew
    * - SS
      - ``clk``
-     - 253.4 ps
-     - 325.0 ps
-     - 71.5 ps
+     - 255.6 ps
+     - 325.7 ps
+     - 70.1 ps
    * - SS
      - ``pclk``
-     - 286.0 ps
-     - 325.3 ps
-     - 39.3 ps
+     - 285.8 ps
+     - 325.4 ps
+     - 39.7 ps
    * - TT
      - ``clk``
-     - 200.0 ps
-     - 260.6 ps
-     - 60.6 ps
+     - 199.3 ps
+     - 261.6 ps
+     - 62.2 ps
    * - TT
      - ``pclk``
-     - 226.6 ps
-     - 260.7 ps
-     - 34.1 ps
+     - 226.5 ps
+     - 260.9 ps
+     - 34.4 ps
    * - FF
      - ``clk``
-     - 169.3 ps
-     - 226.3 ps
-     - 57.0 ps
+     - 168.8 ps
+     - 227.5 ps
+     - 58.7 ps
    * - FF
      - ``pclk``
      - 193.4 ps
-     - 224.7 ps
-     - 31.3 ps
+     - 224.9 ps
+     - 31.5 ps
 
 The ``clk`` figures cover its 16,684 registers and the seven SRAM clock
 pins, the ``pclk`` figures its 175 registers; shift mode gives the same.
-They are the release run's (own clock check, read by ``make column``). The
+They are the ECO-onward run's (own clock check, read by ``make column``). The
 chip balances its own tree to the six ``clk`` ports and the six ``pclk``
 ports, and each port adds this latency behind it.
 
@@ -300,7 +301,7 @@ must be low in functional operation. Shift is timed at 10 ns on both clocks.
      - 175
 
 The chains are stitched by location after global placement and stitched
-again by clock arrival once the tree is built (release run, tree stage's
+again by clock arrival once the tree is built (eighth pass's release run, tree stage's
 chain report). Chains 0 to 6 share the ``clk`` registers in bands of about
 equal length, and chain 7 holds every ``pclk`` register. No chain ends on
 the first stage of a synchronizer. The kit's scan flops have a QN output
@@ -389,7 +390,7 @@ be aligned in x). The drop at those phases is below.
      - 12.363
      - 57.999
      - 1.99%
-     - 2.15%
+     - 2.16%
    * - 14.819
      - 1
      - 14.819
@@ -407,19 +408,19 @@ be aligned in x). The drop at those phases is below.
      - 33.371
      - 36.991
      - 2.03%
-     - 2.12%
+     - 2.13%
    * - 35.181
      - 0 (the block's own map)
      - 35.181
      - 35.181
      - 2.03%
-     - 2.12%
+     - 2.13%
    * - 44.457
      - 2
      - 44.457
      - 25.905
      - 2.13%
-     - 2.10%
+     - 2.11%
 
 Each phase has six rows of pads, and the instances are counted from the
 one whose rows fall on the block's own map (phase 35.181 um); instance
@@ -428,7 +429,7 @@ north or south edge is left out. The two phases that put a row as far as
 the pitch allows from the south or the north edge bound what any other
 placement of the array can give.
 
-The run is ``make bump-phases`` on the release run's finished block (its
+The run is ``make bump-phases`` on the ECO-onward run's finished block (its
 power and drop checks, one configuration a phase, 96.9 mW at SS in every
 run). Every phase stays under the 3% limit: at worst 2.29% on VDD and 2.19%
 on VSS at the bounding phase 7.999 um, and 2.17% on VDD (instance 4) and
@@ -473,10 +474,10 @@ analysis:
 
 These add to 24 mW. The sign-off's power check takes the macros' power from
 their Liberty views at the workload's activity instead, which came to
-45.2 mW in the release run, the larger figure and so the more pessimistic
-for drop. The release run gave the block 96.9 mW at SS, about 154 mA per
+45.2 mW in the ECO-onward run, the larger figure and so the more pessimistic
+for drop. The ECO-onward run gave the block 96.9 mW at SS, about 154 mA per
 instance at 0.63 V and 0.92 A for the column, and a static drop of 2.03% on
-VDD and 2.12% on VSS with the block's own bump map. These figures rest on
+VDD and 2.13% on VSS with the block's own bump map. These figures rest on
 the typical-only SRAM views, so they are estimates.
 
 The limit covers the block's own grid from the bumps down. The drop in the

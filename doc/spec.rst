@@ -613,13 +613,16 @@ corner in the functional mode and hold at the fast corner with a margin of
 5 ps, with ``scan_en`` and ``test_mode`` free so that shift paths are
 repaired as well. Paths from and to the ports get 30 ps more hold margin
 there, because routing makes input-port paths faster than the estimate
-(up to 30.8 ps on the release run's block) and no routed stage can repair a
+(up to 30.8 ps on the seventh pass's release run's block) and no routed stage can repair a
 port path without new wires. The port budgets count from the register that
 sign-off's session of the fast corner takes, and a routed stage reads its
 extraction before the constraints, so that it takes that register on the
 routed clock arrivals. After detailed routing, the ECO stage (flow/eco.tcl)
 repairs what the extraction shows by threshold-voltage swaps, which change
-no wire. Data cells are swapped first. For hold misses that remain, the
+no wire. Data cells are swapped first: to a faster flavour for a setup
+miss, and for a slew miss the driver of the net, while hold keeps its
+margin; then to a slower flavour for a hold miss, while setup keeps its
+margin and no slew miss is added. For hold misses that remain, the
 clock buffers above the launching registers are swapped to slower flavours,
 one at a time, and a swap stands only while setup keeps its margin and each
 clock's insertion delay and skew stay within 348 ps and 72 ps at the slow and

@@ -399,3 +399,25 @@ commits 01dd099 and e0e0266.
      - 83,802
      - 13,706
      - Seventh pass: repeatable tree stage, clock wires as routed, clean sign-off run (Release run)
+   * - eighth pass, release run
+     - ef148a2
+     - GDS, views, whole sign-off run from an empty build folder: SIGNOFF FAIL (electrical: 13 pins of one net at 323.8 ps against 320 ps; slack: a stale pending row)
+     - +7.7 (func); +224.4 (shift)
+     - 0
+     - +2.0 (FF), +2.7 (TT), +4.3 (SS)
+     - 0
+     - 0 from the router; drc passes
+     - 83,802
+     - 13,705
+     - Eighth pass: clean sign-off run of the hold fix, slew repair in the ECO stage (Release run)
+   * - eighth pass, ECO-onward run
+     - cd750a0
+     - ECO, GDS, views, whole sign-off run on the release run's detailed route: SIGNOFF PASS; own checks pass
+     - +7.7 (func); +224.4 (shift)
+     - 0
+     - +2.0 (FF), +2.7 (TT), +4.3 (SS)
+     - 0
+     - 0 from the router; drc passes
+     - 83,802
+     - 13,705
+     - Eighth pass: clean sign-off run of the hold fix, slew repair in the ECO stage (Sign-off of the routed block through the changed ECO stage)
