@@ -271,8 +271,16 @@ without OCV derates and with no skew between neighbours' clock ports:
    FF     APB chain  pclk     85 setup  7616.0   446.1   -90.0  s_apb_pwdata[13] -> n_apb_pwdata[13] (fall)
    FF     APB chain  pclk     85 hold    139.3   296.5   147.2  n_apb_prdata[1] -> s_apb_prdata[1] (fall)
 
-``make column-faults`` was not run again; the check's scripts are those
-that the seventh pass showed failing on a moved pin.
+``make column-faults`` on the same LEF caught the moved pin and passed the
+good LEF:
+
+::
+
+   column_moved_pin: n_apb_paddr[3] moved 0.5 um in x, in build/flow/column/faults/fhgw_moved_pin.lef
+     check_column: n_apb_paddr[3] meets no s_apb_paddr[3] in the instance north of it: n_apb_paddr[3] has x 177.716 to 177.740 on M5 at the seam, s_apb_paddr[3] has x 177.216 to 177.240 on M5 (every seam)
+     check_column: FAIL (1 faults) (exit 1)
+     build/flow/views/fhgw.lef: check_column: PASS (exit 0)
+   column_moved_pin: PASS, caught by name, and the good LEF passes
 
 Drop under a chip-wide bump array
 ---------------------------------

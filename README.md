@@ -49,7 +49,7 @@ a clean checkout, so release 1.0 is not declared.
 * Weak points: hold margins are thin (+2.0 ps at FF, +2.7 ps at TT); data
   slew after the ECO stage is 318.2 ps at SS against 320 ps, since global
   route repairs slew on its estimate with no margin against the routed
-  wire; clk skew at SS is 70.1 ps, at the 70 ps aimed at; what inside the
+  wire; clk skew at SS is 70.1 ps, 0.1 ps over the 70 ps aimed at; what inside the
   tree stage's long session made `optimize_mirroring` differ was not
   found; the column's hop timing leaves out the OCV derates and assumes no
   skew between neighbours' clock ports; after `rst_n` falls, `sec_tready`
