@@ -421,3 +421,14 @@ commits 01dd099 and e0e0266.
      - 83,802
      - 13,705
      - Eighth pass: clean sign-off run of the hold fix, slew repair in the ECO stage (Sign-off of the routed block through the changed ECO stage)
+   * - eighth pass, CI
+     - cd750a0
+     - legalized global placement, audit, floorplan check, early run; ``.ci/run`` with an empty HOME passed in 1,331 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Eighth pass: clean sign-off run of the hold fix, slew repair in the ECO stage (Open after this pass)

@@ -66,8 +66,10 @@ on a new clone of 8e794d3 in 1,362 s (22.7 minutes), with a release run's
 tree stage and global route beside it, and again on a new clone of feec8cc
 (after the hold fix) in 1,269 s, beside a trial through global route. Those
 clones had no locked limits beside them, so the command's lock check
-compared nothing. The commits after feec8cc change no file that CI reads
-but signoff/pending (now empty).
+compared nothing. On a new clone of cd750a0 (the slew repair and the
+empty signoff/pending) it passed again in 1,331 s (22.2 minutes), beside
+the last of the bump-phase runs; the commits after cd750a0 change records
+and documents only.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
