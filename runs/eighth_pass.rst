@@ -305,6 +305,12 @@ Every phase passes the 3% limit, at 96.87 mW (an estimate on the
 typical-only SRAM views); the figures differ from the seventh pass's by
 0.01 point at most.
 
+CI
+--
+
+``env HOME= sh .ci/run`` on a new clone of cd750a0 passed in 1,331 s,
+beside the last bump-phase run.
+
 Open after this pass
 --------------------
 
