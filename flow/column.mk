@@ -24,5 +24,9 @@ column:
 	if [ $$status -ne 0 ]; then echo "column: FAIL, see $(COLUMN_REPORT)"; exit 1; fi; \
 	echo "column: PASS, report in $(COLUMN_REPORT)"
 
+# A moved twin pin for the column check; a raised setup and a raised hold
+# constraint for the hop timing, and a cut clock log for the insertion.
 column-faults:
 	$(PYTHON) tests/faults/column_moved_pin.py --lef $(VIEWS_DIR)/fhgw.lef --work $(COLUMN_WORK)/faults
+	$(PYTHON) tests/faults/column_timing.py --views $(VIEWS_DIR) --logs $(OWN_DIR)/clock_tree \
+	  --work $(COLUMN_WORK)/faults
