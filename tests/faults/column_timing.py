@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Plants a hop setup miss, a hop hold miss and a cut clock log, and expects the column's timing scripts to name each.
+"""Plants hop misses and a cut clock log, and expects the column's timing scripts to name each.
 
-The hop faults raise one receiving port's setup or hold constraint in a copy of
-a timing model; the insertion fault cuts one clock log before its last line.
-Each damaged input must fail its script with the planted pin or log named, and
-the undamaged inputs must pass.
+The model hop faults raise one receiving port's setup or hold constraint in a
+copy of a timing model; the flat hop fault cuts clk's period in a copy of the
+functional SDC view to 400 ps, which the timing bus's hops cannot meet at SS;
+the insertion fault cuts one clock log before its last line. Each damaged
+input must fail its script with the planted pin, bus or log named, and the
+undamaged inputs must pass.
 """
 
 import argparse
@@ -18,6 +20,8 @@ import tempfile
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 HOP = os.path.join(ROOT, "scripts", "column", "hop_timing.py")
 INSERTION = os.path.join(ROOT, "scripts", "column", "insertion.py")
+FLAT = os.path.join(ROOT, "scripts", "column", "flat_hop.py")
+CUT_PERIOD = ("941.000", "400.000")
 TIMEOUT_S = 300
 
 # (corner, receiving pin, timing type, ps added, line expected in the report)
@@ -133,6 +137,21 @@ def main():
                     f"{mode} {corner}: the session stopped before CLOCK DONE", misses)
     except (OSError, PlantError) as error:
         misses.append(f"could not plant the cut log: {error}")
+
+    try:
+        text = open(sdc).read()
+        old_period = f"create_clock -name clk -period {CUT_PERIOD[0]} "
+        if text.count(old_period) != 1:
+            raise PlantError(f"{sdc} has not one '{old_period.strip()}'")
+        cut_sdc = os.path.join(work, "fhgw_func_cut_period.sdc")
+        with open(cut_sdc, "w") as handle:
+            handle.write(text.replace(old_period, old_period.replace(CUT_PERIOD[0], CUT_PERIOD[1])))
+        print(f"column_timing: clk period cut from {CUT_PERIOD[0]} to {CUT_PERIOD[1]} ps, in {cut_sdc}")
+        expect_fail("the cut clk period", [sys.executable, FLAT, "--views", args.views, "--sdc", cut_sdc,
+                                           "--work", os.path.join(work, "flat"), "--corners", "SS"],
+                    "flat_hop", "SS timing bus setup:", misses)
+    except (OSError, PlantError) as error:
+        misses.append(f"could not plant the cut period: {error}")
 
     expect_pass("the unchanged models", hop_command(models), "hop_timing", misses)
     expect_pass("the unchanged logs", [sys.executable, INSERTION, "--logs", args.logs], "insertion", misses)
