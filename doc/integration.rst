@@ -131,13 +131,71 @@ the clock ports of two neighbours comes out of the hold slack.
      - 7,616.0 ps
      - 139.3 ps
 
-These come from ``make column``'s hop script on the ECO-onward run's timing
-models. They leave out the OCV derates, which the models are written
-without, and assume that the chip delivers each clock to the six
-instances' ports at the same time; any skew between two neighbours' clock
-ports comes out of these slacks. The hops were not timed in shift mode,
-whose models were not written; the scan chains themselves stay inside each
-instance.
+These come from ``make column``'s model hop script on the ECO-onward run's
+timing models. They leave out the OCV derates, which the models are written
+without, and assume that the chip delivers each clock to the six instances'
+ports at the same time. The hops were not timed in shift mode, whose models
+were not written; the scan chains themselves stay inside each instance.
+
+``make column`` also times the hops flat: two instances of the netlist view,
+one north of the other with every seam pin pair on one net, in OpenSTA with
+the functional SDC view's clocks, uncertainty, OCV derates (0.95 early,
+1.05 late) and case analysis. Each instance reads the SPEF view, and the
+port nets of both instances are stitched into the pair's top-level nets
+(scripts/column/pair_spef.py), since OpenSTA leaves a port net without
+parasitics when its driver lies outside the instance; the check fails if
+the pair leaves any driver unannotated that the block alone does not. The
+clock reaches both instances from one port, so the derates apply to each
+instance's tree in full. Every one of the 94 seam nets carries a timed
+setup and hold path at each corner. On the ECO-onward run's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hop
+     - Clock
+     - Worst setup slack
+     - Worst hold slack
+   * - SS
+     - timing bus
+     - ``clk``
+     - 472.4 ps
+     - 210.5 ps
+   * - SS
+     - APB chain
+     - ``pclk``
+     - 7,282.8 ps
+     - 195.6 ps
+   * - TT
+     - timing bus
+     - ``clk``
+     - 567.6 ps
+     - 153.0 ps
+   * - TT
+     - APB chain
+     - ``pclk``
+     - 7,468.9 ps
+     - 147.7 ps
+   * - FF
+     - timing bus
+     - ``clk``
+     - 621.4 ps
+     - 116.6 ps
+   * - FF
+     - APB chain
+     - ``pclk``
+     - 7,576.0 ps
+     - 114.0 ps
+
+Run without the derates on the same views, the flat timing came within
+10 ps of the models' figures (timing bus setup at SS 518.7 against
+528.6 ps, APB hold at FF 141.5 against 139.3 ps, on the same pair). The
+timing bus and the request half of the APB chain run south and the APB
+answer runs north, so skew between two neighbours' clock ports in either
+direction comes out of a hold slack: with the derates counted, the chip
+must keep the skew between the clock ports of neighbouring instances under
+114 ps at FF, 147 ps at TT and 195 ps at SS.
 
 The clock insertion delay that the chip must balance between the instances
 and their neighbours is the block's own, from its clock port to its

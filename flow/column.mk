@@ -1,8 +1,9 @@
 # Checks of the six-instance column
 # Reads the hand-off views and the own clock check's logs, and fails on a
 # missing one. The hops are timed twice: from the Liberty models, without
-# OCV derates, and flat, two instances of the netlist with the SPEF and the
-# derates, in OpenSTA (about 4 minutes at 4 threads). COLUMN_REPORT can point away from VIEWS_DIR when the views are
+# OCV derates, and flat, two instances of the netlist with the SPEF, the
+# port nets stitched across the seam, and the derates, in OpenSTA (about
+# 5 minutes at 4 threads). COLUMN_REPORT can point away from VIEWS_DIR when the views are
 # another build's and must stay untouched.
 
 COLUMN_REPORT ?= $(VIEWS_DIR)/column.rpt
@@ -29,8 +30,8 @@ column:
 	echo "column: PASS, report in $(COLUMN_REPORT)"
 
 # A moved twin pin for the column check; a raised setup and a raised hold
-# constraint for the model hop timing, a cut clk period for the flat hop
-# timing, and a cut clock log for the insertion.
+# constraint for the model hop timing, a cut clk period and an unstitched
+# seam net for the flat hop timing, and a cut clock log for the insertion.
 column-faults:
 	$(PYTHON) tests/faults/column_moved_pin.py --lef $(VIEWS_DIR)/fhgw.lef --work $(COLUMN_WORK)/faults
 	$(PYTHON) tests/faults/column_timing.py --views $(VIEWS_DIR) --logs $(OWN_DIR)/clock_tree \

@@ -1,6 +1,7 @@
 # Flat timing of the hops between two abutted instances, one corner a session
 # Run by scripts/column/flat_hop.py in OpenSTA: reads the block's netlist
-# view twice under the pair netlist, each instance with the SPEF view, and
+# view twice under the pair netlist, each instance with the SPEF view and
+# the port nets stitched across the seam, and
 # times every path through each seam net at the corner's libraries, with the
 # functional view's clocks, uncertainty, OCV derates and case analysis. The
 # two instances' clock trees meet only at the pair's clock port, so the
@@ -34,13 +35,31 @@ foreach master {fakeram7_2048x39 fakeram7_256x256 fakeram7_64x256} {
   read_liberty $kit_libs/$master.lib
 }
 
+# With FLAT_LONE set, the session reads the block alone and lists the
+# drivers that its SPEF leaves unannotated, to compare with the pair's.
 read_verilog $views/fhgw.v
+if {[info exists ::env(FLAT_LONE)] && $::env(FLAT_LONE) eq "1"} {
+  link_design fhgw
+  read_spef $views/fhgw.spef
+  puts "FLAT NOTE parasitics:"
+  report_parasitic_annotation -report_unannotated
+  puts "FLAT NOTE end of parasitics"
+  puts "FLAT DONE"
+  exit
+}
 read_verilog $work/pair.v
 link_design fhgw_pair
 foreach instance {u_south u_north} {
   read_spef -path $instance $views/fhgw.spef
 }
+# The port nets, stitched into the pair's top-level nets by pair_spef.py,
+# since OpenSTA leaves a port net unannotated when its driver lies outside
+# the instance.
+read_spef $work/pair.spef
 read_sdc $work/pair.sdc
+puts "FLAT NOTE parasitics:"
+report_parasitic_annotation -report_unannotated
+puts "FLAT NOTE end of parasitics"
 puts "FLAT NOTE corner $corner, [llength [get_cells -hierarchical *]] cells"
 
 # Every seam net must carry a timed path at both checks: a seam without one

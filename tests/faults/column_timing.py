@@ -3,7 +3,8 @@
 
 The model hop faults raise one receiving port's setup or hold constraint in a
 copy of a timing model; the flat hop fault cuts clk's period in a copy of the
-functional SDC view to 400 ps, which the timing bus's hops cannot meet at SS;
+functional SDC view to 400 ps, which the timing bus's hops cannot meet at SS,
+and another leaves one seam net out of the pair's stitched parasitics;
 the insertion fault cuts one clock log before its last line. Each damaged
 input must fail its script with the planted pin, bus or log named, and the
 undamaged inputs must pass.
@@ -22,6 +23,7 @@ HOP = os.path.join(ROOT, "scripts", "column", "hop_timing.py")
 INSERTION = os.path.join(ROOT, "scripts", "column", "insertion.py")
 FLAT = os.path.join(ROOT, "scripts", "column", "flat_hop.py")
 CUT_PERIOD = ("941.000", "400.000")
+UNSTITCHED = "seam_tim_sync"
 TIMEOUT_S = 300
 
 # (corner, receiving pin, timing type, ps added, line expected in the report)
@@ -152,6 +154,12 @@ def main():
                     "flat_hop", "SS timing bus setup:", misses)
     except (OSError, PlantError) as error:
         misses.append(f"could not plant the cut period: {error}")
+
+    print(f"column_timing: {UNSTITCHED} left out of the pair's SPEF")
+    expect_fail(f"the unstitched {UNSTITCHED}", [sys.executable, FLAT, "--views", args.views, "--work",
+                                                 os.path.join(work, "flat_unstitched"), "--corners", "SS",
+                                                 "--omit-stitched", UNSTITCHED],
+                "flat_hop", "in the pair but not in the block alone", misses)
 
     expect_pass("the unchanged models", hop_command(models), "hop_timing", misses)
     expect_pass("the unchanged logs", [sys.executable, INSERTION, "--logs", args.logs], "insertion", misses)

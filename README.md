@@ -151,7 +151,7 @@ at `$FLOW_HOME/platforms/asap7`.
 | `make cts global-route detail-route eco finish gds picture` | The back-end stages, each from the checkpoint before it; `eco` repairs the routed block's last setup, slew and hold misses on its extraction by threshold-voltage swaps, which change no wire: data cells first (a slew miss by a faster driver), then clock buffers above the launching registers of hold misses, each swap held to the tree's insertion and skew limits. `ECO_ROUTE=1` adds buffers and sizing with a reroute of the nets that they touch; it is off by default, because it has not been seen to converge |
 | `make views` | Hand-off views of the finished block: GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF |
 | `make bump-phases` | The power and static drop checks of the finished block under a chip-wide 50 um bump array, at each row phase that the six instances of the column see and at the two phases farthest from an edge (configurations in signoff/phases/, written by `make bump-phase-configs`) |
-| `make column` | Six copies of the LEF abutted at R0 (twin pins, edges, layers, overlaps), hop setup and hold across each seam from the Liberty views and again flat (two instances of the netlist with the SPEF and the OCV derates, in OpenSTA), and the clock insertion that the chip must balance; `make column-faults` shows the column check failing on a moved pin, the model hop timing on a raised setup and a raised hold constraint, the flat hop timing on a cut clk period, and the insertion on a cut clock log |
+| `make column` | Six copies of the LEF abutted at R0 (twin pins, edges, layers, overlaps), hop setup and hold across each seam from the Liberty views and again flat (two instances of the netlist with the SPEF, the port nets stitched across the seam, and the OCV derates, in OpenSTA), and the clock insertion that the chip must balance; `make column-faults` shows the column check failing on a moved pin, the model hop timing on a raised setup and a raised hold constraint, the flat hop timing on a cut clk period and on a seam net left out of the stitched parasitics, and the insertion on a cut clock log |
 | `make signoff` | Builds to GDS from a clean checkout, then the views, the whole `signoff run signoff/fhgw.toml` and the own checks (`make signoff-own`), with a summary in build/own/summary.txt; `ECO_SKIP=1` passes the routed block through the ECO stage unchanged, as the second and third passes did |
 | `make cases` | Regenerates tests/cases/ from the reference model |
 
