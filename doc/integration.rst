@@ -9,22 +9,23 @@ instance is the same layout in the same orientation (R0). The section and
 weight streams enter on the west edge from the packet engine at the column's
 end, and the samples leave on the east edge to the CPRI mapper.
 
-The figures below come from the eighth pass's ECO-onward run: ``make
-signoff`` at commit cd750a0 from a new clone, in a copy of the build folder
-of the release run of commit ef148a2 through its detailed route (runs/,
-Eighth pass: clean sign-off run of the hold fix, slew repair in the ECO
-stage), unless another run is named. It ended in ``SIGNOFF PASS fhgw``
-with every own check passing. A clean ``make signoff`` of that commit, from
-an empty build folder, has not been run yet, so the block is not released
-and its views are not yet for integration; the release will be the clean
-run's views. Figures that rest on the typical-only SRAM views are
-estimates.
+This is release 1.0, commit d184ea2. The figures below come from its
+release run, ``make signoff`` on a new clone of d184ea2 with an empty
+build folder, which ended in ``SIGNOFF PASS fhgw`` with every own check
+passing (runs/, Ninth pass: clean sign-off run, release 1.0), unless
+another run is named. The release run's finished database equals that of
+the eighth pass's ECO-onward run (commit cd750a0, same MD5), so the
+figures that name that run hold for the release block unchanged. Figures
+that rest on the typical-only SRAM views are estimates.
 
 Views
 -----
 
 ``make signoff`` builds every view from the checked-out sources, in
-build/flow/views/.
+build/flow/views/. The release run wrote these, in bytes: ``fhgw.gds``
+187,372,414; ``fhgw.lef`` 68,539; ``fhgw.v`` 23,167,727; ``fhgw.spef``
+146,328,345; ``fhgw_func.sdc`` 174,943; ``fhgw_shift.sdc`` 167,509;
+``fhgw_SS.lib`` 442,345; ``fhgw_TT.lib`` 441,747; ``fhgw_FF.lib`` 441,415.
 
 .. list-table::
    :header-rows: 1
@@ -65,7 +66,7 @@ build/flow/views/.
        with the die's area of 64,404.694 um\ :sup:`2`
 
 The own Liberty check compares every port's setup, hold and clock-to-output
-in the models with the block's own timing at each corner. In the ECO-onward
+in the models with the block's own timing at each corner. In the release
 run the largest difference was 1.2 ps, against a limit of 10 ps.
 
 Column
@@ -75,14 +76,14 @@ Column
 the last, and checks that every ``n_*`` pin meets the ``s_*`` pin of the
 same name in the instance north of it at the same x and layer, that no two
 instances' shapes overlap, and that the west and east pins stay on their
-edges. On the ECO-onward run's LEF all 94 pairs met at each of the five
+edges. On the release run's LEF all 94 pairs met at each of the five
 seams.
 
 The chip must feed the six instances' ``clk`` and ``pclk`` ports at the same
 time. With that, a hop across a seam is timed inside one instance (from its
 clock port to the output) and inside the next (from the input to its
 registers), against the period less the setup uncertainty of 28 ps. The
-hops from the ECO-onward run's timing models are below. The chip's skew between
+hops from the release run's timing models are below. The chip's skew between
 the clock ports of two neighbours comes out of the hold slack.
 
 .. list-table::
@@ -131,7 +132,7 @@ the clock ports of two neighbours comes out of the hold slack.
      - 7,616.0 ps
      - 139.3 ps
 
-These come from ``make column``'s model hop script on the ECO-onward run's
+These come from ``make column``'s model hop script on the release run's
 timing models. They leave out the OCV derates, which the models are written
 without, and assume that the chip delivers each clock to the six instances'
 ports at the same time. The hops were not timed in shift mode, whose models
@@ -147,7 +148,7 @@ parasitics when its driver lies outside the instance; the check fails if
 the pair leaves any driver unannotated that the block alone does not. The
 clock reaches both instances from one port, so the derates apply to each
 instance's tree in full. Every one of the 94 seam nets carries a timed
-setup and hold path at each corner. On the ECO-onward run's views:
+setup and hold path at each corner. On the release run's views:
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +189,8 @@ setup and hold path at each corner. On the ECO-onward run's views:
      - 7,576.0 ps
      - 114.0 ps
 
-Run without the derates on the same views, the flat timing came within
+Run without the derates on the ECO-onward run's views, whose netlist and
+SPEF are the release's, the flat timing came within
 10 ps of the models' figures (timing bus setup at SS 518.7 against
 528.6 ps, APB hold at FF 141.5 against 139.3 ps, on the same pair). The
 timing bus and the request half of the APB chain run south and the APB
@@ -243,7 +245,7 @@ derates:
 
 The ``clk`` figures cover its 16,684 registers and the seven SRAM clock
 pins, the ``pclk`` figures its 175 registers; shift mode gives the same.
-They are the ECO-onward run's (own clock check, read by ``make column``). The
+They are the release run's (own clock check, read by ``make column``). The
 chip balances its own tree to the six ``clk`` ports and the six ``pclk``
 ports, and each port adds this latency behind it.
 
@@ -359,7 +361,7 @@ must be low in functional operation. Shift is timed at 10 ns on both clocks.
      - 175
 
 The chains are stitched by location after global placement and stitched
-again by clock arrival once the tree is built (eighth pass's release run, tree stage's
+again by clock arrival once the tree is built (release run, tree stage's
 chain report). Chains 0 to 6 share the ``clk`` registers in bands of about
 equal length, and chain 7 holds every ``pclk`` register. No chain ends on
 the first stage of a synchronizer. The kit's scan flops have a QN output
@@ -487,9 +489,9 @@ north or south edge is left out. The two phases that put a row as far as
 the pitch allows from the south or the north edge bound what any other
 placement of the array can give.
 
-The run is ``make bump-phases`` on the ECO-onward run's finished block (its
-power and drop checks, one configuration a phase, 96.9 mW at SS in every
-run). Every phase stays under the 3% limit: at worst 2.29% on VDD and 2.19%
+The run is ``make bump-phases`` on the ECO-onward run's finished block,
+whose database is the release block's (the same MD5): the power and drop
+checks, one configuration a phase, 96.9 mW at SS in every run. Every phase stays under the 3% limit: at worst 2.29% on VDD and 2.19%
 on VSS at the bounding phase 7.999 um, and 2.17% on VDD (instance 4) and
 2.25% on VSS (instance 1) among the six instances. The block therefore
 needs no bump map of its own: a chip-wide array at a 50 um pitch with its
@@ -532,8 +534,8 @@ analysis:
 
 These add to 24 mW. The sign-off's power check takes the macros' power from
 their Liberty views at the workload's activity instead, which came to
-45.2 mW in the ECO-onward run, the larger figure and so the more pessimistic
-for drop. The ECO-onward run gave the block 96.9 mW at SS, about 154 mA per
+45.2 mW in the release run, the larger figure and so the more pessimistic
+for drop. The release run gave the block 96.9 mW at SS, about 154 mA per
 instance at 0.63 V and 0.92 A for the column, and a static drop of 2.03% on
 VDD and 2.13% on VSS with the block's own bump map. These figures rest on
 the typical-only SRAM views, so they are estimates.

@@ -432,3 +432,25 @@ commits 01dd099 and e0e0266.
      -
      -
      - Eighth pass: clean sign-off run of the hold fix, slew repair in the ECO stage (Open after this pass)
+   * - ninth pass, release run (release 1.0)
+     - d184ea2
+     - GDS, views, whole sign-off run from an empty build folder: SIGNOFF PASS; own checks pass; every checkpoint equal to the eighth pass's
+     - +7.7 (func); +224.4 (shift)
+     - 0
+     - +2.0 (FF), +2.7 (TT), +4.3 (SS)
+     - 0
+     - 0 from the router; drc passes
+     - 83,802
+     - 13,705
+     - Ninth pass: clean sign-off run, release 1.0 (Release run)
+   * - ninth pass, CI
+     - 0410c56
+     - legalized global placement, audit, floorplan check, early run; ``.ci/run`` with an empty HOME passed in 1,403 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Ninth pass: clean sign-off run, release 1.0 (Open after this pass)

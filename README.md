@@ -13,89 +13,73 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-The RTL is frozen. The block signs off at commit cd750a0, but not yet from
-a clean checkout, so release 1.0 is not declared.
+**Release 1.0 is commit d184ea2** (tag `v1.0`). The RTL is frozen.
 
 * Release run: `make signoff SIGNOFF_RECORD=--record` on a new clone of
-  commit ef148a2 with an empty build folder ended in `SIGNOFF FAIL fhgw
-  (not signed off): 25 passed; failed: slack, electrical` (runs/, Eighth
-  pass, Release run). Hold closed at every corner (+2.0 ps at FF, +2.7 ps
-  at TT, +4.3 ps at SS; every input-port path at +17.3 ps or more at FF),
-  so the seventh pass's fix (41fa17f, fa264f1) works, and the slack check
-  failed only on the pending row that the run had made stale. The
-  electrical check failed on one net routed to 323.8 ps of slew at SS
-  (13 loads of a scan flop, limit 320 ps), which the ECO stage counted but
-  had no repair for. Every own check passed.
-* Fix: commit 5f9d188 lets the ECO stage swap the driver of a slew miss to
-  a faster threshold-voltage flavour (same footprint, no wire changed), and
-  stops its hold swaps from adding a slew miss; commit cd750a0 takes the
-  hold row out of signoff/pending.
-* ECO-onward run: `make signoff SIGNOFF_RECORD=--record` on a new clone of
-  cd750a0, in a copy of the release run's build folder through the
-  detailed route (whose inputs are the same at both commits, so the stage
-  stamps kept them), rebuilt the ECO stage, finishing, GDS, every view,
-  the whole sign-off run and the own checks: **`SIGNOFF PASS fhgw: 27
-  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-  record`**, and `make signoff-own` passed every own check (runs/, Eighth
-  pass, Sign-off of the routed block through the changed ECO stage). The
-  lock check had no locked limits beside the clone; in this checkout the
-  command compares them.
-* Open: a clean `make signoff` of cd750a0 or a later commit (about 3 h 50
-  min at 8 threads), which issues release 1.0 if it signs off. The
-  ECO-onward run rests on one detailed route, and whether the detailed
-  route repeats was not tried (the flow repeats through global route: the
-  release run's tree-stage and global-route DEFs and global-route database
-  equal those of an earlier build of the same flow files on this machine).
-* Weak points: hold margins are thin (+2.0 ps at FF, +2.7 ps at TT); data
-  slew after the ECO stage is 318.2 ps at SS against 320 ps, since global
-  route repairs slew on its estimate with no margin against the routed
-  wire; clk skew at SS is 70.1 ps, 0.1 ps over the 70 ps aimed at; what inside the
-  tree stage's long session made `optimize_mirroring` differ was not
-  found; the column's hop timing leaves out the OCV derates and assumes no
-  skew between neighbours' clock ports; after `rst_n` falls, `sec_tready`
-  and `wgt_tready` stay high until the fifth `clk` edge, so beats taken in
-  that window are lost with the reset (the interface specification states
-  the timing).
+  d184ea2 with an empty build folder, at 8 threads (3 h 50 min), ended in
+  **`SIGNOFF PASS fhgw: 27 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults, record`**, and `make signoff-own` passed every
+  own check (runs/, Ninth pass: clean sign-off run, release 1.0). Its
+  views in build/flow/views/ are the release. The lock check had no locked
+  limits beside the clone; in this checkout `signoff lock` compares them
+  and passes.
+* Repeatability: every checkpoint of the release run, from the floorplan
+  to the detailed route, the ECO stage and the finished database, equals
+  that of the eighth pass's builds of the same flow files on this machine
+  (DEF digests and database MD5s, runs/, Ninth pass, Repeatability). The
+  views equal the eighth pass's ECO-onward run's but for dates in the GDS
+  and SPEF and the order of two derate commands in the functional SDC.
+  Whether the flow repeats on another machine was not tried.
+* Commits after d184ea2 add the column's flat hop timing and its planted
+  faults, records and documents; `make signoff` reads none of them (its
+  stage stamps hash their inputs' contents).
+* Open: nothing in signoff/pending. Weak points: hold margins are thin
+  (+2.0 ps at FF, +2.7 ps at TT); data slew is 318.2 ps at SS against
+  320 ps, since global route repairs slew on its estimate with no margin
+  against the routed wire; clk skew at SS is 70.1 ps, 0.1 ps over the
+  70 ps aimed at (the limit is 80 ps); what inside the tree stage's long
+  session made `optimize_mirroring` differ in earlier passes was not
+  found; after `rst_n` falls, `sec_tready` and `wgt_tready` stay high
+  until the fifth `clk` edge, so beats taken in that window are lost with
+  the reset (the interface specification states the timing). The column's
+  hops are timed flat with the OCV derates, but the chip's own clock tree
+  enters only as a skew budget between neighbours.
 
 Figures name the run and the commit that made them. The table's figures
-are the ECO-onward run's at cd750a0 unless another run is named. Later
-commits change records and documents only.
+are the release run's at d184ea2 unless another run is named.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed
-on a new clone of 8e794d3 in 1,362 s (22.7 minutes), with a release run's
-tree stage and global route beside it, and again on a new clone of feec8cc
-(after the hold fix) in 1,269 s, beside a trial through global route. Those
-clones had no locked limits beside them, so the command's lock check
-compared nothing. On a new clone of cd750a0 (the slew repair and the
-empty signoff/pending) it passed again in 1,331 s (22.2 minutes), beside
-the last of the bump-phase runs; the commits after cd750a0 change records
-and documents only.
+on a new clone of cd750a0 in 1,331 s (22.2 minutes), and on a new clone
+of 0410c56 (the release flow with the column's flat hop timing) in 1,403 s
+(23.4 minutes), beside the release run's own checks and `make column`.
+The clones had no locked limits beside them, so the command's lock check
+compared nothing.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | ECO-onward run, cd750a0 | met |
-| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | ECO-onward run, cd750a0 | met |
-| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | ECO-onward run, cd750a0 | met |
-| Mutants, coverage | as in the specification; 90% of lines and branches | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | ECO-onward run, cd750a0 | met |
-| Setup, every corner and mode | no negative slack | +7.7 ps at SS in func, +224.4 ps at SS in shift | ECO-onward run, cd750a0 | met |
-| Hold, every corner and mode | no negative slack | +2.0 ps at FF, +2.7 ps at TT, +4.3 ps at SS, in func and shift | ECO-onward run, cd750a0 | met |
-| Data slew and capacitance | 320 ps | 318.2 ps at worst (SS); electrical passes | ECO-onward run, cd750a0 | met |
-| Clock slew | 60 ps at a clock pin (TT) | 53.9 ps, 0 of 16,859 pins over | ECO-onward run, cd750a0 | met |
-| Port skew | 47 ps (5% of the period) | 24.1 ps at SS, 0 of 185 clk port registers over | ECO-onward run, cd750a0 | met |
-| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,863 after synthesis, 83,802 routed | ECO-onward run, cd750a0 | over the statement of work |
-| Outline | 1:1.6 at 53% utilization | die 201.036 x 320.362 um (64,404 um2, inside the 64,404 to 64,405 goal), the frozen outline; 55.7% of the core after routing | ECO-onward run, cd750a0 | met |
-| Routing and DRC | M1 to M7, no violations | router 0 after 8 iterations; routing and drc pass | release run (route), ECO-onward run (checks) | met |
-| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | ECO-onward run, cd750a0 | met |
-| Static IR drop | 3% per rail | 2.03% VDD, 2.13% VSS at 96.9 mW, with the block's own bump map (estimate) | ECO-onward run, cd750a0 | met |
-| Static IR drop under a chip-wide 50 um array | 3% per rail | at most 2.29% VDD and 2.25% VSS over the six instances' row phases and the two bounding ones (estimate) | ECO-onward run's block, `make bump-phases` | met |
-| Constraints | within the locked limits | sdc, constrained and exceptions pass | ECO-onward run, cd750a0 | met |
-| RTL against the final netlist | equal | rtl 7 of 7 and equiv 6 of 6 items pass | ECO-onward run, cd750a0 | met |
-| SLVT share | at most 32% of cells | 4.12% | ECO-onward run, own check, cd750a0 | met |
-| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 325.7 ps and 70.1 ps at SS, 261.6 and 62.2 ps at TT, 227.5 and 58.7 ps at FF; pclk 325.4 and 39.7 ps at SS, 260.9 and 34.4 ps at TT, 224.9 and 31.5 ps at FF | ECO-onward run, own check, cd750a0 | met |
-| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | ECO-onward run, own checks, cd750a0 | met |
-| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | ECO-onward run, own check, cd750a0 | met |
-| Liberty views against the block | 10 ps | 1.2 ps at worst over SS, TT and FF | ECO-onward run, own check, cd750a0 | met |
-| Column of six | twin pins meet, no overlap, edges kept | 94 pairs at each of 5 seams; hop setup +528.6 ps (timing bus, SS) and hold +139.3 ps (APB chain, FF) at worst | ECO-onward run's views, `make column` | met |
+| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | release run, d184ea2 | met |
+| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | release run, d184ea2 | met |
+| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | release run, d184ea2 | met |
+| Mutants, coverage | as in the specification; 90% of lines and branches | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | release run, d184ea2 | met |
+| Setup, every corner and mode | no negative slack | +7.7 ps at SS in func, +224.4 ps at SS in shift | release run, d184ea2 | met |
+| Hold, every corner and mode | no negative slack | +2.0 ps at FF, +2.7 ps at TT, +4.3 ps at SS, in func and shift | release run, d184ea2 | met |
+| Data slew and capacitance | 320 ps | 318.2 ps at worst (SS); electrical passes | release run, d184ea2 | met |
+| Clock slew | 60 ps at a clock pin (TT) | 53.9 ps, 0 of 16,859 pins over | release run, d184ea2 | met |
+| Port skew | 47 ps (5% of the period) | 24.1 ps at SS, 0 of 185 clk port registers over | release run, d184ea2 | met |
+| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,863 after synthesis, 83,802 routed | release run, d184ea2 | over the statement of work |
+| Outline | 1:1.6 at 53% utilization | die 201.036 x 320.362 um (64,404 um2, inside the 64,404 to 64,405 goal), the frozen outline; 55.7% of the core after routing | release run, d184ea2 | met |
+| Routing and DRC | M1 to M7, no violations | router 0 after 8 iterations; routing and drc pass | release run, d184ea2 | met |
+| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | release run, d184ea2 | met |
+| Static IR drop | 3% per rail | 2.03% VDD, 2.13% VSS at 96.9 mW, with the block's own bump map (estimate) | release run, d184ea2 | met |
+| Static IR drop under a chip-wide 50 um array | 3% per rail | at most 2.29% VDD and 2.25% VSS over the six instances' row phases and the two bounding ones (estimate) | ECO-onward run's block (the release block's database, same MD5), `make bump-phases` | met |
+| Constraints | within the locked limits | sdc, constrained and exceptions pass | release run, d184ea2 | met |
+| RTL against the final netlist | equal | rtl 7 of 7 and equiv 6 of 6 items pass | release run, d184ea2 | met |
+| SLVT share | at most 32% of cells | 4.12% | release run, own check, d184ea2 | met |
+| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 325.7 ps and 70.1 ps at SS, 261.6 and 62.2 ps at TT, 227.5 and 58.7 ps at FF; pclk 325.4 and 39.7 ps at SS, 260.9 and 34.4 ps at TT, 224.9 and 31.5 ps at FF | release run, own check, d184ea2 | met |
+| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | release run, own checks, d184ea2 | met |
+| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | release run, own check, d184ea2 | met |
+| Liberty views against the block | 10 ps | 1.2 ps at worst over SS, TT and FF | release run, own check, d184ea2 | met |
+| Column of six | twin pins meet, no overlap, edges kept | 94 pairs at each of 5 seams; hops timed flat with the OCV derates: setup +472.4 ps (timing bus, SS), hold +114.0 ps (APB chain, FF) at worst, so neighbours' clock ports may differ by up to 114 ps at FF; from the models without derates +528.6 and +139.3 ps | release run's views, `make column` at 0410c56 | met |
 
 Two figures rest on choices made at the first synthesis. The cell count
 came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
@@ -128,7 +112,7 @@ netlist then has 72,863 cells, and the outline stands.
 
 ## Layout
 
-![ECO-onward run (cd750a0), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
+![Release run (d184ea2), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
 
 The five 2048x39 buffers stand along the north edge with their read ends
 south, the transform fills the south part around its two delay-line
