@@ -454,3 +454,14 @@ commits 01dd099 and e0e0266.
      -
      -
      - Ninth pass: clean sign-off run, release 1.0 (Open after this pass)
+   * - ninth pass, sign-off at the release commit
+     - e927844
+     - whole sign-off run and own checks on a copy of the release run's build folder, every stage up to date: SIGNOFF PASS (record compared); own checks pass
+     - +7.7 (func); +224.4 (shift)
+     - 0
+     - +2.0 (FF), +2.7 (TT), +4.3 (SS)
+     - 0
+     - 0 from the router; drc passes
+     - 83,802
+     - 13,705
+     - Ninth pass: clean sign-off run, release 1.0 (Sign-off at the release commit)

@@ -200,6 +200,27 @@ not run again: every phase under 3%, at worst 2.29% on VDD (bounding phase
 7.999 um) and 2.25% on VSS (instance 1). They rest on the typical-only
 SRAM views and are estimates.
 
+Sign-off at the release commit
+------------------------------
+
+Commit e927844 declares release 1.0 in the README; the commits between
+d184ea2 and it change the column scripts, records and documents, none of
+which ``make signoff`` reads. ``make signoff`` (without ``--record``, so
+that the record check compares) on a new clone of e927844, in a copy of
+the release run's build folder, from 22:38 to 23:25, printed ``up to
+date`` for every flow stage and view, and ran the whole ``signoff run``
+and the own checks again:
+
+::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS fhgw: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   signoff-own: PASS
+
+It is not a clean run: it shows that the release commit builds nothing
+that the release run did not, and that the release run's block signs off
+at it.
+
 CI
 --
 

@@ -32,7 +32,14 @@ and registers) and the design review of the plan are in doc/.
   Whether the flow repeats on another machine was not tried.
 * Commits after d184ea2 add the column's flat hop timing and its planted
   faults, records and documents; `make signoff` reads none of them (its
-  stage stamps hash their inputs' contents).
+  stage stamps hash their inputs' contents). `make signoff` on a new clone
+  of e927844 (the commit that declares the release), in a copy of the
+  release run's build folder, found every stage and view up to date, and
+  its sign-off run and own checks ended in **`SIGNOFF PASS fhgw: 28
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults`** (the record check compared the figures with runs/signoff.csv)
+  and `signoff-own: PASS` (runs/, Ninth pass, Sign-off at the release
+  commit).
 * Open: nothing in signoff/pending. Weak points: hold margins are thin
   (+2.0 ps at FF, +2.7 ps at TT); data slew is 318.2 ps at SS against
   320 ps, since global route repairs slew on its estimate with no margin
