@@ -59,8 +59,9 @@ The test command, `make ci` through `.ci/run` with an empty HOME, passed
 on a new clone of cd750a0 in 1,331 s (22.2 minutes), and on a new clone
 of 0410c56 (the release flow with the column's flat hop timing) in 1,403 s
 (23.4 minutes), beside the release run's own checks and `make column`.
-The clones had no locked limits beside them, so the command's lock check
-compared nothing.
+Both are over the 20 minutes aimed at, most of it in global placement
+(about 15 minutes at 8 threads). The clones had no locked limits beside
+them, so the command's lock check compared nothing.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
