@@ -96,13 +96,15 @@ set_input_delay {*}$apb -min $port_min [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min $port_min [get_ports {scan_out[7]}]
 
-# Asynchronous resets
+# Reset inputs
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$apb 0 [get_ports presetn]
-# rst_n and presetn are asserted without a clock and released through the
-# four-flop synchronizers, so only a bound to the first stages applies.
+# rst_n and presetn are inputs asynchronous to their clocks, each sampled by
+# a four-flop synchronizer that asserts and releases the reset on the clock
+# (fhgw_reset_sync), so only a bound to the first stage applies.
 set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# Hold is not checked on an asynchronous assertion.
+# Hold is not checked on an input that is asynchronous to the clock that
+# samples it: the synchronizer's first flop takes any arrival.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB bridge crossing

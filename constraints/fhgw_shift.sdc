@@ -48,8 +48,10 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Resets
-# rst_n and presetn are timed as in the functional constraints: a bound of
-# one core period from the port, with no hold check. With the synchronizers
+# rst_n and presetn are timed as in the functional constraints, where each
+# is an input asynchronous to its clock, sampled by a four-flop
+# synchronizer: a bound of one core period from the port, with no hold
+# check. With the synchronizers
 # bypassed they reach the registers' reset logic directly, and rst_n also
 # reaches the APB bridge's synchronizer of the core reset in the pclk
 # domain, which a tester budget against clk would hold to the bound between

@@ -131,6 +131,7 @@ if {$view eq "lef"} {
     puts "lef: obstructions on [join $dropped { }] taken out"
   }
   set handle [open $views_dir/fhgw.lef w]
+  puts $handle "# Abstract of fhgw, written by make views (flow/views.tcl)"
   puts -nonewline $handle [join $out "\n"]
   close $handle
   exit
@@ -212,7 +213,31 @@ if {$view eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc $mode_sdc
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp -digits 3 $views_dir/fhgw_$mode.sdc
+  set written $views_dir/fhgw_$mode.sdc
+  write_sdc -no_timestamp -digits 3 $written
+  # write_sdc gives the derates of a run of objects in the order of a hash
+  # table, which differed between two builds of the same database. Derates
+  # on different objects are independent, so within each run of
+  # set_timing_derate lines the global ones keep their place at the head and
+  # those on objects are sorted, and the view repeats.
+  set handle [open $written]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set out [list "# Written by make views (flow/views.tcl) from $mode_sdc, derates sorted"]
+  set run {}
+  foreach line [concat $lines [list ""]] {
+    if {[string match "set_timing_derate *" $line]} {
+      lappend run $line
+      continue
+    }
+    lappend out {*}[lsearch -all -inline -not $run {*\[*}] {*}[lsort [lsearch -all -inline $run {*\[*}]]
+    set run {}
+    lappend out $line
+  }
+  set handle [open $written w]
+  puts -nonewline $handle [join [lrange $out 0 end-1] "\n"]
+  puts $handle ""
+  close $handle
   exit
 }
 
@@ -288,7 +313,7 @@ if {[llength $sram_ports]} {
   set listed "No port arc passes an SRAM."
 }
 set note "Timing model of fhgw at $corner from $database with $parasitics parasitics,\
-  written by flow/views.tcl. The SRAM macros have typical-only views, so every\
+  written by make views (flow/views.tcl). The SRAM macros have typical-only views, so every\
   figure that rests on them is an estimate. $listed"
 set handle [open $written_model]
 set text [read $handle]

@@ -44,6 +44,21 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
 
+# Hand-off views, committed in views/ from make views (flow/views.tcl): the
+# abstract, the timing models at SS, TT and FF and the constraints of both
+# modes. Every sign-off compares the views that it built with them.
+[[rebuilt]]
+committed = "views/fhgw.lef"
+built = "build/flow/views/fhgw.lef"
+
+[[rebuilt]]
+committed = "views/fhgw_*.lib"
+built = "build/flow/views/fhgw_*.lib"
+
+[[rebuilt]]
+committed = "views/fhgw_*.sdc"
+built = "build/flow/views/fhgw_*.sdc"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -80,13 +95,13 @@ reason = "handshake request and acknowledge of the APB bridge, each through a tw
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_sync_core.stages[*]_reg"]
-reason = "core reset, asserted asynchronously and released through its synchronizer"
+reason = "core reset: rst_n is an input asynchronous to clk, sampled by a four-flop synchronizer that asserts and releases the reset on the clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_reset_sync_apb.stages[*]_reg"]
-reason = "APB reset, asserted asynchronously and released through its synchronizer"
+reason = "APB reset: presetn is an input asynchronous to pclk, sampled by a four-flop synchronizer that asserts and releases the reset on the clock"
 
 [[crossing]]
 scheme = "reset"

@@ -13,7 +13,7 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-**Release 1.0 is commit d184ea2** (tag `v1.0`). The RTL is frozen.
+**Release 1.0 is commit d184ea2**. The RTL is frozen.
 
 * Release run: `make signoff SIGNOFF_RECORD=--record` on a new clone of
   d184ea2 with an empty build folder, at 8 threads (3 h 50 min), ended in
