@@ -115,6 +115,9 @@ include flow/views.mk
 # Checks of the six-instance column on the views
 include flow/column.mk
 
+# Clock-tree figures and the clock network's power
+include flow/clock.mk
+
 # Static drop under a chip-wide bump array at the phases of the column
 include flow/phases.mk
 
@@ -134,6 +137,7 @@ cases:
 # share nothing, so they run side by side, each with its output kept
 # together; make fails if either fails.
 ci:
+	$(MAKE) --no-print-directory clock-report-faults
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-checks ci-flow
 
 ci-checks:
