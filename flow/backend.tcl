@@ -1,6 +1,11 @@
 # Shared settings of the stages after placement
 
 set clock_buffer BUFx12_ASAP7_75t_SL
+# Every cell of the clock tree that the tree stage builds is named clock_*,
+# whatever its size (flow/cts.tcl); the data repair leaves them alone.
+proc is_tree_cell {name} {
+  return [string match clock_* $name]
+}
 set filler_masters {}
 foreach vt {L R SL} {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt

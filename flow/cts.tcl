@@ -14,77 +14,65 @@ set block [ord::get_db_block]
 # Clock wires as routed (set_clock_wire_rc)
 set_clock_wire_rc
 
-# SRAM clocks off the tree
-# The tree builder would put the macros on a tree of their own, clocked well
-# before the registers, and every macro input would then need more hold
-# buffers. The clock pins join the register tree once it is built.
+# The tree
+# Release 1.0 balanced its branches with 1,492 BUFx12_SL pads in front of
+# early leaves, which took 7.7 mW at SS, as much as the buffers that drive
+# the tree. Its branches differed in level count: the ungated registers had
+# 5.7 cells on the path against 7.5 behind the datapath gate, the gated
+# registers' builder trees 6 to 10, and the SRAM clock pins 5 (runs/, Tenth
+# pass: clock tree balanced by structure, The tree of release 1.0). This
+# tree balances by structure instead:
+#
+# - Every register sees the same cells on its path: the root buffer at the
+#   clk pin, a gate (the datapath gate, or a buffer in its place for the
+#   other registers), four levels of a tree that halves its loads, a second
+#   gate or a buffer in its place, and a leaf buffer sized to its load.
+# - The datapath gate and the buffer in its place stand side by side, where
+#   the root's wire ends, so both sides start together.
+# - The other gates stand in the free side's tree in place of its
+#   third-level buffers, and drive leaf buffers of their own, so their
+#   registers are as deep as the ungated ones.
+# - Each leaf buffer is then sized, among the SLVT buffers, so that its
+#   registers' mean arrival comes nearest a common target; the SRAM clock
+#   pins, which have leaf buffers of their own, are aimed 30 ps ahead.
+#   Where the smallest size is still early, a BUFx2 of the same flavour
+#   stands in front of the leaf, and is counted as a pad.
+set tree_buffer BUFx12_ASAP7_75t_SL
+set wide_buffer BUFx24_ASAP7_75t_SL
+set leaf_sizes {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
+  lappend leaf_sizes BUFx${size}_ASAP7_75t_SL
+}
+set delay_cell BUFx2_ASAP7_75t_SL
+# Clock-pin slew that a leaf size may give at the slow corner, in ps; the
+# constraints allow 60 ps at the typical corner, which the slow corner's
+# 70 ps keeps.
+set leaf_slew_limit 70
+# Registers at most on one leaf buffer, and the span of one leaf, in um
+set leaf_fanout 36
+set leaf_span 40
+# The SRAMs are clocked ahead of the registers. Their views ask 50 ps of
+# hold at every input, against a few ps at a register, and their inputs
+# come straight from registers. The read data, 218 ps after the clock, gets
+# the lead back. The lead counts in the tree's 80 ps of skew.
+set sram_lead 30
+
+# SRAM clocks off the nets while the tree is built
 set sram_clocks {}
-foreach macro [find_macros] {
+# The macros, found once: legal_point asks for them at every buffer, and
+# find_macros walks every instance of the block.
+set macros [find_macros]
+foreach macro $macros {
   set pin [$macro findITerm clk]
   lappend sram_clocks $pin
   $pin disconnect
 }
 
-# Trees from the clock pin
-# The builder would hang every clock gate on one tree and start each gate's
-# own tree where that one ends, about 250 ps after the pin, which leaves no
-# room for the 9,184 registers behind u_datapath_gate. So the clk pin gets
-# three trees of its own: the ungated registers and a feed to the other 238
-# gates, whose trees are short, from the builder, and the datapath gate's
-# registers, built here. The feed is taken off the clk net while the trees
-# are built and named as a source by a generated clock that lives only in
-# this session. The datapath gate stays off the clk net until then.
-set clock_net [$block findNet clk]
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set pin_rows {}
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box xMin] <= [[$block getCoreArea] xMin] + [dbu 10] && abs([$row_box yMin] - $pin_y) < [dbu 2]} {
-    lappend pin_rows $row
+proc add_clock_buffer {name input x y {master ""}} {
+  if {$master eq ""} {
+    set master $::tree_buffer
   }
-}
-
-set datapath_gate [$block findInst u_datapath_gate/u_icg]
-[$datapath_gate findITerm CLK] disconnect
-
-set gate_feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_gate_feed]
-set feed_net [odb::dbNet_create $block clock_gate_feed]
-$feed_net setSigType CLOCK
-[$gate_feed findITerm Y] connect $feed_net
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $datapath_gate} {
-    set pin [$inst findITerm CLK]
-    $pin disconnect
-    $pin connect $feed_net
-  }
-}
-
-# The datapath gate and the feed sit at the middle of their loads, and a
-# buffered spine brings clk there once the trees are built.
-proc centroid {net} {
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr count
-  }
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
-foreach inst [list $datapath_gate $gate_feed] {
-  set net [[$inst findITerm [expr {$inst eq $datapath_gate ? "GCLK" : "Y"}]] getNet]
-  $inst setLocation {*}[centroid $net]
-  $inst setPlacementStatus PLACED
-}
-
-# Clock buffers placed by hand
-proc add_clock_buffer {name input x y} {
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_buffer] $name]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -99,23 +87,13 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Own trees
-# The builder's tree for the datapath gate put all its taps near the middle
-# of the block and hung the registers in the channels between the north
-# SRAMs 100 to 200 um away, 120 ps after the rest, and its tree for the
-# ungated registers did the same to the port registers along the west edge.
-# Both sets are split here instead at the median of their wider spread, into
-# halves and then quarters at each level, so that every register sits the
-# same number of buffers below the root, down to groups of at most 36. A
-# group's buffer stands at its centre, outside the macros. At the last level
-# a group is cut further where it spans more than 40 um (two channels, say),
-# and each part gets its own leaf buffer on the same net, so that no level is
-# added. A branch longer than 90 um gets a repeater every 90 um, since a
-# BUFx12 stage costs 25 to 30 ps at the slow corner and 90 um of M5 less
-# than 10.
+proc is_register_clock {iterm} {
+  return [expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]}]
+}
+
 proc legal_point {x y} {
   set halo [dbu 3]
-  foreach macro [find_macros] {
+  foreach macro $::macros {
     set box [$macro getBBox]
     set x0 [expr {[$box xMin] - $halo}]
     set y0 [expr {[$box yMin] - $halo}]
@@ -140,13 +118,6 @@ proc spread {items} {
   set ys [lmap item $items {lindex $item 2}]
   return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
             [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc median_split {items} {
-  lassign [spread $items] spread_x spread_y
-  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
 }
 
 # A leaf group is cut at the widest gap along its wider spread until each
@@ -197,831 +168,366 @@ proc minimax_centre {items} {
   return [list [expr {($sum + $difference) / 2}] [expr {($sum - $difference) / 2}]]
 }
 
-# A buffer at a group's centre, with repeaters on the way from its driver.
-# Above the leaves the centre is the one nearest the group's farthest sink,
-# so that the far corners are not left behind.
-proc group_buffer {name driver_net driver_x driver_y items {place minimax_centre}} {
-  lassign [legal_point {*}[$place $items]] x y
-  set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-  set steps [expr {max(1, int(ceil($distance / 90.0)))}]
-  set net $driver_net
-  for {set i 1} {$i < $steps} {incr i} {
-    set point [legal_point [expr {$driver_x + ($x - $driver_x) * $i / $steps}] [expr {$driver_y + ($y - $driver_y) * $i / $steps}]]
-    set net [add_clock_buffer ${name}_repeater_$i $net {*}$point]
-    incr ::own_tree_buffers
+
+# Loads are split at the weighted median of their wider spread. An item is
+# {iterm x y weight kind}, kind reg, gate or sram.
+proc median_split {items} {
+  lassign [spread $items] spread_x spread_y
+  set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
+  set total 0
+  foreach item $sorted {
+    incr total [lindex $item 3]
   }
-  incr ::own_tree_buffers
-  return [list [add_clock_buffer $name $net $x $y] $x $y]
+  set sum 0
+  set cut 0
+  foreach item $sorted {
+    if {$cut > 0 && 2 * ($sum + [lindex $item 3]) > $total + [lindex $item 3]} break
+    incr sum [lindex $item 3]
+    incr cut
+  }
+  set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 
-proc tree_group {name items levels driver_net driver_x driver_y} {
-  if {$levels == 0} {
-    set part 0
-    foreach group [compact_parts $items 40] {
-      set net [lindex [group_buffer ${name}_$part $driver_net $driver_x $driver_y $group centre] 0]
-      foreach item $group {
-        set iterm [lindex $item 0]
-        $iterm disconnect
-        $iterm connect $net
+# Nodes at most on one buffer above the leaves
+set level_fanout 8
+
+# Bottom-up tree
+# The first trials halved the loads from the top, with each group's buffer
+# at the middle of its group. On the free side, whose loads spread over the
+# whole block, the paths zig-zagged (the egress entry gates by the east edge
+# were reached through five buffers placed 40 to 80 um off their way) and
+# came out 120 to 180 ps after the datapath's. The tree is built from the
+# leaves up instead: the nodes of a level are cut at the median of their
+# wider spread into groups of up to level_fanout that lie together, and
+# each group gets a buffer at the point nearest its farthest member. A gate
+# enters as a node of the level of its own tree: with leaf buffers below it,
+# as a peer of the first level above the leaves; with a level of buffers
+# between, of the second. Every register of a side then sees the same
+# number of cells. Branches that still end early are delayed high in the
+# tree (below), and each leaf is sized last.
+# A node is {input pin, x, y, weight, kind}.
+proc cluster {nodes size} {
+  set groups [list $nodes]
+  while {[tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] > $size} {
+    set next {}
+    foreach group $groups {
+      if {[llength $group] > $size} {
+        lappend next {*}[median_split $group]
+      } else {
+        lappend next $group
       }
+    }
+    set groups $next
+  }
+  return $groups
+}
+
+set tree_buffers 0
+set leaves {}
+proc loose_buffer {name x y {master ""}} {
+  if {$master eq ""} {
+    set master $::tree_buffer
+  }
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr ::tree_buffers
+  return $buffer
+}
+
+# Leaf buffers of registers (parts of at most leaf_span um and leaf_fanout
+# registers) and of SRAM clock pins (one each, beside the pin, outside the
+# macro's halo), driven by driver_net, or left without a driver when it is
+# empty. Returns the leaf nodes.
+proc make_leaves {name items driver_net} {
+  set registers {}
+  set made {}
+  set part 0
+  foreach item $items {
+    if {[lindex $item 4] eq "sram"} {
+      set pin [lindex $item 0]
+      set box [$pin getBBox]
+      lassign [pin_centre $pin] x y
+      set x [expr {$x + ([$box xMin] <= [[[$pin getInst] getBBox] xMin] ? -[dbu 3] : [dbu 3])}]
+      set buffer [loose_buffer ${name}_sram$part $x $y]
+      $pin connect [[$buffer findITerm Y] getNet]
+      lappend ::leaves [list ${name}_sram$part sram]
+      lappend made [list [$buffer findITerm A] $x $y 1 node]
       incr part
+    } else {
+      lappend registers $item
     }
-    return
   }
-  lassign [group_buffer $name $driver_net $driver_x $driver_y $items] net x y
-  set splits [expr {$levels % 2 ? 1 : 2}]
-  set groups [list $items]
-  for {set i 0} {$i < $splits} {incr i} {
-    set groups [concat {*}[lmap group $groups {median_split $group}]]
+  # Groups of at most leaf_fanout registers that lie together, each cut
+  # further where it spans more than leaf_span (two channels, say). Cutting
+  # the whole set at its gaps first made 1,588 leaves of a few registers
+  # each, against 869 this way.
+  set todo {}
+  if {[llength $registers]} {
+    foreach group [cluster $registers $::leaf_fanout] {
+      lappend todo {*}[compact_parts $group $::leaf_span]
+    }
   }
-  set index 0
-  foreach group $groups {
-    tree_group ${name}_$index $group [expr {$levels - $splits}] $net $x $y
-    incr index
+  while {[llength $todo]} {
+    set group [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    lassign [legal_point {*}[centre $group]] x y
+    set buffer [loose_buffer ${name}_$part $x $y]
+    set net [[$buffer findITerm Y] getNet]
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend ::leaves [list ${name}_$part reg]
+    lappend made [list [$buffer findITerm A] $x $y 1 node]
+    incr part
+  }
+  if {$driver_net ne ""} {
+    foreach node $made {
+      [lindex $node 0] connect $driver_net
+    }
+  }
+  return $made
+}
+
+# Levels above the leaves: entering is a dict of nodes by the level they
+# stand at. Returns the top node.
+proc build_up {name leaf_nodes entering {stop 1}} {
+  set current $leaf_nodes
+  set top_entry [expr {[dict size $entering] ? [tcl::mathfunc::max {*}[dict keys $entering]] : 0}]
+  for {set level 1} {1} {incr level} {
+    if {[llength $current] > 1 || $level <= $top_entry} {
+      set parents {}
+      set index 0
+      if {[llength $current]} {
+        foreach group [cluster $current $::level_fanout] {
+          lassign [legal_point {*}[minimax_centre $group]] x y
+          # A buffer whose loads lie far apart drives their wire with a
+          # BUFx24: in the third trial a BUFx12 at the top of the free
+          # side drove eight branches of about 100 um each and took 117 ps.
+          set reach 0
+          foreach node $group {
+            set reach [expr {max($reach, abs([lindex $node 1] - $x) + abs([lindex $node 2] - $y))}]
+          }
+          set buffer [loose_buffer ${name}_l${level}_$index $x $y [expr {[microns $reach] > 50 ? $::wide_buffer : ""}]]
+          set net [[$buffer findITerm Y] getNet]
+          foreach node $group {
+            [lindex $node 0] connect $net
+          }
+          lappend parents [list [$buffer findITerm A] $x $y 1 node]
+          incr index
+        }
+      }
+      set current $parents
+    }
+    if {[dict exists $entering $level]} {
+      lappend current {*}[dict get $entering $level]
+    }
+    if {[llength $current] <= $stop && $level >= $top_entry} {
+      puts "$name: $level levels above the leaves, [llength $current] at the top"
+      return $current
+    }
   }
 }
 
-proc own_tree {name sinks_net driver_net x y} {
-  set sinks {}
-  foreach iterm [$sinks_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [list $iterm {*}[pin_centre $iterm]]
-    }
+# Loads of the clk net
+set clock_net [$block findNet clk]
+set datapath_gate [$block findInst u_datapath_gate/u_icg]
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {$inst eq $datapath_gate} continue
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    lappend gates $inst
+  } elseif {![is_register_clock $iterm]} {
+    error "clk drives [$inst getName]/[[$iterm getMTerm] getName], neither a register nor a gate"
   }
-  set levels [expr {[llength $sinks] <= 36 ? 0 : int(ceil(log([llength $sinks] / 36.0) / log(2)))}]
-  set ::own_tree_buffers 0
-  tree_group $name $sinks $levels $driver_net $x $y
-  puts "$name tree: [llength $sinks] sinks, $levels halvings, $::own_tree_buffers buffers"
 }
 
+# Gates: each drives leaf buffers of its own, even where it could drive its
+# registers alone, so that its registers sit as deep as the others. A gate
+# whose leaves are more than four or span more than 80 um drives them
+# through a level of buffers, each for up to four leaves at their centre:
+# an ICGx2 that drove the eight leaves of a delay-line staging gate over
+# 60 um itself took 90 ps, and its leaves 100 ps more. Each gate stands at
+# the centre of what it drives.
+set gate_registers 0
+set entering [dict create]
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![is_register_clock $iterm]} {
+      error "gate [$gate getName] drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a register"
+    }
+    lappend items [list $iterm {*}[pin_centre $iterm] 1 reg]
+  }
+  if {![llength $items]} {
+    error "gate [$gate getName] drives no register"
+  }
+  incr gate_registers [llength $items]
+  set prefix clock_gate_[llength $::leaves]
+  set placed [make_leaves $prefix $items $net]
+  lassign [spread $placed] spread_x spread_y
+  set depth 1
+  if {[llength $placed] > 4 || [microns [expr {$spread_x + $spread_y}]] > 80} {
+    set depth 2
+    set mids {}
+    set index 0
+    foreach group [cluster $placed 4] {
+      lassign [legal_point {*}[minimax_centre $group]] x y
+      set buffer [loose_buffer ${prefix}_mid$index $x $y]
+      [$buffer findITerm A] connect $net
+      foreach node $group {
+        set iterm [lindex $node 0]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      lappend mids [list [$buffer findITerm A] $x $y 1 node]
+      incr index
+    }
+    set placed $mids
+  }
+  lassign [legal_point {*}[minimax_centre $placed]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  dict lappend entering $depth [list [$gate findITerm CLK] $x $y 1 gate]
+}
+puts "gates: [llength $gates] with $gate_registers registers; by levels below them: [dict map {depth nodes} $entering {llength $nodes}]"
+
+# Ungated registers and the SRAM clock pins
+set free_items {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+    lappend free_items [list $iterm {*}[pin_centre $iterm] 1 reg]
+  }
+}
+foreach pin $sram_clocks {
+  lappend free_items [list $pin {*}[pin_centre $pin] 1 sram]
+}
 set datapath_net [[$datapath_gate findITerm GCLK] getNet]
-set datapath_sinks {}
+set datapath_items {}
 foreach iterm [$datapath_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend datapath_sinks [list $iterm {*}[pin_centre $iterm]]
+  if {![$iterm isInputSignal]} continue
+  if {![is_register_clock $iterm]} {
+    error "the datapath gate drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a register"
+  }
+  lappend datapath_items [list $iterm {*}[pin_centre $iterm] 1 reg]
+}
+puts "clk: [llength $datapath_items] registers behind the datapath gate, [llength $free_items] ungated registers and SRAMs"
+
+# Root at the clk pin
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set pin_rows {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box xMin] <= [[$block getCoreArea] xMin] + [dbu 10] && abs([$row_box yMin] - $pin_y) < [dbu 2]} {
+    lappend pin_rows $row
   }
 }
-$datapath_gate setLocation {*}[legal_point {*}[minimax_centre $datapath_sinks]]
-own_tree clock_datapath $datapath_net $datapath_net {*}[$datapath_gate getLocation]
-
-# The ungated registers wait on a net of their own while the builder runs,
-# and get their tree from the root buffer once it stands.
-set free_net [odb::dbNet_create $block clock_free_sinks]
+set pin_x [expr {[[[lindex $pin_rows 0] getBBox] xMin] + [dbu 6]}]
+set pin_row_y [[[lindex $pin_rows 2] getBBox] yMin]
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
     $iterm disconnect
-    $iterm connect $free_net
   }
 }
+set root_net [add_clock_buffer clock_root $clock_net $pin_x $pin_row_y $wide_buffer]
 
-create_generated_clock -name gate_feed -source [get_ports clk] -divide_by 1 [get_pins clock_gate_feed/Y]
+# The datapath side: its tree from the leaves up, and the gate at its top.
+# The free side's top level, up to level_fanout buffers, hangs on the
+# root's net beside the gate; the gate's delay is made up below (Delay
+# where a whole branch is early). A head buffer sized to match the gate, as
+# in the third to fifth trials, only made the free side, whose wires are
+# longer, later still, and a single top buffer 62 um from the pin, in the
+# eighth, sent the north-west gates through a 144 um hop that took 114 ps.
+set top [lindex [build_up clock_datapath [make_leaves clock_datapath $datapath_items ""] {}] 0]
+lassign $top top_pin head_x head_y
+$top_pin connect $datapath_net
+$datapath_gate setLocation $head_x $head_y
+$datapath_gate setPlacementStatus PLACED
+[$datapath_gate findITerm CLK] connect $root_net
 
-# Trees
-# With -no_insertion_delay a clock gate is a sink like a register, in place
-# of a gate tree that the builder balances late.
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable -no_insertion_delay
-
-delete_generated_clock gate_feed
-
-# Balancing
-# The pclk registers at the north and south edges end later than those beside
-# the bridge. Each late or early leaf buffer is moved to the pclk net whose
-# arrival brings its registers nearest their mean, within a short distance.
-# Times are taken without the SDC's derates.
-proc tree_nets {root} {
-  set nets [list $root]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] ne $::clock_buffer} continue
-      set net [[[$iterm getInst] findITerm Y] getNet]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
-    }
-  }
-  return $nets
+# The free side: the ungated registers' and SRAMs' leaves, and the gates,
+# from the leaves up, with a head in place of the gate.
+foreach node [build_up clock_free [make_leaves clock_free $free_items ""] $entering $level_fanout] {
+  [lindex $node 0] connect $root_net
 }
+puts "clk tree: $tree_buffers buffers, [llength $leaves] leaves"
 
+# pclk: its own root at the pin and a tree of the same kind
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_items {}
+foreach iterm [$pclk_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  if {![is_register_clock $iterm]} {
+    error "pclk drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not a register"
+  }
+  lappend pclk_items [list $iterm {*}[pin_centre $iterm] 1 reg]
+  $iterm disconnect
+}
+set clk_leaves $leaves
+set leaves {}
+set pclk_root [add_clock_buffer clock_root_pclk $pclk_net $pin_x [[[lindex $pin_rows 3] getBBox] yMin]]
+set top [lindex [build_up clock_pclk [make_leaves clock_pclk $pclk_items ""] {}] 0]
+[lindex $top 0] connect $pclk_root
+set pclk_leaves $leaves
+puts "pclk: [llength $pclk_items] registers, [llength $pclk_leaves] leaves"
+
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+# Leaf sizing
 proc arrival {iterm} {
   return [get_property [get_pins [$iterm getName /]] arrival_max_rise]
 }
-
-proc register_clocks {net} {
-  set pins {}
-  foreach tree_net [tree_nets $net] {
-    foreach iterm [$tree_net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-        lappend pins $iterm
-      }
-    }
-  }
-  return $pins
+proc slew {iterm} {
+  return [get_property [get_pins [$iterm getName /]] slew_max]
 }
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc drives_buffer {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::clock_buffer} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Branches of a tree, each an input pin with the registers below it: clock
-# gates, and leaf buffers where asked for
-proc branches {root with_leaves} {
-  set found {}
-  foreach net [tree_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match ICG* $master]} {
-        lappend found [list $iterm [register_clocks [[$inst findITerm GCLK] getNet]]]
-      } elseif {$with_leaves && $master eq $::clock_buffer} {
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL" && ![drives_buffer $out]} {
-          lappend found [list $iterm [register_clocks $out]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Hook points: the tree's nets that drive buffers, or every net but the root
-proc hook_points {root with_leaves} {
-  set found {}
-  foreach net [lrange [tree_nets $root] 1 end] {
-    if {!$with_leaves && ![drives_buffer $net]} continue
-    set driver [$net getFirstOutput]
-    lassign [[$driver getInst] getLocation] x y
-    lappend found [list $net $x $y [arrival $driver]]
-  }
-  return $found
-}
-
-# A hook net keeps a small fanout, so that its slew and its other sinks hold.
-set hook_fanout 10
-
-proc best_hook {iterm points wanted radius} {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set best_cost 1e9
-  foreach point $points {
-    lassign $point net hook_x hook_y hook_arrival
-    if {[llength [$net getITerms]] >= $::hook_fanout} continue
-    set distance [microns [expr {abs($hook_x - $x) + abs($hook_y - $y)}]]
-    if {$distance > $radius} continue
-    # About 0.1 ps per micron of M5 from the hook to the branch
-    set estimate [expr {$hook_arrival + 0.1 * $distance}]
-    set cost [expr {abs($estimate - $wanted) + 0.05 * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $net $estimate]
-    }
-  }
-  return $best
-}
-
-proc balance {root with_leaves target tolerance radius} {
-  set points [hook_points $root 0]
-  set moved 0
-  foreach branch [branches $root $with_leaves] {
-    lassign $branch pin sinks
-    if {![llength $sinks]} continue
-    set input [arrival $pin]
-    set times [lmap sink $sinks {arrival $sink}]
-    set late [expr {[tcl::mathfunc::max {*}$times] - $input}]
-    set early [expr {[tcl::mathfunc::min {*}$times] - $input}]
-    if {$input + $late <= $target + $tolerance && $input + $early >= $target - $tolerance} continue
-    set wanted [expr {$target - ($late + $early) / 2}]
-    set hook [best_hook $pin $points $wanted $radius]
-    if {![llength $hook] || abs([lindex $hook 1] - $wanted) > abs($input - $wanted) - 3} continue
-    set net [lindex $hook 0]
-    set output [[$pin getInst] findITerm Y]
-    if {$net eq [$pin getNet] || ($output ne "NULL" && $net in [tree_nets [$output getNet]])} continue
-    $pin disconnect
-    $pin connect $net
-    incr moved
-  }
-  return $moved
-}
-
-
-# Mean arrival of the registers below a gate's clock pin, or of an SRAM's
-# own clock pin
-proc branch_arrival {pin} {
-  if {[[[$pin getInst] getMaster] isBlock]} {
-    return [arrival $pin]
-  }
-  return [mean_arrival [register_clocks [[[$pin getInst] findITerm GCLK] getNet]]]
-}
-
-# Root and spine
-# The port drives one buffer at the pin, so that its own wire stays short.
-# That buffer drives the ungated registers' tree, and the datapath gate and
-# the gate feed at the middle of their loads, about 100 um in. A spine
-# buffer is added for every further 150 um, since 100 um of M5 costs only
-# about 20 ps and each BUFx12 stage costs 30 ps at the slow corner.
-set pin_x [expr {[[[lindex $pin_rows 0] getBBox] xMin] + [dbu 6]}]
-set pin_row_y [[[lindex $pin_rows 2] getBBox] yMin]
-set free_loads {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend free_loads $iterm
-  }
-}
-set root_net [add_clock_buffer clock_root $clock_net $pin_x $pin_row_y]
-own_tree clock_free $free_net $root_net $pin_x $pin_row_y
-odb::dbNet_destroy $free_net
-
-# The builder may clone the feed buffer (clone_1_clock_gate_feed) to share
-# out its gates. A clone has no input yet, like the feed itself. It stands
-# by its gates, far from the spine, so it gets a chain of its own from a
-# trunk buffer at the pin, with a buffer every 90 um: on the spine, a clone
-# by the east edge lengthened the root net by 200 um and made every tree
-# 48 ps later.
-set feed_roots [list $feed_net]
-set spine_loads [concat $free_loads [list [$datapath_gate findITerm CLK] [$gate_feed findITerm A]]]
-set clones 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_buffer || $inst eq $gate_feed} continue
-  set output [[$inst findITerm Y] getNet]
-  if {[[$inst findITerm A] getNet] ne "NULL" || $output eq "NULL"} continue
-  incr clones
-  lappend feed_roots $output
-  lassign [$inst getLocation] x y
-  set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_row_y)}]]
-  set route [expr {max(1, int(ceil($distance / 90.0)))}]
-  set net [add_clock_buffer clock_trunk_clone_$clones $root_net $pin_x $pin_row_y]
-  for {set i 1} {$i < $route} {incr i} {
-    set point [legal_point [expr {$pin_x + ($x - $pin_x) * $i / $route}] [expr {$pin_row_y + ($y - $pin_row_y) * $i / $route}]]
-    set net [add_clock_buffer clock_chain_clone_${clones}_$i $net {*}$point]
-  }
-  [$inst findITerm A] connect $net
-  puts "feed clone [$inst getName] at [microns $x] [microns $y] chained from the pin"
-}
-# Gates without a tree
-# The builder builds no tree behind the gates on its clone of the feed: in
-# the third pass the 16 egress entry gates by the east edge each drove their
-# 41 registers, spread over 70 um, straight from an ICGx2, and those clock
-# pins saw 190 ps of slew at the typical corner against the constraints'
-# 60 ps. A gate whose own output drives more than 36 registers, or registers
-# that span more than 40 um, gets leaf buffers instead: the registers are cut
-# at the widest gaps into parts of at most 40 um, halved further down to 36,
-# and each part gets a buffer at its centre on the gate's output. The gate
-# then drives a few buffers, so its registers come earlier, not later.
-set gate_leaf_count 0
-proc gate_leaves {gate} {
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
+proc leaf_sinks {name} {
   set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend sinks [list $iterm {*}[pin_centre $iterm]]
-    }
-  }
-  if {![llength $sinks]} {
-    return 0
-  }
-  lassign [spread $sinks] spread_x spread_y
-  if {[llength $sinks] <= 36 && [microns [expr {$spread_x + $spread_y}]] <= 40} {
-    return 0
-  }
-  set parts {}
-  set todo [compact_parts $sinks 40]
-  while {[llength $todo]} {
-    set part [lindex $todo end]
-    set todo [lrange $todo 0 end-1]
-    if {[llength $part] > 36} {
-      lappend todo {*}[median_split $part]
-    } else {
-      lappend parts $part
-    }
-  }
-  foreach part $parts {
-    lassign [legal_point {*}[centre $part]] x y
-    set leaf_net [add_clock_buffer clock_gate_leaf_[incr ::gate_leaf_count] $net $x $y]
-    foreach item $part {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $leaf_net
-    }
-  }
-  puts [format "gate %s: %d registers over %.1f um, %d leaf buffers" [$gate getName] \
-    [llength $sinks] [microns [expr {$spread_x + $spread_y}]] [llength $parts]]
-  return [llength $parts]
-}
-set leafed 0
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $datapath_gate && [gate_leaves $inst]} {
-    incr leafed
-  }
-}
-puts "gates given leaf buffers: $leafed"
-
-set sum_x 0
-set sum_y 0
-foreach iterm $spine_loads {
-  lassign [[$iterm getInst] getLocation] x y
-  incr sum_x $x
-  incr sum_y $y
-}
-set spine_x [expr {$sum_x / [llength $spine_loads]}]
-set spine_y [expr {$sum_y / [llength $spine_loads]}]
-set spine_steps [expr {int([microns [expr {abs($spine_x - $pin_x) + abs($spine_y - $pin_row_y)}]] / 150.0)}]
-set spine_net $root_net
-for {set i 1} {$i <= $spine_steps} {incr i} {
-  set spine_net [add_clock_buffer clock_spine_$i $spine_net \
-    [expr {$pin_x + ($spine_x - $pin_x) * $i / $spine_steps}] [expr {$pin_row_y + ($spine_y - $pin_row_y) * $i / $spine_steps}]]
-}
-foreach iterm $spine_loads {
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $spine_net
-}
-set_propagated_clock [all_clocks]
-puts "clock spine: $spine_steps buffers to [microns $spine_x] [microns $spine_y]"
-
-unset_timing_derate
-estimate_parasitics -placement
-set clk_target [mean_arrival [register_clocks [[$datapath_gate findITerm GCLK] getNet]]]
-
-proc branch_latest {pin} {
-  return [tcl::mathfunc::max {*}[lmap sink [register_clocks [[[$pin getInst] findITerm GCLK] getNet]] {arrival $sink}]]
-}
-
-# Chains from the pin
-# Gates whose own trees are deep (the PRB map rows, the slot tables, the
-# delay-line staging) end up to 100 ps after the datapath registers when fed
-# from the gate feed. They and the SRAM clock pins, which sit at the far
-# ends of the macros, get chains from trunk buffers at the clock pin, with
-# one buffer every 90 um along the way. A chained gate
-# comes out about 100 ps early and takes five leaf pads, so only gates whose
-# latest register ends more than 30 ps after the datapath's mean are chained.
-set chained {}
-foreach net [concat {*}[lmap root $feed_roots {tree_nets $root}]] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]] && [branch_latest $iterm] > $clk_target + 30} {
-      lappend chained $iterm
-    }
-  }
-}
-
-# Chained gates share chains by place
-# In the fourth pass's first tree 188 gates were chained, each on a chain
-# of its own, and the 188 chain nets that left the trunk buffers at the pin
-# crowded the routing by the west edge: nets of u_symbol_buffer there took
-# global routes of 240 to 330 um for 50 um of span, and setup on routed
-# estimates fell to -159 ps. Gates within one square of 30 um now share one
-# chain, up to 12 gates to a chain, whose last buffer drives their clock
-# pins from the square's centre. Each SRAM keeps a chain of its own.
-set squares [dict create]
-foreach pin $chained {
-  lassign [pin_centre $pin] x y
-  dict lappend squares [list [expr {int([microns $x] / 30)}] [expr {int([microns $y] / 30)}]] $pin
-}
-set gate_groups {}
-dict for {key pins} $squares {
-  for {set i 0} {$i < [llength $pins]} {incr i 12} {
-    lappend gate_groups [lrange $pins $i [expr {$i + 11}]]
-  }
-}
-
-# Trunk buffers at the pin, one for every 12 gate chains and one for the
-# SRAMs alone, keep each net's fanout small and the chains fast.
-set trunks {}
-for {set i 0} {$i < ([llength $gate_groups] + 11) / 12} {incr i} {
-  lappend trunks [add_clock_buffer clock_trunk_$i $root_net $pin_x $pin_row_y]
-}
-set groups {}
-set chain_roots {}
-set index 0
-foreach group $gate_groups {
-  lappend groups $group
-  lappend chain_roots [lindex $trunks [expr {$index / 12}]]
-  incr index
-}
-set sram_trunk [add_clock_buffer clock_trunk_sram $root_net $pin_x $pin_row_y]
-foreach pin $sram_clocks {
-  lappend groups [list $pin]
-  lappend chain_roots $sram_trunk
-}
-estimate_parasitics -placement
-
-set chain 0
-set gate_chain_ends [dict create]
-foreach group $groups trunk_net $chain_roots {
-  set pin [lindex $group 0]
-  if {[[[$pin getInst] getMaster] isBlock]} {
-    # Outside the macro's keep-out, beside its clock pin
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set x [expr {$x + ([$box xMin] <= [[[$pin getInst] getBBox] xMin] ? -[dbu 3] : [dbu 3])}]
-  } else {
-    lassign [legal_point {*}[centre [lmap member $group {list $member {*}[pin_centre $member]}]]] x y
-  }
-  set distance [microns [expr {abs($x - $pin_x) + abs($y - $pin_row_y)}]]
-  set route [expr {max(1, int(ceil($distance / 90.0)))}]
-  set net $trunk_net
-  incr chain
-  for {set i 1} {$i <= $route} {incr i} {
-    set point [legal_point [expr {$pin_x + ($x - $pin_x) * $i / $route}] [expr {$pin_row_y + ($y - $pin_row_y) * $i / $route}]]
-    set net [add_clock_buffer clock_chain_${chain}_$i $net {*}$point]
-  }
-  foreach member $group {
-    $member disconnect
-    $member connect $net
-  }
-  if {![[[$pin getInst] getMaster] isBlock]} {
-    dict set gate_chain_ends $chain $net
-  }
-}
-estimate_parasitics -placement
-puts "clock chains: $chain, for [llength $chained] gates and [llength $sram_clocks] SRAMs"
-foreach pin $sram_clocks {
-  puts [format "%s clock at %.1f ps, target %.1f ps" [[$pin getInst] getName] [arrival $pin] $clk_target]
-}
-
-# The pclk port drives one buffer at its pin as well.
-set pclk_net [[$block findBTerm pclk] getNet]
-set pclk_loads {}
-foreach iterm [$pclk_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend pclk_loads $iterm
-  }
-}
-set pclk_root [add_clock_buffer clock_root_pclk $pclk_net $pin_x [[[lindex $pin_rows 3] getBBox] yMin]]
-foreach iterm $pclk_loads {
-  $iterm disconnect
-  $iterm connect $pclk_root
-}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set pclk_target [mean_arrival [register_clocks $pclk_net]]
-for {set pass 1} {$pass <= 3} {incr pass} {
-  estimate_parasitics -placement
-  set moved [balance $pclk_net 1 $pclk_target 20 60]
-  puts "balancing pass $pass: $moved branches moved"
-}
-
-# Long clock nets
-# The first pass's tree had 32 nets with a load over 80 um from its driver:
-# the datapath gate's sixth level up to 202 um, and pclk leaves whose
-# registers lay up to 208 um apart. Their far loads saw clock slews of up to
-# 176 ps and arrived late at the slow corner but not at the fast one. Such a
-# net's loads are split into squares of 40 um; each square more than 30 um
-# from the driver gets a chain of clock buffers from the driver to its centre,
-# one every 60 um at most. The hand-built root, trunk, chain and own-tree
-# nets are long by design and keep their buffers every 90 um.
-
-set split_count 0
-proc split_long_nets {root limit_um square_um step_um} {
-  set split 0
-  foreach net [clock_nets $root] {
-    if {[regexp {^clock_(root|trunk|chain|datapath|free)} [$net getName]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [pin_centre $driver] driver_x driver_y
-    set loads {}
-    set farthest 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [pin_centre $iterm] x y
-      set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
-      set farthest [expr {max($farthest, $distance)}]
-      lappend loads [list $iterm $x $y]
-    }
-    if {$farthest <= $limit_um} continue
-    set squares [dict create]
-    foreach load $loads {
-      lassign $load iterm x y
-      dict lappend squares [list [expr {int([microns $x] / $square_um)}] [expr {int([microns $y] / $square_um)}]] $load
-    }
-    dict for {key members} $squares {
-      set sum_x 0
-      set sum_y 0
-      foreach load $members {
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-      }
-      set centre_x [expr {$sum_x / [llength $members]}]
-      set centre_y [expr {$sum_y / [llength $members]}]
-      set distance [microns [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]]
-      if {$distance <= $square_um * 0.75} continue
-      set steps [expr {max(1, int(ceil($distance / $step_um)))}]
-      incr ::split_count
-      set feed $net
-      for {set i 1} {$i <= $steps} {incr i} {
-        set feed [add_clock_buffer clock_split_${::split_count}_$i $feed \
-          [expr {$driver_x + ($centre_x - $driver_x) * $i / $steps}] [expr {$driver_y + ($centre_y - $driver_y) * $i / $steps}]]
-      }
-      foreach load $members {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $feed
-      }
-    }
-    incr split
-  }
-  return $split
-}
-
-# Leaf padding
-# A leaf is a tree net whose loads are register or macro clock pins, and
-# perhaps the builder's dummy loads. A leaf whose registers arrive early gets
-# clock buffers in front of its driver, so that its mean arrival comes near
-# the clock's 95th percentile. One pad is added per pass and the tree timed
-# again, since a pad costs 16 to 30 ps depending on the wire it then drives,
-# and a first trial that added several at once from a fixed estimate sent
-# leaves up to 130 ps past the target. The pads are the tree's own buffer,
-# so the net above sees the same load.
-proc clock_nets {root} {
-  set nets [list $root]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {$master eq $::clock_buffer} {
-        set out [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set out [[$inst findITerm GCLK] getNet]
-      } else {
-        continue
-      }
-      if {$out ne "NULL"} {
-        lappend nets $out
-      }
-    }
-  }
-  return $nets
-}
-
-proc is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    return 1
-  }
-  return [expr {[regexp {^(SDF|DFF)} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}]
-}
-
-proc leaves {root} {
-  set found {}
-  foreach net [clock_nets $root] {
-    set sinks {}
-    set pure 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[is_sink $iterm]} {
-        lappend sinks $iterm
-      } elseif {[$master getName] eq $::clock_buffer || [string match ICG* [$master getName]]} {
-        set pure 0
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {!$pure || ![llength $sinks] || $driver eq "NULL"} continue
-    set inst [$driver getInst]
-    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    lappend found [list $input $sinks]
-  }
-  return $found
-}
-
-proc percentile {values fraction} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
-}
-
-# Long nets are split before the leaves are padded.
-foreach root [list $clock_net $pclk_net] {
-  puts "long clock nets split under [$root getName]: [split_long_nets $root 80 40 60]"
-}
-estimate_parasitics -placement
-
-# Registers on mixed nets
-# Only a net whose loads are all registers or macros counts as a leaf and is
-# padded. Registers on a net that also drives tree buffers or gates were
-# left as they came: on the fourth pass's trial tree, four pclk registers
-# (u_apb_bridge/u_core_reset_sync/data_out_reg among them) stood at 226 ps
-# at SS while the padded pclk leaves began at 317 ps, 109 ps of skew against
-# the 80 ps limit. Such registers now get a leaf buffer of their own, at
-# their centre, and are padded with the other leaves.
-set mixed_leaf_count 0
-proc split_mixed_leaves {root} {
-  set moved 0
-  foreach net [clock_nets $root] {
-    set sinks {}
-    set tree 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[is_sink $iterm]} {
-        lappend sinks [list $iterm {*}[pin_centre $iterm]]
-      } elseif {[$master getName] eq $::clock_buffer || [string match ICG* [$master getName]]} {
-        set tree 1
-      }
-    }
-    if {!$tree || ![llength $sinks]} continue
-    lassign [legal_point {*}[centre $sinks]] x y
-    set leaf_net [add_clock_buffer clock_mixed_leaf_[incr ::mixed_leaf_count] $net $x $y]
-    foreach item $sinks {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $leaf_net
-      incr moved
-    }
-  }
-  return $moved
-}
-foreach root [list $clock_net $pclk_net] {
-  puts "registers on mixed nets under [$root getName] given leaf buffers: [split_mixed_leaves $root]"
-}
-estimate_parasitics -placement
-
-set pad_count 0
-# The SRAMs are padded to 30 ps ahead of the registers. Their views ask
-# 50 ps of hold at every input, against a few ps at a register, and their
-# inputs come straight from registers. The read data, 218 ps after the clock,
-# gets the lead back. The lead counts in the tree's 80 ps of skew.
-set sram_lead 30
-#
-# A pad may not carry a leaf's latest register past pad_cap: in the fourth
-# pass's first tree, one pad sent a datapath leaf whose registers spread
-# over 40 um from below the target to 353.7 ps, past the 350 ps insertion
-# limit, while the latest unpadded leaves ended at 334 ps. Such a pad is
-# taken out again once the tree is timed, and its leaf is left as it was.
-set pad_cap 340
-set pad_refused [dict create]
-proc pad {root target margin} {
-  set padded {}
-  foreach leaf [leaves $root] {
-    lassign $leaf input sinks
-    set key [[$input getInst] getName]
-    if {[dict exists $::pad_refused $key]} continue
-    set wanted $target
-    if {[[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
-      set wanted [expr {$target - $::sram_lead}]
-    }
-    if {[mean_arrival $sinks] >= $wanted - $margin} continue
-    lassign [[$input getInst] getLocation] x y
-    set above [$input getNet]
-    set name clock_pad_[incr ::pad_count]
-    set net [add_clock_buffer $name $above $x $y]
-    $input disconnect
-    $input connect $net
-    lappend padded [list $input $name $above $sinks]
-  }
-  return $padded
-}
-
-# Pads that overshoot come out, once the tree is timed with them.
-proc unpad {padded} {
-  set removed 0
-  foreach entry $padded {
-    lassign $entry input name above sinks
-    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]]
-    if {$latest <= $::pad_cap} continue
-    set pad [$::block findInst $name]
-    set net [$::block findNet $name]
-    $input disconnect
-    $input connect $above
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $net
-    dict set ::pad_refused [[$input getInst] getName] 1
-    incr removed
-  }
-  return $removed
-}
-
-# Chain pads
-# The gates chained from the pin come out early, and in the fourth pass each
-# of their leaves then took up to six pads of its own. By the west edge,
-# where u_symbol_buffer's scale-entry gates sit near the pin, that put 1,313
-# clock buffers, 1,552 hold buffers and 1,411 flops in a strip of 20 x 70 um
-# (81% of it covered by cells), and the global routes of the logic there ran
-# two to three times their span. A chain whose registers' mean arrival is
-# more than 35 ps ahead of the target is now padded at its end, where one
-# pad serves up to 12 gates and all their leaves; the leaves are padded
-# after that for what is left. A chain pad that carries a register below it
-# past pad_cap is taken out again, as a leaf pad is.
-proc sinks_below {net} {
-  set sinks {}
-  foreach tree_net [clock_nets $net] {
-    foreach iterm [$tree_net getITerms] {
-      if {[$iterm isInputSignal] && [is_sink $iterm]} {
-        lappend sinks $iterm
-      }
+  foreach iterm [[$::block findNet $name] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
     }
   }
   return $sinks
 }
-set chain_pads_refused [dict create]
-proc pad_chains {target} {
-  set padded 0
-  set removed 0
-  set added {}
-  dict for {chain net} $::gate_chain_ends {
-    if {[dict exists $::chain_pads_refused $chain]} continue
-    set sinks [sinks_below $net]
-    if {![llength $sinks] || [mean_arrival $sinks] >= $target - 35} continue
-    set driver [$net getFirstOutput]
-    lassign [[$driver getInst] getLocation] x y
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    set name clock_pad_[incr ::pad_count]
-    set pad_net [add_clock_buffer $name $net $x $y]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $pad_net
-    }
-    dict set ::gate_chain_ends $chain $pad_net
-    lappend added [list $chain $name $net $loads $sinks]
-    incr padded
+proc leaf_figures {name} {
+  set sinks [leaf_sinks $name]
+  set sum 0.0
+  set worst 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [arrival $sink]}]
+    set worst [expr {max($worst, [slew $sink])}]
   }
-  estimate_parasitics -placement
-  foreach entry $added {
-    lassign $entry chain name above loads sinks
-    set latest [tcl::mathfunc::max {*}[lmap sink $sinks {arrival $sink}]]
-    if {$latest <= $::pad_cap} continue
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $above
-    }
-    odb::dbInst_destroy [$::block findInst $name]
-    odb::dbNet_destroy [$::block findNet $name]
-    dict set ::gate_chain_ends $chain $above
-    dict set ::chain_pads_refused $chain 1
-    incr removed
-  }
-  if {$removed} {
-    estimate_parasitics -placement
-  }
-  return [list $padded $removed]
+  return [list [expr {$sum / [llength $sinks]}] $worst]
+}
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
+}
+# The target stands near the late end of the leaves as built, so that most
+# leaves reach it with a smaller buffer.
+set target_fraction 0.5
+
+# Sizes are swapped in the database, which keeps the estimated parasitics
+# of the nets (replace_cell drops them, and the arrivals then come without
+# the wire).
+proc swap_master {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-foreach root [list $clock_net $pclk_net] {
-  estimate_parasitics -placement
-  set arrivals {}
-  foreach leaf [leaves $root] {
-    foreach sink [lindex $leaf 1] {
-      lappend arrivals [arrival $sink]
-    }
-  }
-  set target [percentile $arrivals 0.95]
-  puts [format "leaf padding of %s: %d sinks from %.1f to %.1f ps, target %.1f ps" [$root getName] \
-    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
-  if {$root eq $clock_net} {
-    for {set pass 1} {$pass <= 8} {incr pass} {
-      lassign [pad_chains $target] padded removed
-      puts "  chain pass $pass: $padded chains padded, $removed pads taken out past $pad_cap ps"
-      if {$padded == $removed} break
-    }
-  }
-  for {set pass 1} {$pass <= 10} {incr pass} {
-    set padded [pad $root $target 10]
-    estimate_parasitics -placement
-    set removed [unpad $padded]
-    if {$removed} {
-      estimate_parasitics -placement
-    }
-    puts "  pass $pass: [llength $padded] leaves padded, $removed pads taken out past $pad_cap ps"
-    if {[llength $padded] == $removed} break
-  }
-}
-foreach root [list $clock_net $pclk_net] {
-  set arrivals {}
-  foreach leaf [leaves $root] {
-    foreach sink [lindex $leaf 1] {
-      lappend arrivals [arrival $sink]
-    }
-  }
-  puts [format "after padding %s: %d sinks in leaves from %.1f to %.1f ps, 5%% at %.1f, 95%% at %.1f" [$root getName] \
-    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-    [percentile $arrivals 0.05] [percentile $arrivals 0.95]]
-}
-
-# Latest sinks and their driver chains, for the clock-tree record
+# Driver chains, for the clock-tree record
 proc driver_chain {iterm} {
   set chain {}
   set net [$iterm getNet]
@@ -1030,27 +536,338 @@ proc driver_chain {iterm} {
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
     lassign [$inst getLocation] x y
-    lappend chain [format "%s(%.0f,%.0f)" [$inst getName] [microns $x] [microns $y]]
+    lappend chain [format "%s(%.0f,%.0f)%.0f" [$inst getName] [microns $x] [microns $y] [arrival $driver]]
     set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
     if {$input eq "NULL"} break
     set net [$input getNet]
   }
   return [join [lreverse $chain] " > "]
 }
-foreach root [list $clock_net $pclk_net] {
+proc show_leaves {leaves count} {
   set timed {}
-  foreach leaf [leaves $root] {
-    set sink [lindex $leaf 1 0]
-    lappend timed [list [arrival $sink] $sink]
+  foreach leaf $leaves {
+    lassign $leaf name kind
+    lappend timed [list [lindex [leaf_figures $name] 0] [lindex [leaf_sinks $name] 0]]
   }
-  foreach entry [lrange [lsort -real -decreasing -index 0 $timed] 0 5] {
+  set timed [lsort -real -index 0 $timed]
+  foreach entry [concat [lrange $timed end-[expr {$count - 1}] end] [lrange $timed 0 [expr {$count / 2}]]] {
     lassign $entry time sink
-    puts [format "late leaf %.1f ps: %s" $time [driver_chain $sink]]
+    puts [format "  leaf %.1f ps: %s" $time [driver_chain $sink]]
   }
-  foreach entry [lrange [lsort -real -increasing -index 0 $timed] 0 2] {
-    lassign $entry time sink
-    puts [format "early leaf %.1f ps: %s" $time [driver_chain $sink]]
+}
+
+
+# Leaf sizes are tried all leaves at once: every leaf takes one size, the
+# tree is timed, and each leaf's mean and worst clock-pin slew are noted; a
+# leaf then takes the size whose mean came nearest its target within the
+# slew limit, a smaller size within 2 ps of the best winning. A leaf's
+# parent sees its siblings' input pins at the tried size, not at their own,
+# so later passes try again around each leaf's choice: the first pass tries
+# every size, the second the two on either side, the third one.
+# Both clocks' leaves are sized in the same passes, each clock toward its
+# own target, since every try times the whole block.
+proc size_leaves {clocks} {
+  set leaves {}
+  set targets [dict create]
+  foreach {clock clock_leaves} $clocks {
+    set means [register_means $clock_leaves]
+    set target [percentile $means $::target_fraction]
+    puts [format "%s leaves: %d, register means from %.1f to %.1f ps, target %.1f ps" $clock [llength $clock_leaves] \
+            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $target]
+    foreach leaf $clock_leaves {
+      dict set targets [lindex $leaf 0] $target
+    }
+    lappend leaves {*}$clock_leaves
   }
+  set count [llength $::leaf_sizes]
+  set chosen [dict create]
+  foreach leaf $leaves {
+    dict set chosen [lindex $leaf 0] [lsearch $::leaf_sizes [[[$::block findInst [lindex $leaf 0]] getMaster] getName]]
+  }
+  foreach {pass reach} {1 -1 2 2 3 1} {
+    set started [clock seconds]
+    set offsets {}
+    if {$reach < 0} {
+      for {set i 0} {$i < $count} {incr i} {
+        lappend offsets $i
+      }
+    } else {
+      for {set i -$reach} {$i <= $reach} {incr i} {
+        lappend offsets $i
+      }
+    }
+    set tried [dict create]
+    foreach offset $offsets {
+      set masters [dict create]
+      foreach leaf $leaves {
+        set name [lindex $leaf 0]
+        set index [expr {$reach < 0 ? $offset : [dict get $chosen $name] + $offset}]
+        if {$index < 0 || $index >= $count} continue
+        dict set masters $name $index
+        swap_master [$::block findInst $name] [lindex $::leaf_sizes $index]
+      }
+      # A swap leaves the arrivals below the swapped cell as they were until
+      # the parasitics are estimated again (the first trials read leaves 30
+      # ps early after the free side's head was resized).
+      estimate_parasitics -placement
+      dict for {name index} $masters {
+        dict lappend tried $name [list $index {*}[leaf_figures $name]]
+      }
+    }
+    set sizes [dict create]
+    set early 0
+    foreach leaf $leaves {
+      lassign $leaf name kind
+      set target [dict get $targets $name]
+      set wanted [expr {$kind eq "sram" ? $target - $::sram_lead : $target}]
+      set results {}
+      foreach entry [dict get $tried $name] {
+        lassign $entry index mean worst
+        if {$worst <= $::leaf_slew_limit} {
+          lappend results [list $index [expr {abs($mean - $wanted)}] $mean]
+        }
+      }
+      if {![llength $results]} {
+        set best [list [expr {$count - 1}] 0 0]
+      } else {
+        set best [lindex [lsort -real -index 1 $results] 0]
+        foreach result [lsort -integer -index 0 $results] {
+          if {[lindex $result 1] <= [lindex $best 1] + 2} {
+            set best $result
+            break
+          }
+        }
+      }
+      dict set chosen $name [lindex $best 0]
+      swap_master [$::block findInst $name] [lindex $::leaf_sizes [lindex $best 0]]
+      dict incr sizes [lindex $::leaf_sizes [lindex $best 0]]
+      # Still early by more than a small cell's delay: a BUFx2 in front
+      if {$pass < 3 && [llength $results] && [lindex $best 2] < $wanted - 12} {
+        set inst [$::block findInst $name]
+        set input [$inst findITerm A]
+        set above [$input getNet]
+        lassign [$inst getLocation] x y
+        set pad [add_clock_buffer clock_delay_[incr ::pad_count] $above $x $y $::delay_cell]
+        $input disconnect
+        $input connect $pad
+        incr early
+      }
+    }
+    estimate_parasitics -placement
+    set means {}
+    foreach leaf $leaves {
+      lassign $leaf name kind
+      if {$kind eq "reg"} {
+        lappend means [lindex [leaf_figures $name] 0]
+      }
+    }
+    puts [format "  pass %d (%d s): sizes %s; %d delay cells added; register leaf means from %.1f to %.1f ps" \
+            $pass [expr {[clock seconds] - $started}] \
+            [join [lmap {master number} $sizes {format "%s %d" [regsub {_ASAP7_75t_SL} $master ""] $number}] ", "] \
+            $early [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+  }
+}
+puts "clk leaves as built:"
+show_leaves $clk_leaves 6
+proc side_figures {leaves} {
+  set sides [dict create]
+  foreach leaf $leaves {
+    lassign $leaf name kind
+    set chain [driver_chain [lindex [leaf_sinks $name] 0]]
+    set side [expr {$kind eq "sram" ? "sram" : [string match *u_datapath_gate* $chain] ? "datapath" : [regexp {u_icg} $chain] ? "gated" : "ungated"}]
+    dict lappend sides $side [lindex [leaf_figures $name] 0]
+  }
+  dict for {side means} $sides {
+    puts [format "  %-9s %4d leaves: %.1f, 10%% %.1f, 50%% %.1f, 90%% %.1f, %.1f ps" $side [llength $means] \
+            [percentile $means 0] [percentile $means 0.1] [percentile $means 0.5] [percentile $means 0.9] [percentile $means 1]]
+  }
+}
+side_figures $clk_leaves
+
+# Delay where a whole branch is early
+# The branches of the tree end at different times, since their wires and
+# loads differ. Walking down from the root, a branch whose latest register
+# comes more than a delay cell's delay before the target gets delay cells
+# in front of it, as high in the tree as it can, so that one cell serves
+# every leaf below: the first such pass on the trial tree put two in front
+# of the datapath gate for its 9,193 registers. The delay cell is a BUFx2 of
+# the tree's own flavour, which drives one input; it costs about a fifth of
+# a BUFx12 pad's power and gives about 20 ps at the slow corner. SRAM
+# branches aim at the target less the SRAM lead.
+set delay_step 20
+set delay_refused [dict create]
+proc sinks_below {iterm} {
+  set inst [$iterm getInst]
+  set out [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+  set sinks {}
+  set nets [list [$out getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_inst [$load getInst]
+      set master [$load_inst getMaster]
+      if {[$master isBlock] || [is_register_clock $load]} {
+        lappend sinks $load
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend nets [[$load_inst findITerm GCLK] getNet]
+      } else {
+        lappend nets [[$load_inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+proc delay_branches {root_net target} {
+  set added 0
+  set ::inserted {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [is_register_clock $load]} continue
+      if {[dict exists $::delay_refused [$inst getName]]} {
+        lappend nets [[$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
+        continue
+      }
+      set latest -1e9
+      foreach sink [sinks_below $load] {
+        set lead [expr {[[[$sink getInst] getMaster] isBlock] ? $::sram_lead : 0}]
+        set latest [expr {max($latest, [arrival $sink] + $lead)}]
+      }
+      # One cell a pass: a chain of BUFx2 gives more than 20 ps a cell, and
+      # five at once in front of the datapath gate overshot by 100 ps.
+      set cells [expr {min(1, int(($target - $latest) / $::delay_step))}]
+      if {$cells >= 1} {
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $cells} {incr i} {
+          set above [$load getNet]
+          set pad [add_clock_buffer clock_delay_[incr ::pad_count] $above $x $y $::delay_cell]
+          $load disconnect
+          $load connect $pad
+          lappend ::inserted [list $load clock_delay_$::pad_count $above]
+        }
+        incr added $cells
+      } else {
+        lappend nets [[$inst findITerm [expr {[string match ICG* [$master getName]] ? "GCLK" : "Y"}]] getNet]
+      }
+    }
+  }
+  return $added
+}
+set pad_count 0
+proc register_means {leaves} {
+  set means {}
+  foreach leaf $leaves {
+    lassign $leaf name kind
+    if {$kind eq "reg"} {
+      lappend means [lindex [leaf_figures $name] 0]
+    }
+  }
+  return $means
+}
+foreach {clock leaves root} [list clk $clk_leaves $root_net pclk $pclk_leaves $pclk_root] {
+  set target [percentile [register_means $leaves] 0.95]
+  set refused_cells 0
+  for {set pass 1} {$pass <= 8} {incr pass} {
+    set added [delay_branches $root $target]
+    estimate_parasitics -placement
+    # A cell that carried its branch past the target comes out again, and
+    # its branch is left as it was: a BUFx2 in front of a BUFx24 or a gate
+    # gave up to 50 ps in the sixth trial, and the passes overshot by 60 ps.
+    set undone 0
+    foreach entry $::inserted {
+      lassign $entry load name above
+      set latest -1e9
+      foreach sink [sinks_below $load] {
+        set lead [expr {[[[$sink getInst] getMaster] isBlock] ? $::sram_lead : 0}]
+        set latest [expr {max($latest, [arrival $sink] + $lead)}]
+      }
+      if {$latest <= $target + 5} continue
+      $load disconnect
+      $load connect $above
+      odb::dbInst_destroy [$::block findInst $name]
+      odb::dbNet_destroy [$::block findNet $name]
+      dict set ::delay_refused [[$load getInst] getName] 1
+      incr undone
+    }
+    if {$undone} {
+      estimate_parasitics -placement
+    }
+    incr added -$undone
+    incr refused_cells $undone
+    set means [register_means $leaves]
+    puts [format "%s branch delays, pass %d: %d delay cells kept, %d taken out, toward %.1f ps; register leaf means from %.1f to %.1f ps" \
+            $clock $pass $added $undone $target [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+    if {!$added && !$undone} break
+  }
+  # Then every delay cell of the clock whose branch ends past the target
+  # comes out, sweep by sweep, until none is left: in the tenth trial
+  # branches that the passes had left in time ended up to 20 ps past it
+  # after later passes.
+  for {set sweep 1} {$sweep <= 12} {incr sweep} {
+    set removed 0
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      if {![string match clock_delay_* $name] || [clock_source [$inst findITerm A]] ne $clock} continue
+      set latest -1e9
+      foreach sink [sinks_below [$inst findITerm A]] {
+        set lead [expr {[[[$sink getInst] getMaster] isBlock] ? $::sram_lead : 0}]
+        set latest [expr {max($latest, [arrival $sink] + $lead)}]
+      }
+      if {$latest <= $target + 5} continue
+      set above [[$inst findITerm A] getNet]
+      set below [[$inst findITerm Y] getNet]
+      set loads [lmap iterm [$below getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      foreach load $loads {
+        $load disconnect
+        $load connect $above
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $below
+      incr removed
+    }
+    estimate_parasitics -placement
+    set means [register_means $leaves]
+    puts [format "%s delay cells past the target, sweep %d: %d taken out; register leaf means from %.1f to %.1f ps" \
+            $clock $sweep $removed [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+    if {!$removed} break
+  }
+}
+side_figures $clk_leaves
+size_leaves [list clk $clk_leaves pclk $pclk_leaves]
+
+# Extremes of each clock at the slow corner, without derates
+proc clock_extremes {leaves} {
+  set arrivals {}
+  foreach leaf $leaves {
+    foreach sink [leaf_sinks [lindex $leaf 0]] {
+      if {[[[$sink getInst] getMaster] isBlock]} continue
+      lappend arrivals [arrival $sink]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+foreach {clock leaves} [list clk $clk_leaves pclk $pclk_leaves] {
+  lassign [clock_extremes $leaves] early late
+  puts [format "%s registers (estimate, slow corner): %.1f to %.1f ps, skew %.1f ps; %d delay cells" $clock $early $late [expr {$late - $early}] $pad_count]
+}
+foreach pin $sram_clocks {
+  puts [format "%s clock at %.1f ps" [[$pin getInst] getName] [arrival $pin]]
+}
+puts "clk leaves as sized:"
+show_leaves $clk_leaves 6
+
+# Trials of the tree alone: CTS_TREE_ONLY=1 stops here, with the built and
+# sized tree in tree_trial.odb (runs/, Tenth pass, Trials).
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  write_db $stage_dir/tree_trial.odb
+  exit
 }
 
 # Scan chains in clock order

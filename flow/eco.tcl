@@ -109,7 +109,7 @@ proc vt_hold_swaps {} {
         set master [get_property $inst ref_name]
         if {[dict exists $tried $name,$master]} continue
         dict set tried $name,$master 1
-        if {$master eq $::clock_buffer || [string match ICG* $master]} continue
+        if {[is_tree_cell $name] || [string match ICG* $master]} continue
         set slower [slower_flavour $master]
         if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
         set slew_old [sta::max_slew_violation_count]
@@ -174,7 +174,7 @@ proc vt_setup_swaps {} {
         set master [get_property $inst ref_name]
         if {[dict exists $tried [get_full_name $inst],$master]} continue
         dict set tried [get_full_name $inst],$master 1
-        if {$master eq $::clock_buffer || [string match ICG* $master]} continue
+        if {[is_tree_cell [get_full_name $inst]] || [string match ICG* $master]} continue
         set faster [faster_flavour $master]
         if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
         replace_cell $inst [lindex [get_lib_cells */$faster] 0]
@@ -241,7 +241,7 @@ proc vt_slew_swaps {} {
       set master [get_property $inst ref_name]
       if {[dict exists $tried $name,$master]} continue
       dict set tried $name,$master 1
-      if {$master eq $::clock_buffer || [string match ICG* $master]} continue
+      if {[is_tree_cell $name] || [string match ICG* $master]} continue
       set faster [faster_flavour $master]
       if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
       set slew_old [sta::max_slew_violation_count]
@@ -303,7 +303,7 @@ proc clock_drivers {register depth} {
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} break
     set cell [get_cells -of_objects $driver]
-    if {![string match BUFx12_ASAP7_75t_* [get_property $cell ref_name]]} break
+    if {![is_tree_cell [get_full_name $cell]] || ![string match BUFx* [get_property $cell ref_name]]} break
     lappend found [get_full_name $cell]
     set pin [get_pins -quiet [get_full_name $cell]/A]
   }

@@ -1,0 +1,303 @@
+Tenth pass: clock tree balanced by structure, release 1.1
+=========================================================
+
+Release 1.0 (d184ea2) balanced its clock tree with 1,492 delay pads, every
+one a BUFx12_SL. This pass measures that tree, rebuilds it so that it
+balances by structure, and takes the block to sign-off again with the same
+outline, pins, LEF and function. Setup is at the slow corner and hold at the
+fast corner unless a corner is named. Every figure that rests on the SRAM
+macros' typical-only views (their timing, power and drop) is an estimate.
+
+The tree of release 1.0
+-----------------------
+
+Power by group
+~~~~~~~~~~~~~~
+
+``make clock-power`` (scripts/clock/power_groups.py) on the release run's
+instance power (build/signoff/fhgw/power/instances.tsv of the run of
+d184ea2; SS, the workload window of 55,050 to 103,275 ns), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - SRAMs
+     - 7
+     - 20.045
+     - 0.302
+     - 0.902
+     - 21.249
+   * - Flops
+     - 16,859
+     - 15.863
+     - 1.982
+     - 0.428
+     - 18.272
+   * - Other logic
+     - 56,304
+     - 7.782
+     - 7.252
+     - 0.508
+     - 15.543
+   * - Clock buffers
+     - 3,608
+     - 11.625
+     - 4.604
+     - 1.161
+     - 17.389
+   * - of which delay pads
+     - 1,492
+     - 6.573
+     - 0.604
+     - 0.512
+     - 7.688
+   * - Hold buffers
+     - 6,792
+     - 0.197
+     - 0.087
+     - 0.011
+     - 0.295
+   * - Clock gates
+     - 239
+     - 0.107
+     - 0.002
+     - 0.008
+     - 0.117
+   * - All instances (Liberty)
+     -
+     -
+     -
+     -
+     - 72.866
+
+The clock network, clock buffers and clock gates, takes 17.507 mW, which is
+the sign-off run's own ``clock_power_mw`` (17.507 mW). The group counts
+every cell of the tree by name: the hand-built buffers (``clock_*``, 2,094
+of them), the tree builder's buffers under the gates (``clkbuf_*``, 1,078,
+which include the 50 ``hold_clock`` leaves) and its 436 dummy loads
+(``clkload*``). Hold buffers are the cells named ``hold*``. Grouped this
+way the clock network is 1.4 mW above a count of the named tree buffers
+alone (16.06 mW); the release 1.1 target of 9.0 mW is judged on this
+group. ``power.macro_mw`` adds 24 mW to the 72.87 mW from Liberty.
+
+A BUFx12_SL pad drives one buffer's input, so its power is nearly all its
+own: 4.4 uW internal and 0.34 uW leakage each, 7.69 mW together.
+
+Where the pads stand and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-tree-report`` (scripts/clock/tree_dump.py and tree_report.py)
+on the release run's finished database, with the arrivals of the own
+clock-tree check's logs of that run (extracted parasitics, no derates).
+Every sink is put in a branch by what its clock passes. Stages are the
+cells on the path without the pads; the pad, cell and wire columns split
+the insertion.
+
+.. code-block:: text
+
+   SS: insertion by branch (ps), stages and pads per path (mean, min to max), delay per path (ps, mean)
+   branch                      sinks   mean    min    max        stages        pads    pad  cells   wire  port
+   SRAM clock pins                 7  266.8  255.6  278.5   5.1   5-6    3.3  1-4    68.9  150.2   44.1   4.0
+   datapath gate registers      9193  298.7  279.9  325.7   7.5   7-8    1.5  0-3    31.7  205.9   57.2   4.0
+   other gated registers        6218  297.1  276.5  317.4   7.5   6-10   3.0  0-7    65.8  195.8   33.7   4.0
+   ungated clk registers        1273  292.6  271.7  317.1   5.7   5-6    2.5  1-4    54.1  175.3   59.5   4.0
+   pclk registers                175  297.4  285.8  325.4   7.9   7-10   2.9  0-5    60.1  193.9   40.0   3.8
+   clk: insertion 325.7 ps, skew 70.1 ps
+   pclk: insertion 325.4 ps, skew 39.7 ps
+
+   TT
+   SRAM clock pins                 7  210.7  199.3  219.8   5.1   5-6    3.3  1-4    53.9  110.8   43.5   3.0
+   datapath gate registers      9193  236.9  220.1  261.6   7.5   7-8    1.5  0-3    24.6  152.7   56.7   3.0
+   other gated registers        6218  230.6  213.0  247.6   7.5   6-10   3.0  0-7    51.3  144.8   33.8   3.0
+   ungated clk registers        1273  233.7  215.4  256.7   5.7   5-6    2.5  1-4    41.9  130.5   58.7   3.0
+   pclk registers                175  236.5  226.5  260.9   7.9   7-10   2.9  0-5    46.9  147.7   39.5   2.8
+   clk: insertion 261.6 ps, skew 62.2 ps
+   pclk: insertion 260.9 ps, skew 34.4 ps
+
+   FF
+   SRAM clock pins                 7  180.4  168.8  188.2   5.1   5-6    3.3  1-4    45.4   89.5   43.7   2.3
+   datapath gate registers      9193  203.1  187.7  227.5   7.5   7-8    1.5  0-3    20.6  122.9   57.5   2.3
+   other gated registers        6218  194.5  179.0  214.4   7.5   6-10   3.0  0-7    43.2  116.9   34.5   2.3
+   ungated clk registers        1273  201.8  184.9  224.2   5.7   5-6    2.5  1-4    35.1  105.6   59.0   2.3
+   pclk registers                175  202.7  193.4  224.9   7.9   7-10   2.9  0-5    39.5  121.5   39.9   2.2
+   clk: insertion 227.5 ps, skew 58.7 ps
+   pclk: insertion 224.9 ps, skew 31.5 ps
+
+What each pad drives, by the branch below it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Branch below
+     - Drives a leaf buffer
+     - Drives another pad
+     - Drives a gate
+   * - clk
+     - other gated registers
+     - 564
+     - 167
+     - 21
+   * - clk
+     - datapath gate registers
+     - 250
+     - 164
+     -
+   * - clk
+     - ungated clk registers
+     - 95
+     - 153
+     -
+   * - clk
+     - SRAM clock pins
+     - 7
+     - 16
+     -
+   * - pclk
+     - pclk registers
+     - 20
+     - 35
+     -
+
+By distance from the clk pin, 274 pads stand within 30 um of it, 432
+between 30 and 100 um, 565 between 100 and 200 um and 221 farther.
+
+Why the delay was needed, from the table and the tree stage's log of the
+release run:
+
+- The datapath gate's registers set the target. They sit below the gate
+  and eight halvings (7.5 cells on the path) and took 205.9 ps in cells at
+  SS. The tree stage padded every leaf whose registers came more than
+  10 ps before the 95th percentile of all leaves (294.8 ps).
+- The ungated registers had 5.7 cells on the path: no gate, and six
+  halvings for their 1,273 registers against eight for the datapath's
+  9,193. The level count made them early, and 2.5 pads (54 ps) a path made
+  it up.
+- The other gates' registers sat below chains from the pin or the gate
+  feed and the tree builder's trees of one to four levels (6 to 10 cells).
+  The gates near the pin, the scale entries of u_symbol_buffer by the west
+  edge, came earliest; they took 3.0 pads (66 ps) a path, and 21 pads stood
+  at the ends of their chains.
+- The SRAM clock pins had their own chains from the pin (5.1 cells) and are
+  aimed 30 ps ahead of the registers, for the macros' 50 ps input hold;
+  their 3.3 pads (69 ps) made up the level count.
+- Inside the datapath tree, the leaves near the gate have short wires
+  (the median split puts buffers at the middle of their groups, and the
+  groups near the gate are compact), so even there 1.5 pads a path were
+  added. That part is wire.
+
+So most of the padding made up level counts between the branches, and
+less than a quarter of it (the datapath's 31.7 of about 300 ps) made up
+wire.
+
+The new tree
+------------
+
+The tree stage (flow/cts.tcl) no longer calls the tree builder. Every net
+of both clocks is built by hand, in three steps:
+
+1. From the leaves up. Registers are grouped, up to 36 that lie within
+   40 um, under a leaf buffer at their centre; each SRAM clock pin gets a
+   leaf of its own. Each other gate gets leaf buffers of its own, and, where
+   it has more than four or they span more than 80 um, a level of buffers
+   between. Then the nodes of each level are cut at the median of their
+   wider spread into groups of up to eight that lie together, each under a
+   buffer at the point nearest its farthest member (a BUFx24 where that
+   member is more than 50 um away). A gate enters at the level of its own
+   tree's depth, so every register of a side sees the same number of
+   cells. The datapath gate stands at the top of its side's tree; the free
+   side's top level (up to eight buffers) hangs on the root's net beside
+   it. pclk is built the same way from its own root.
+2. Delay where a whole branch is early. Walking down from the root, a
+   branch whose latest register (an SRAM pin counts 30 ps later, for its
+   lead) ends more than 20 ps before the 95th percentile of the registers'
+   means gets a BUFx2_SL in front of it, one a pass, as high in the tree as
+   it can; a cell that carries its branch past the target comes out again.
+3. Leaf sizing. Every leaf buffer takes the SLVT size, BUFx2 to BUFx16f,
+   that brings its registers' mean nearest the median within a 70 ps
+   clock-pin slew at SS; a leaf still early by more than 12 ps gets a BUFx2
+   in front.
+
+Every cell of the tree is SLVT, as in release 1.0, so its delay tracks
+across the corners; the gates stay ICGx2_L as synthesis gave them. The
+delay cells are BUFx2_SL: a BUFx2 leaks 71 nW at SS and 100 C as SLVT
+against about 340 nW for a BUFx12_SL pad, and takes about a fifth of a
+pad's internal power.
+
+Trials
+~~~~~~
+
+Each trial built the tree alone on the placed block of release 1.0's flow
+(``CTS_TREE_ONLY=1``, placement-estimated parasitics with the flow's clock
+wire RC, no derates, SS). Figures are the registers' leaf means unless
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Result
+     - Cause found, and the next step
+   * - 1, 2
+     - halvings from the top (8 on each side, levels 8, 6, 4, 2), gates in
+       place of the level-2 buffers; leaf sizing by ``replace_cell``
+     - leaves 196 to 403 ps; sizing chose BUFx2 to BUFx4 everywhere and
+       added a delay cell at each of the 844 leaves
+     - ``replace_cell`` drops the placement estimate of the nets it
+       touches, so every try was timed without wire. Sizes are swapped in
+       the database instead, and all leaves are tried at once. An ICGx2
+       driving the eight leaves of a staging gate over 60 um took 90 ps and
+       its leaves 100 more: gates with many or far leaves get a level of
+       buffers between
+   * - 3, 4
+     - as 2, with the free side's head sized to match the gate, and trunk
+       buffers in front of the earlier side
+     - datapath 194 to 258 ps, free side up to 423 ps; one level-4 net
+       drove 20 gates over 80 um and took 95 ps
+     - gates cut into clusters under their own buffers; swaps are followed
+       by a new estimate, since the arrivals below a swapped cell stayed
+       as they were (the head's resize read 30 ps too early)
+   * - 5
+     - as 4, estimates after every swap
+     - the heads' outputs at 83 ps, not 43; gated registers 301 to 424 ps;
+       the egress entry gates by the east edge were reached through five
+       buffers placed 40 to 80 um off their way
+     - the top-down halving zig-zags on the free side, whose loads spread
+       over the block: the tree is built from the leaves up instead
+   * - 6 to 9
+     - from the leaves up, groups of 4, then 6 and 8; gates entering at
+       their depth and one above it
+     - 1,588 leaves when the whole set was first cut at its gaps (869 when
+       grouped first); with groups of 4 the free side had 6 levels and its
+       ungated registers ended last (to 428 ps); a BUFx12 at the top of the
+       free side drove eight 100 um branches and took 117 ps
+     - groups of 8, a BUFx24 where a group's farthest member is more than
+       50 um off, gates at their own depth; delay cells one a pass, taken
+       out where they carry a branch past the target
+   * - 10
+     - as 9, without the free side's head
+     - clk 333.1 to 369.1 ps (skew 36.0 ps), pclk 233.4 to 245.3 ps;
+       clock network 7.27 mW (below); the latest registers all hung below
+       one top buffer 62 um from the pin, whose 144 um hop to the
+       north-west gates took 114 ps
+     - the free side's top level hangs on the root's net
+   * - 11
+     - as 10, late branches moved a level up
+     - a branch moved onto the root's net made every register 50 ps later
+     - taken out again
+   * - 12
+     - as 10, free side's top level on the root's net
+     - as built the latest leaf at 312.5 ps (355.2 in trial 10); after the
+       passes clk 270.8 to 347.0 ps (skew 76.2 ps); delay cells that
+       earlier passes had kept carried branches up to 40 ps past the
+       target (the weight buffers' capture gates had a cell in front of
+       the gate and two in front of its parent)
+     - every delay cell whose branch ends past the target is taken out,
+       sweep by sweep, until none is left
