@@ -256,7 +256,7 @@ proc make_leaves {name items driver_net} {
       set buffer [loose_buffer ${name}_sram$part $x $y]
       $pin connect [[$buffer findITerm Y] getNet]
       lappend ::leaves [list ${name}_sram$part sram]
-      lappend made [list [$buffer findITerm A] $x $y 1 node]
+      lappend made [list [$buffer findITerm A] $x $y 1 sram]
       incr part
     } else {
       lappend registers $item
@@ -458,7 +458,22 @@ $datapath_gate setPlacementStatus PLACED
 
 # The free side: the ungated registers' and SRAMs' leaves, and the gates,
 # from the leaves up, with a head in place of the gate.
-foreach node [build_up clock_free [make_leaves clock_free $free_items ""] $entering $level_fanout] {
+# The SRAM clock pins are aimed 30 ps ahead of the registers, for the 50 ps
+# of hold that the macros ask at every input. With their leaves at the
+# level of the registers' leaves, sizing alone could not bring them ahead
+# (first whole tree stage: SRAM clocks within 20 ps of the registers'
+# median, and 693 SRAM inputs missing hold by up to 59.6 ps before repair,
+# against 384 by 22.6 ps in release 1.0), so their leaves enter a level
+# higher, and the branch delays bring them back to the lead.
+set free_leaves {}
+foreach node [make_leaves clock_free $free_items ""] {
+  if {[lindex $node 4] eq "sram"} {
+    dict lappend entering 1 $node
+  } else {
+    lappend free_leaves $node
+  }
+}
+foreach node [build_up clock_free $free_leaves $entering $level_fanout] {
   [lindex $node 0] connect $root_net
 }
 puts "clk tree: $tree_buffers buffers, [llength $leaves] leaves"

@@ -301,3 +301,23 @@ named.
        the gate and two in front of its parent)
      - every delay cell whose branch ends past the target is taken out,
        sweep by sweep, until none is left
+   * - 13
+     - as 12, up to 12 sweeps
+     - clk 271.0 to 316.1 ps (skew 45.1 ps), 441 delay cells at SS; own
+       clock-tree check on the trial database (estimate): clk 265.2 to
+       316.1 ps (50.9) at SS, 205.4 to 256.2 ps (50.8) at TT, 166.5 to
+       225.5 ps (58.9) at FF; pclk skew 12.0, 12.0 and 18.0 ps; clock
+       network 7.18 mW. The whole tree stage of this tree (commit 31c1769)
+       then needed 9,004 hold buffers (6,771 in release 1.0): before its
+       repair, 693 SRAM inputs missed hold by up to 59.6 ps (total
+       -28,283 ps) against 384 by up to 22.6 ps (total -2,648 ps) in 1.0,
+       since the SRAM clocks came within 20 ps of the registers' median
+       instead of 30 ps ahead
+     - the SRAM leaves enter a level higher, so that they start early and
+       the branch delays bring them to the lead
+   * - 14
+     - as 13, SRAM leaves a level higher
+     - clk 263.3 to 304.0 ps (skew 40.7 ps), SRAM clocks 241.5 to
+       250.1 ps against a register target of 276.8 ps, pclk 233.4 to
+       245.3 ps, 339 delay cells
+     - taken to the whole flow

@@ -11,7 +11,9 @@ insertion (mean and extremes), the stages on the path with and without the
 delay pads, and the delay taken by pads, by the other cells and by wire. It
 then says where each pad stands.
 
-A pad is a cell whose name matches --pad (default clock_pad_). A log line
+A pad is a cell whose name matches the regular expression --pad (default
+clock_pad_ or clock_delay_: release 1.0's BUFx12 pads and the delay cells
+of the rebuilt tree). A log line
 that is not understood, a corner without a log, or a pin of the structure
 without an arrival fails the report.
 """
@@ -174,12 +176,12 @@ def main():
     parser.add_argument("--structure", required=True, help="JSON from scripts/clock/tree_dump.py")
     parser.add_argument("--log", action="append", required=True, metavar="CORNER=LOG",
                         help="own clock-tree check log of one corner")
-    parser.add_argument("--pad", default="clock_pad_", help="name prefix of the delay pads")
+    parser.add_argument("--pad", default="clock_(pad|delay)_", help="regular expression for the delay pads' names")
     args = parser.parse_args()
     try:
         # Names are compared without the escapes in front of brackets.
         structure = json.loads(open(args.structure).read().replace("\\\\", ""))
-        pad_pattern = re.compile("^" + re.escape(args.pad))
+        pad_pattern = re.compile("^(" + args.pad + ")")
         pads = [name for name in structure["cells"] if pad_pattern.match(name)]
         masters = collections.Counter(structure["cells"][name]["master"] for name in pads)
         print(f"structure {structure['odb']}: {len(structure['cells'])} tree cells, {len(pads)} pads "
