@@ -189,8 +189,10 @@ proc median_split {items} {
   return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 
-# Nodes at most on one buffer above the leaves
+# Nodes at most on one buffer above the leaves, and the span of a group at
+# the first level above the leaves, in um
 set level_fanout 8
+set level_span 40
 
 # Bottom-up tree
 # The first trials halved the loads from the top, with each group's buffer
@@ -305,7 +307,15 @@ proc build_up {name leaf_nodes entering {stop 1}} {
       set parents {}
       set index 0
       if {[llength $current]} {
+        # A group is also cut at its widest gaps until it spans at most
+        # level_span um, doubled at each level: in the first whole tree
+        # stage a level-2 group of eight spread over 136 um, and its BUFx24
+        # took 107 ps to reach the far end.
+        set groups {}
         foreach group [cluster $current $::level_fanout] {
+          lappend groups {*}[compact_parts $group [expr {$::level_span * (1 << ($level - 1))}]]
+        }
+        foreach group $groups {
           lassign [legal_point {*}[minimax_centre $group]] x y
           # A buffer whose loads lie far apart drives their wire with a
           # BUFx24: in the third trial a BUFx12 at the top of the free
@@ -497,6 +507,15 @@ set top [lindex [build_up clock_pclk [make_leaves clock_pclk $pclk_items ""] {}]
 set pclk_leaves $leaves
 puts "pclk: [llength $pclk_items] registers, [llength $pclk_leaves] leaves"
 
+# Legal places before the tree is timed
+# The tree's cells stand where the build put them, many on one point. The
+# first whole tree stage balanced them there and then legalized them with
+# the stage's repair: the tree's skew at SS grew from 40.7 ps to 83.0 ps,
+# and its latest registers from 304.0 to 328.1 ps (the tree before the
+# legalization, tree.odb, measured 241.5 to 304.0 ps). The cells are
+# legalized first, and the branches balanced on their legal places.
+detailed_placement
+
 set_propagated_clock [all_clocks]
 unset_timing_derate
 estimate_parasitics -placement
@@ -581,7 +600,7 @@ proc show_leaves {leaves count} {
 # every size, the second the two on either side, the third one.
 # Both clocks' leaves are sized in the same passes, each clock toward its
 # own target, since every try times the whole block.
-proc size_leaves {clocks} {
+proc size_leaves {clocks {passes {1 -1 2 2 3 1}}} {
   set leaves {}
   set targets [dict create]
   foreach {clock clock_leaves} $clocks {
@@ -599,7 +618,7 @@ proc size_leaves {clocks} {
   foreach leaf $leaves {
     dict set chosen [lindex $leaf 0] [lsearch $::leaf_sizes [[[$::block findInst [lindex $leaf 0]] getMaster] getName]]
   }
-  foreach {pass reach} {1 -1 2 2 3 1} {
+  foreach {pass reach} $passes {
     set started [clock seconds]
     set offsets {}
     if {$reach < 0} {
@@ -857,6 +876,23 @@ foreach {clock leaves root} [list clk $clk_leaves $root_net pclk $pclk_leaves $p
 side_figures $clk_leaves
 size_leaves [list clk $clk_leaves pclk $pclk_leaves]
 
+# The delay cells and the resized leaves are legalized, and the leaves are
+# sized once more on their legal places (one size either way, no new delay
+# cell), and legalized again.
+detailed_placement
+estimate_parasitics -placement
+size_leaves [list clk $clk_leaves pclk $pclk_leaves] {3 1}
+detailed_placement
+estimate_parasitics -placement
+# The tree's cells then stay where they are (FIRM) while the stage's repair
+# places its buffers around them: the repair's legalization moved them in
+# the first whole tree stage, and the latest registers came 24 ps later.
+foreach inst [$block getInsts] {
+  if {[is_tree_cell [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Extremes of each clock at the slow corner, without derates
 proc clock_extremes {leaves} {
   set arrivals {}
@@ -947,4 +983,15 @@ set_case_analysis 0 [get_ports test_mode]
 # Legal placement
 # Mirroring follows in a session of its own (flow/cts_mirror.tcl).
 detailed_placement
+
+# The tree as the stage leaves it, without derates, for the log
+unset_timing_derate
+estimate_parasitics -placement
+foreach {clock leaves} [list clk $clk_leaves pclk $pclk_leaves] {
+  lassign [clock_extremes $leaves] early late
+  puts [format "%s registers after the stage's repair (estimate, slow corner): %.1f to %.1f ps, skew %.1f ps" $clock $early $late [expr {$late - $early}]]
+}
+foreach pin $sram_clocks {
+  puts [format "%s clock after the stage's repair at %.1f ps" [[$pin getInst] getName] [arrival $pin]]
+}
 write_db $stage_dir/repaired.odb

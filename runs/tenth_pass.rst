@@ -321,3 +321,67 @@ named.
        250.1 ps against a register target of 276.8 ps, pclk 233.4 to
        245.3 ps, 339 delay cells
      - taken to the whole flow
+
+First whole tree stage (commit 656a343)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_RECORD=--record`` in a build folder whose stages up
+to placement are a clean build's of the same flow files (DEF digests
+floorplan 73588069eb582f47, power grid 1976930f092fe800, global placement
+822f841c4b4913e7, placement 6deb99f22d8e2566: the release run's; the SDC
+comments changed in this pass, and nothing else moved).
+
+- Tree stage: 6,812 hold buffers (release 1.0: 6,771); after its repair
+  setup -50.1 ps (an input-port path from ``n_tim_sync`` through three hold
+  buffers, whose capture clock came early), hold -4.7 ps.
+- The own clock-tree check on the stage's database (estimate): clk 245.1
+  to 328.1 ps (skew 83.0 ps) at SS, 197.9 to 276.4 ps (78.5) at TT, 165.5
+  to 248.6 ps (83.0) at FF, over the 80 ps limit; pclk 13.3, 12.1 and
+  18.1 ps. The same check on the stage's tree.odb, written before the
+  stage's legalization and repair, gave 241.5 to 304.0 ps (62.4) at SS and
+  194.0 to 247.9 ps (53.9) at TT. The earliest sinks are the SRAM clock
+  pins, by their 30 ps lead; the latest, ungated registers of the
+  scheduler and the weight buffer behind a leaf 63 um from its parent,
+  came 24 ps later once the tree's cells, built on top of each other, were
+  legalized with the repair's buffers.
+- ``make tree-power`` on the stage's database with release 1.0's
+  workload activity: clock network 7.131 mW (clock buffers 7.004 mW, of
+  which 223 delay cells 0.326 mW; gates 0.127 mW), all instances
+  62.468 mW from Liberty; on release 1.0's tree stage the same script gave
+  17.680 and 72.764 mW, and 1.0's sign-off run 17.507 and 72.866 mW.
+- Global route: setup +5.1 ps, hold -32.6 ps (TNS -1,045 ps), no
+  congested gcell; release 1.0 had +5.4 and +3.7 ps there.
+
+The tree stage now legalizes the tree's cells before it balances them,
+sizes the leaves once more on their legal places, and holds the tree's
+cells FIRM while the repair places its buffers.
+
+Trials of the whole tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ran flow/cts.tcl and flow/cts_mirror.tcl in full on the same placed
+block, from a copy of the script. Two earlier trials (not in the table) ran
+the working file itself and were edited during the run; both failed in the
+scan check's loop, past the lines that had moved, and say nothing of the
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Tree after the stage (estimate, SS, no derates)
+     - Stage
+   * - A
+     - legalized before balancing; level groups cut where they span more
+       than 40 um, doubled at each level; tree cells FIRM through the
+       repair
+     - registers 280.7 to 327.9 ps (47.2 ps), the same before and after the
+       repair; SRAM clocks 262.6 to 271.9 ps; pclk 322.2 to 327.9 ps
+     - 6,318 hold buffers; setup +1.0 ps, hold +2.5 ps; 17.4 min
+   * - B
+     - as A, and a gate whose leaves span more than 40 um (was 80) drives
+       them through a level of buffers
+     - registers 327.8 to 366.7 ps before the repair: the north-west map
+       gates, through a level-3 buffer by the west edge, ended at 376 ps
+     - stopped; A is kept

@@ -13,7 +13,11 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-**Release 1.0 is commit d184ea2**. The RTL is frozen.
+**Release 1.0 is commit d184ea2**, and it stands. The RTL is frozen.
+**Release 1.1**, which recovers the clock tree's power at the same outline,
+pins, LEF and function, **is under way and not yet declared**; what is
+done and what is open is in the section Release 1.1 below.
+
 
 * Release run: `make signoff SIGNOFF_RECORD=--record` on a new clone of
   d184ea2 with an empty build folder, at 8 threads (3 h 50 min), ended in
@@ -104,6 +108,39 @@ are checked by the project's own scripts in scripts/own/, which
 There is one level, `fhgw`, so flat timing across a hierarchy does not
 apply.
 
+## Release 1.1
+
+Release 1.1 recovers the clock tree's power at release 1.0's outline,
+pins, LEF and function. Its targets, from one clean `make signoff` at the
+resolving commit: `power_mw` at most 90.0 mW (1.0: 96.87), the clock
+network (clock buffers, clock gates and the tree builder's dummy loads, by
+`make clock-power`) at most 9.0 mW (1.0: 17.51 mW by that grouping), every
+target of 1.0 still met, and the rebuilt LEF equal to 1.0's.
+
+Done so far (runs/, Tenth pass: clock tree balanced by structure, release
+1.1):
+
+* The tree of 1.0 is measured: by group, its 1,492 BUFx12_SL pads take
+  7.69 mW of the clock network's 17.51 mW; they made up level counts
+  between the branches (the ungated registers had 5.7 cells on the path
+  against 7.5 behind the datapath gate) more than wire.
+* The tree stage (flow/cts.tcl) builds every clock net itself, from the
+  leaves up, with equal levels on each side, the gates entering at their
+  own tree's depth, the SRAM leaves a level higher for their 30 ps lead,
+  branch delays from BUFx2_SL cells high in the tree, and leaf buffers
+  sized to their loads; its cells are legalized before they are balanced
+  and stay FIRM through the stage's repair. There is no BUFx12 pad.
+* On the placed block, the tree stage of commit 31c1769 gave a clock
+  network of 7.13 mW and 62.47 mW for all instances from Liberty (release
+  1.0's tree stage: 17.68 and 72.76 mW by the same script and activity;
+  estimates on placement parasitics).
+
+Open:
+
+* The whole flow with the final tree, the clean `make signoff` at the
+  resolving commit, and the committed 1.1 Liberty and SDC views that its
+  `rebuilt` check compares.
+
 ## RTL freeze
 
 The RTL is frozen at commit 82cbd83 (unchanged since). It synthesizes to
@@ -146,5 +183,21 @@ at `$FLOW_HOME/platforms/asap7`.
 | `make column` | Six copies of the LEF abutted at R0 (twin pins, edges, layers, overlaps), hop setup and hold across each seam from the Liberty views and again flat (two instances of the netlist with the SPEF, the port nets stitched across the seam, and the OCV derates, in OpenSTA), and the clock insertion that the chip must balance; `make column-faults` shows the column check failing on a moved pin, the model hop timing on a raised setup and a raised hold constraint, the flat hop timing on a cut clk period and on a seam net left out of the stitched parasitics, and the insertion on a cut clock log |
 | `make signoff` | Builds to GDS from a clean checkout, then the views, the whole `signoff run signoff/fhgw.toml` and the own checks (`make signoff-own`), with a summary in build/own/summary.txt; `ECO_SKIP=1` passes the routed block through the ECO stage unchanged, as the second and third passes did |
 | `make cases` | Regenerates tests/cases/ from the reference model |
+| `make clock-tree-report` | Each branch of the clock tree (SRAM clock pins, the datapath gate's registers, the other gates' registers, the ungated registers, pclk): insertion, cells on the path, delay pads and the split of the delay into pads, cells and wire at SS, TT and FF, from a database (`CLOCK_ODB`) and the own clock-tree check's logs of it; and where each pad stands |
+| `make clock-power` | Instance power of a sign-off run grouped by cell and name (SRAMs, flops, other logic, clock buffers and their delay pads, hold buffers, clock gates), with the clock network's total |
+| `make tree-power` | The same grouping on a placed block before routing (`TREE_POWER_ODB`), with a sign-off run's activity, to judge a clock tree at the tree stage (estimate) |
+| `make clock-report-faults` | Shows the two report scripts failing on damaged inputs (tests/cases/clock_reports/); run by `make ci` |
 
 `build/` is a working folder and is never committed.
+
+The hand-off views that are small enough to commit are in views/, each
+written by `make views` (flow/views.tcl) and saying so: the abstract
+(fhgw.lef), the timing models at SS, TT and FF (fhgw_SS.lib, fhgw_TT.lib,
+fhgw_FF.lib) and the constraints of both modes (fhgw_func.sdc,
+fhgw_shift.sdc, with the derates written in a sorted order so that they
+repeat). The `rebuilt` check of every sign-off run compares the views that
+it built with them (`[[rebuilt]]` in signoff/fhgw.toml). They are release
+1.0's until release 1.1 commits its own.
+
+Release 1.0 is built from its commit: `git checkout d184ea2`, then
+`make signoff` with an empty build folder (runs/, Ninth pass).
