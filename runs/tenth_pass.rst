@@ -351,6 +351,16 @@ comments changed in this pass, and nothing else moved).
   17.680 and 72.764 mW, and 1.0's sign-off run 17.507 and 72.866 mW.
 - Global route: setup +5.1 ps, hold -32.6 ps (TNS -1,045 ps), no
   congested gcell; release 1.0 had +5.4 and +3.7 ps there.
+- Detailed route: 21.7 minutes (release 1.0: 106.9), 21,660 violations
+  after the first iteration, then 2,923, 1,876, ..., 89, 6, 5, 5 and 2
+  left after the seventh, both ``Recheck`` on one data net (net5514, M2
+  and M3 at 44.5, 184.7 um). Peak memory 19.1 GB (release 1.0: about 41).
+- ECO stage, on the extraction: the tree at 321.3 ps and 85.1 ps of skew at
+  SS, 226.3 and 65.6 ps at FF; 101 setup and 194 hold swaps of data cells,
+  no clock swap (7 undone, each past the tree's limits); setup +5.0 ps and
+  hold -1.5 ps left.
+- The run was stopped in finishing: the tree stage had changed, and a
+  later ``make`` inside the run would have started it again.
 
 The tree stage now legalizes the tree's cells before it balances them,
 sizes the leaves once more on their legal places, and holds the tree's
@@ -379,6 +389,14 @@ tree.
      - registers 280.7 to 327.9 ps (47.2 ps), the same before and after the
        repair; SRAM clocks 262.6 to 271.9 ps; pclk 322.2 to 327.9 ps
      - 6,318 hold buffers; setup +1.0 ps, hold +2.5 ps; 17.4 min
+   * - A, own checks
+     - the own clock-tree check and ``make tree-power`` on A's database
+     - clk 262.6 to 327.8 ps (65.2 ps) at SS, 211.0 to 263.0 ps (52.0) at
+       TT, 171.6 to 228.1 ps (56.5) at FF; pclk skew 5.9, 12.4 and
+       17.1 ps; 229 delay cells (BUFx2_SL), no other pad; clock network
+       8.204 mW (clock buffers 8.081, of which delay cells 0.274; gates
+       0.123), all instances 63.402 mW from Liberty
+     -
    * - B
      - as A, and a gate whose leaves span more than 40 um (was 80) drives
        them through a level of buffers
