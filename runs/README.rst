@@ -465,3 +465,36 @@ commits 01dd099 and e0e0266.
      - 83,802
      - 13,705
      - Ninth pass: clean sign-off run, release 1.0 (Sign-off at the release commit)
+   * - tenth pass, tree trials
+     - 31c1769, 656a343, 560fa8b
+     - tree stage alone (``CTS_TREE_ONLY=1``) and whole, on release 1.0's placed block: tree figures, own clock-tree check, tree-stage power
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Tenth pass: clock tree balanced by structure, release 1.1 (The new tree)
+   * - tenth pass, first whole tree stage
+     - 656a343
+     - through the ECO stage, stopped in finishing: skew 83.0 ps at the tree stage, 2 router violations left, hold -1.5 ps after the ECO stage
+     - +5.0 (func)
+     - 0
+     - -1.5 (FF)
+     - 0
+     - 2 from the router
+     - 81,963
+     -
+     - Tenth pass: clock tree balanced by structure, release 1.1 (First whole tree stage)
+   * - tenth pass, CI
+     - 656a343
+     - legalized global placement, audit, floorplan check, early run, clock report faults; ``.ci/run`` with an empty HOME passed in 1,153 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Tenth pass: clock tree balanced by structure, release 1.1

@@ -403,3 +403,108 @@ tree.
      - registers 327.8 to 366.7 ps before the repair: the north-west map
        gates, through a level-3 buffer by the west edge, ended at 376 ps
      - stopped; A is kept
+
+Whole flow with tree A (commit 560fa8b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_RECORD=--record`` in the build folder of the first
+whole tree stage (stages up to placement unchanged), from 08:03, at 8
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - tree stage and mirroring
+     - 16.3 + 0.8 min
+     - as trial A, to the figure: 6,318 hold buffers, setup +1.0 ps, hold
+       +2.5 ps, tree 280.7 to 327.9 ps at SS
+   * - global route
+     - 9.3 min (release 1.0: 16.6)
+     - setup +5.2 ps, hold +3.6 ps, 80,459 cells, no congested gcell
+       (1.0: +5.4, +3.7 ps, 83,802 cells)
+   * - detailed route
+     - 27.7 min (release 1.0: 106.9)
+     - 21,260 violations after the first iteration, 2,826, 1,669, 78, 7,
+       3, 3, then 0; peak memory 19.3 GB; setup -4.9 ps, hold -7.1 ps
+       (TNS -113.4 ps) on the stage's extraction (1.0: -5.8 and -12.8 ps)
+   * - ECO
+     - 7.4 min
+     - before: setup -12.4 ps, hold -7.1 ps, no slew miss; 75 setup and 202
+       hold swaps of data cells, one data swap in the clock rounds, no
+       clock swap, none undone, no cell added; after: setup +5.0 ps, hold
+       +2.0 ps; the tree on the extraction (the stage's own measure, no
+       derates): clk 316.7 ps and 71.5 ps of skew at SS, 205.7 and 39.9 ps
+       at FF; pclk 315.6 / 19.1 ps and 224.6 / 27.3 ps
+   * - finishing, GDS, views
+     - 7.0 min finishing, then about 6 min GDS and views
+     - the LEF equals release 1.0's byte for byte
+   * - sign-off run
+     - from 09:22
+     - power passes: by ``make clock-power``, clock network 8.027 mW
+       (clock buffers 7.903 mW, of which 229 delay cells 0.273 mW; gates
+       0.124 mW), all instances 63.496 mW from Liberty; rebuilt fails for
+       the models and constraints against the committed 1.0 views (the LEF
+       passes); slack fails on hold at SS (-12.5 ps, 64 of 34,718
+       endpoints, -341 ps in all) and TT (-3.3 ps, 12 endpoints) in both
+       modes, all scan shift paths (QN to SI) between scale entries of
+       u_symbol_buffer
+
+Power by group, release 1.0 and this run (``make clock-power``, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 cells
+     - 1.0
+     - this run's cells
+     - this run
+   * - SRAMs
+     - 7
+     - 21.249
+     - 7
+     - 21.247
+   * - Flops
+     - 16,859
+     - 18.272
+     - 16,859
+     - 18.325
+   * - Other logic
+     - 56,304
+     - 15.543
+     - 56,219
+     - 15.641
+   * - Clock buffers
+     - 3,608
+     - 17.389
+     - 1,283
+     - 7.903
+   * - of which delay pads
+     - 1,492
+     - 7.688
+     - 229
+     - 0.273
+   * - Hold buffers (named hold*)
+     - 6,792
+     - 0.295
+     - 5,859
+     - 0.256
+   * - Clock gates
+     - 239
+     - 0.117
+     - 239
+     - 0.124
+   * - All instances (Liberty)
+     -
+     - 72.866
+     -
+     - 63.496
+
+The hold misses at SS and TT are new: release 1.0's tree left +4.3 and
++2.7 ps there, and the flow repairs hold at FF only. They sit on the scan
+links between the scale entries by the west edge, whose gates' branches
+carry most of the tree's delay cells. Not yet done: where those branches
+part, and how the skew between them grows from FF to SS.

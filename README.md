@@ -15,8 +15,10 @@ and registers) and the design review of the plan are in doc/.
 
 **Release 1.0 is commit d184ea2**, and it stands. The RTL is frozen.
 **Release 1.1**, which recovers the clock tree's power at the same outline,
-pins, LEF and function, **is under way and not yet declared**; what is
-done and what is open is in the section Release 1.1 below.
+pins, LEF and function, **is under way and not yet declared**: its tree
+meets the power targets in a whole-flow run, which fails sign-off on hold
+at SS and TT; what is done and what is open is in the section Release 1.1
+below.
 
 
 * Release run: `make signoff SIGNOFF_RECORD=--record` on a new clone of
@@ -64,8 +66,10 @@ on a new clone of cd750a0 in 1,331 s (22.2 minutes), and on a new clone
 of 0410c56 (the release flow with the column's flat hop timing) in 1,403 s
 (23.4 minutes), beside the release run's own checks and `make column`.
 Both are over the 20 minutes aimed at, most of it in global placement
-(about 15 minutes at 8 threads). The clones had no locked limits beside
-them, so the command's lock check compared nothing.
+(about 15 minutes at 8 threads). On a new clone of 656a343, which adds
+`make clock-report-faults` to the command, it passed in 1,153 s (19.2
+minutes), beside a tree stage of the flow. The clones had no locked limits
+beside them, so the command's lock check compared nothing.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -134,14 +138,38 @@ Done so far (runs/, Tenth pass: clock tree balanced by structure, release
   network of 7.13 mW and 62.47 mW for all instances from Liberty (release
   1.0's tree stage: 17.68 and 72.76 mW by the same script and activity;
   estimates on placement parasitics).
+* Whole flow with the tree of commit 560fa8b (`make signoff
+  SIGNOFF_RECORD=--record` in a build folder whose stages up to placement
+  equal a clean build's; runs/, Tenth pass, Whole flow with tree A): tree
+  stage 16.3 min, 6,318 hold buffers (1.0: 6,771); global route setup
+  +5.2 ps, hold +3.6 ps; detailed route 27.7 min (1.0: 106.9 min) to 0
+  violations; ECO stage setup +5.0 ps and hold +2.0 ps at FF, with 75
+  setup and 202 hold swaps and no clock swap; 80,459 cells (1.0: 83,802).
+  The rebuilt LEF equals release 1.0's byte for byte. Its sign-off power
+  check gives, by `make clock-power`, a clock network of 8.027 mW (1.0:
+  17.507; 229 BUFx2_SL delay cells take 0.273 mW of it, against 7.688 mW
+  for 1.0's 1,492 pads) and 63.496 mW for all instances from Liberty
+  (1.0: 72.866), to which `power.macro_mw` adds 24 mW (estimates on the
+  typical-only SRAM views).
 
 Open:
 
-* The whole flow with the final tree, the clean `make signoff` at the
-  resolving commit, and the committed 1.1 Liberty and SDC views that its
-  `rebuilt` check compares.
+* Hold at SS and TT: the sign-off run of the tree of 560fa8b fails the
+  slack check on scan shift paths between the scale entries of
+  u_symbol_buffer: -12.5 ps at SS (64 of 34,718 endpoints, -341 ps in
+  all) and -3.3 ps at TT (12 endpoints), in both modes, while FF holds
+  +2.0 ps. The flow repairs hold at FF only, where release 1.0's tree
+  left SS and TT with more margin (+4.3 and +2.7 ps). Where these entries'
+  branches part in the new tree, and how their skew grows from FF to SS,
+  is not yet found.
+* The 1.1 Liberty and SDC views: the run's `rebuilt` check passes the LEF
+  and fails the models and constraints against the committed 1.0 views,
+  as it must until 1.1's are committed.
+* The clean `make signoff` at the resolving commit, `make column` and
+  `make bump-phases` with the new views, the integration notes, and the
+  release record.
 
-## RTL freeze
+## RTL freeze## RTL freeze
 
 The RTL is frozen at commit 82cbd83 (unchanged since). It synthesizes to
 73,174 cells with `CARRIERS = 3`, and 53% utilization at an aspect of 1.6
