@@ -452,6 +452,15 @@ threads.
        modes, all scan shift paths (QN to SI) between scale entries of
        u_symbol_buffer
 
+The run ended in ``SIGNOFF FAIL fhgw (not signed off): 27 passed; failed:
+slack, rebuilt; not applicable: frozen, antenna, levels, faults, record``.
+Its figures (report.json): ``power_mw`` 87.50 (release 1.0: 96.87),
+``clock_power_mw`` 8.03 (17.51), static drop 1.77% (2.03%), clock skew
+58.5 ps by the sign-off's own measure, port skew 28.8 ps (24.1; limit
+47), clock-pin slew 56.2 ps at TT (53.9; limit 60), setup +6.7 ps, hold
+-12.5 ps (at SS). The run wrote its figures to runs/signoff.csv, which is
+not committed: the file keeps release 1.0's, the last run that signed off.
+
 Power by group, release 1.0 and this run (``make clock-power``, mW):
 
 .. list-table::
@@ -504,7 +513,26 @@ Power by group, release 1.0 and this run (``make clock-power``, mW):
      - 63.496
 
 The hold misses at SS and TT are new: release 1.0's tree left +4.3 and
-+2.7 ps there, and the flow repairs hold at FF only. They sit on the scan
-links between the scale entries by the west edge, whose gates' branches
-carry most of the tree's delay cells. Not yet done: where those branches
-part, and how the skew between them grows from FF to SS.
++2.7 ps there, and the flow repairs hold at FF only. The worst, from
+``g_scale_carrier[1] ... g_entry[6].value[1]_reg`` to
+``g_scale_carrier[2] ... g_entry[5].value[1]_reg/SI``, read on the ECO
+stage's extraction with OpenSTA (``report_checks -path_delay min``):
+
+- The launch branch leaves the root through a BUFx24 whose 62.5 ps is
+  mostly wire (the free side's top buffer ``clock_free_l4_2``); the clock
+  reaches the launching register at 250.7 ps at SS and 172.8 ps at FF
+  (ratio 1.45).
+- The capture branch leaves the root through five BUFx2 delay cells in a
+  chain (``clock_delay_54`` to ``clock_delay_1``) in front of the top
+  buffer ``clock_free_l4_0``, and one more below it; it reaches the
+  capturing register at 309.3 ps at SS and 187.8 ps at FF (ratio 1.65).
+- So the capture is 58.6 ps later at SS but 15.0 ps at FF: the delay
+  cells, balanced against wire at SS, grow faster than the wire from FF to
+  SS. The scan link itself is 63 ps at SS, and hold fails there by
+  12.5 ps, while FF, where the flow repairs hold, keeps +2.3 ps.
+
+The branch delays were set at SS only. Ways forward, for the next pass:
+balance the branch delays at SS and FF together (a delay cell stands only
+where it helps at both); take the top-level offsets from the root's wire
+rather than from chains of BUFx2; and repair hold at SS and TT as well as
+FF in the tree stage and the ECO stage.

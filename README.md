@@ -150,7 +150,12 @@ Done so far (runs/, Tenth pass: clock tree balanced by structure, release
   17.507; 229 BUFx2_SL delay cells take 0.273 mW of it, against 7.688 mW
   for 1.0's 1,492 pads) and 63.496 mW for all instances from Liberty
   (1.0: 72.866), to which `power.macro_mw` adds 24 mW (estimates on the
-  typical-only SRAM views).
+  typical-only SRAM views). The run ended in `SIGNOFF FAIL fhgw (not
+  signed off): 27 passed; failed: slack, rebuilt; not applicable: frozen,
+  antenna, levels, faults, record`, with `power_mw` 87.50 (target 90.0;
+  1.0: 96.87), `clock_power_mw` 8.03 (target 9.0), static drop 1.77%,
+  port skew 28.8 ps, clock-pin slew 56.2 ps at TT, setup +6.7 ps at SS
+  and hold +2.0 ps at FF but -12.5 ps at SS and -3.3 ps at TT.
 
 Open:
 
@@ -159,9 +164,14 @@ Open:
   u_symbol_buffer: -12.5 ps at SS (64 of 34,718 endpoints, -341 ps in
   all) and -3.3 ps at TT (12 endpoints), in both modes, while FF holds
   +2.0 ps. The flow repairs hold at FF only, where release 1.0's tree
-  left SS and TT with more margin (+4.3 and +2.7 ps). Where these entries'
-  branches part in the new tree, and how their skew grows from FF to SS,
-  is not yet found.
+  left SS and TT with more margin (+4.3 and +2.7 ps). The cause: the
+  capturing register's branch takes its delay from a chain of five BUFx2
+  delay cells at the root, the launching register's from a long top-level
+  wire; balanced at SS only, the capture comes 58.6 ps after the launch at
+  SS but 15.0 ps at FF, since the cells' delay grows faster than the
+  wire's from FF to SS (runs/, Tenth pass, Whole flow with tree A). The
+  branch delays are to be balanced at SS and FF together, and hold
+  repaired at every corner.
 * The 1.1 Liberty and SDC views: the run's `rebuilt` check passes the LEF
   and fails the models and constraints against the committed 1.0 views,
   as it must until 1.1's are committed.
