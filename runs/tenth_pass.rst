@@ -461,6 +461,16 @@ Its figures (report.json): ``power_mw`` 87.50 (release 1.0: 96.87),
 -12.5 ps (at SS). The run wrote its figures to runs/signoff.csv, which is
 not committed: the file keeps release 1.0's, the last run that signed off.
 
+``make signoff-own`` passed every own check. The own clock-tree check on
+the finished block (extracted, no derates): clk 245.2 to 316.7 ps (skew
+71.5 ps) at SS, 196.8 to 244.9 ps (48.1) at TT, 169.9 to 215.1 ps (45.2)
+at FF; pclk 296.5 to 315.6 ps (19.1) at SS, 235.3 to 260.0 ps (24.6) at
+TT, 201.2 to 229.0 ps (27.8) at FF. Release 1.0: clk 325.7 / 70.1, 261.6 /
+62.2 and 227.5 / 58.7 ps; pclk 325.4 / 39.7, 260.9 / 34.4 and 224.9 /
+31.5 ps. The skew at SS is over the 70 ps aimed at (the limit is 80 ps),
+and falls at TT and FF: the same SS-only balance as the hold miss below.
+SLVT share 1.80% (1.0: 4.12%); Liberty views within 0.7 ps of the block.
+
 Power by group, release 1.0 and this run (``make clock-power``, mW):
 
 .. list-table::

@@ -155,7 +155,12 @@ Done so far (runs/, Tenth pass: clock tree balanced by structure, release
   antenna, levels, faults, record`, with `power_mw` 87.50 (target 90.0;
   1.0: 96.87), `clock_power_mw` 8.03 (target 9.0), static drop 1.77%,
   port skew 28.8 ps, clock-pin slew 56.2 ps at TT, setup +6.7 ps at SS
-  and hold +2.0 ps at FF but -12.5 ps at SS and -3.3 ps at TT.
+  and hold +2.0 ps at FF but -12.5 ps at SS and -3.3 ps at TT. Its own
+  checks (`signoff-own: PASS`): clk 245.2 to 316.7 ps (skew 71.5 ps) at
+  SS, 196.8 to 244.9 ps (48.1) at TT, 169.9 to 215.1 ps (45.2) at FF;
+  pclk skew 19.1, 24.6 and 27.8 ps (release 1.0: clk 325.7 / 70.1, 261.6
+  / 62.2, 227.5 / 58.7 ps); SLVT share 1.80%; Liberty views within
+  0.7 ps of the block.
 
 Open:
 
