@@ -546,3 +546,11 @@ balance the branch delays at SS and FF together (a delay cell stands only
 where it helps at both); take the top-level offsets from the root's wire
 rather than from chains of BUFx2; and repair hold at SS and TT as well as
 FF in the tree stage and the ECO stage.
+
+.. figure:: tree_a.png
+
+   The clock tree of the whole-flow run of commit 560fa8b, finished block,
+   drawn by scripts/clock/tree_picture.py: each clock net as lines from its
+   driver to its loads, the root and the levels above the leaves in blue
+   (darker nearer the root), the gates' nets in green, leaf nets in grey,
+   delay cells as red dots, macros in grey.
