@@ -34,20 +34,29 @@ set hold_margin 5
 # The 146 output-port paths kept 37.9 ps or more once routed.
 set port_hold_margin_before_route 30
 
-# Slow and fast corners
-# Setup is repaired at the slow corner and hold at the fast one. The macros
-# have only typical views, which stand in at both.
+# Corners
+# Setup is repaired at the slow corner and hold at every corner loaded. The
+# stages before routing load the slow and the fast corner. The ECO stage
+# loads the typical one as well (flow/eco.tcl), since the routed block can
+# miss hold at SS or TT while FF passes: on the whole-flow run of commit
+# 560fa8b the ECO stage, which repaired hold at FF alone, left +2.0 ps there
+# and sign-off read -12.5 ps at SS and -3.3 ps at TT (runs/, Tenth pass:
+# clock tree balanced by structure, release 1.1). The macros have only
+# typical views, which stand in at every corner.
+set stage_corners {slow fast}
+set corner_tags {slow SS typical TT fast FF}
 proc read_corners {} {
-  global kit_libs macro_masters
+  global kit_libs macro_masters stage_corners corner_tags
   suppress_message STA 1212
   # The kit's RVT fast library is a later release than the slow one, and a
   # few of its cells have arcs that the slow view lacks.
   suppress_message STA 1111
-  define_corners slow fast
+  define_corners {*}$stage_corners
   # Port budgets count from the register that sign-off's session of the
   # fast corner takes, where hold is repaired (constraints/port_reference.tcl).
   set ::port_reference_corner fast
-  foreach {corner tag} {slow SS fast FF} {
+  foreach corner $stage_corners {
+    set tag [dict get $corner_tags $corner]
     foreach vt {L R SL} {
       foreach pattern [list AO_${vt}VT_${tag}_nldm_211120 INVBUF_${vt}VT_${tag}_nldm_220122 \
                          OA_${vt}VT_${tag}_nldm_211120 SIMPLE_${vt}VT_${tag}_nldm_211120 \
@@ -84,8 +93,9 @@ proc load_built_stage {name {spef ""}} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_clock_wire_rc
   if {$spef ne ""} {
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    foreach corner $::stage_corners {
+      read_spef -corner $corner $spef
+    }
   }
   set ::clock_tree_built 1
   read_sdc $func_sdc
@@ -93,7 +103,8 @@ proc load_built_stage {name {spef ""}} {
 }
 
 # Stage figures
-# Setup at the slow corner, hold at the fast one, in ps.
+# Setup at the slow corner, hold at the fast one, in ps, and hold at each
+# corner loaded.
 proc write_stage_report {stage_dir name} {
   set report $stage_dir/$name.timing.rpt
   report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $report
@@ -110,6 +121,9 @@ proc write_stage_report {stage_dir name} {
   puts $handle [format "setup_tns_ps %.1f" [sta::total_negative_slack -max -corner slow]]
   puts $handle [format "hold_wns_ps %.1f" [sta::worst_slack -min -corner fast]]
   puts $handle [format "hold_tns_ps %.1f" [sta::total_negative_slack -min -corner fast]]
+  foreach corner $::stage_corners {
+    puts $handle [format "hold_wns_%s_ps %.1f" $corner [sta::worst_slack -min -corner $corner]]
+  }
   close $handle
   write_area $summary
   puts [exec cat $summary]
@@ -122,6 +136,7 @@ proc extract_corners {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach corner $::stage_corners {
+    read_spef -corner $corner $spef
+  }
 }

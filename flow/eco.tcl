@@ -1,5 +1,7 @@
 source flow/setup.tcl
 source flow/backend.tcl
+# Hold is repaired at SS, TT and FF (Corners, flow/backend.tcl).
+set stage_corners {slow typical fast}
 load_built_stage detail_route $flow_dir/detail_route/fhgw.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir $flow_dir/eco
@@ -8,8 +10,8 @@ file delete -force $stage_dir/vt.odb
 set block [ord::get_db_block]
 
 # Timing ECO on the routed block
-# The routed block's own extraction is read at both corners. Where setup at
-# the slow corner, hold at the fast one or a slew limit misses, threshold-
+# The routed block's own extraction is read at every corner. Where setup at
+# the slow corner, hold at any corner or a slew limit misses, threshold-
 # voltage swaps, which change no wire, repair it first. What they leave is
 # repaired, only where ECO_ROUTE=1 asks for it (off by default, since it has
 # not been seen to converge: flow/backend.mk), by buffers and sizing in flow/eco_route.tcl,
@@ -17,7 +19,7 @@ set block [ord::get_db_block]
 # the nets whose pins changed. Every other net keeps its wires.
 write_stage_report $stage_dir before
 set setup_before [sta::worst_slack -max -corner slow]
-set hold_before [sta::worst_slack -min -corner fast]
+set hold_before [sta::worst_slack -min]
 set slew_before [sta::max_slew_violation_count]
 
 # Routed block passed on unchanged
@@ -56,7 +58,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
 # A cell's SLVT, LVT and RVT flavours share one layout but for the threshold
 # implant, so a swap between them leaves every wire as routed. Setup misses
 # are first repaired by such swaps alone. Then, for each endpoint that
-# misses hold at the fast corner by less than vt_hold_target, the cells that
+# misses hold at any corner by less than vt_hold_target, the cells that
 # drive its path (the launching register included, the capturing one not)
 # are swapped one at a time to the next slower flavour, SLVT to LVT and LVT
 # to RVT, until the endpoint meets it. A swap stands only while the setup
@@ -82,7 +84,7 @@ proc vt_hold_swaps {} {
   set refused 0
   set tried [dict create]
   for {set round 1} {$round <= 3} {incr round} {
-    set ends [find_timing_paths -path_delay min -corner fast -slack_max $::vt_hold_target \
+    set ends [find_timing_paths -path_delay min -slack_max $::vt_hold_target \
                 -group_path_count 20000 -endpoint_path_count 1]
     # Path objects do not outlive a change to the netlist, so the paths
     # are read out in full before the first swap.
@@ -275,8 +277,8 @@ proc vt_slew_swaps {} {
 # swapped to the next slower flavour, as the data cells are. Its footprint
 # and wires stay as routed.
 # A swap stands when setup at the slow corner stays at least
-# clock_setup_floor (or where it was, if lower), the total hold miss at the
-# fast corner shrinks, and the worst hold slack falls by no more than
+# clock_setup_floor (or where it was, if lower), the total hold miss over
+# the corners shrinks, and the worst hold slack falls by no more than
 # clock_hold_give: a leaf that mends many endpoints can bring a capture
 # path below it a few ps under, which the data swaps of the same round then
 # mend. Hold is counted against the swaps' target by raising the hold
@@ -417,7 +419,7 @@ proc swap_within {buffer} {
 proc clock_round {} {
   set swaps 0
   sta::find_timing_cmd 1
-  set ends [find_timing_paths -path_delay min -corner fast -slack_max 0 \
+  set ends [find_timing_paths -path_delay min -slack_max 0 \
               -group_path_count 20000 -endpoint_path_count 1]
   set starts {}
   foreach end $ends {
@@ -434,12 +436,12 @@ proc clock_round {} {
       set slower [slower_flavour $master]
       if {$slower eq ""} continue
       set setup_old [sta::worst_slack -max -corner slow]
-      set hold_old [sta::worst_slack -min -corner fast]
-      set tns_old [sta::total_negative_slack -min -corner fast]
+      set hold_old [sta::worst_slack -min]
+      set tns_old [sta::total_negative_slack -min]
       replace_cell $inst [lindex [get_lib_cells */$slower] 0]
       set setup_new [sta::worst_slack -max -corner slow]
-      set hold_new [sta::worst_slack -min -corner fast]
-      set tns_new [sta::total_negative_slack -min -corner fast]
+      set hold_new [sta::worst_slack -min]
+      set tns_new [sta::total_negative_slack -min]
       if {$setup_new < min($setup_old, $::clock_setup_floor) ||
           $hold_new < $hold_old - $::clock_hold_give || $tns_new <= $tns_old + 0.05 ||
           ![swap_within $buffer]} {
@@ -469,7 +471,7 @@ proc clock_hold_swaps {} {
   set_clock_uncertainty -hold [expr {$::hold_uncertainty + $target}] [all_clocks]
   set ::vt_hold_target 0
   sta::find_timing_cmd 1
-  set best [list [sta::worst_slack -min -corner fast] [sta::total_negative_slack -min -corner fast] \
+  set best [list [sta::worst_slack -min] [sta::total_negative_slack -min] \
               [llength $::swap_journal]]
   for {set round 1} {$round <= 8} {incr round} {
     set round_start [llength $::swap_journal]
@@ -491,8 +493,8 @@ proc clock_hold_swaps {} {
     incr clock_swaps $round_clock
     incr data_swaps $round_data
     sta::find_timing_cmd 1
-    set hold [sta::worst_slack -min -corner fast]
-    set tns [sta::total_negative_slack -min -corner fast]
+    set hold [sta::worst_slack -min]
+    set tns [sta::total_negative_slack -min]
     puts [format "clock eco round %d: %d clock swaps, %d data swaps; hold %.2f ps, hold tns %.2f ps past the target" \
             $round $round_clock $round_data $hold $tns]
     lassign $best best_hold best_tns
@@ -544,7 +546,7 @@ set clock_undone 0
 set tree_before "no clock swaps"
 set tree_after "no clock swaps"
 set tree_undone 0
-if {[sta::worst_slack -min -corner fast] < $vt_hold_target} {
+if {[sta::worst_slack -min] < $vt_hold_target} {
   lassign [clock_hold_swaps] clock_swaps clock_data_swaps clock_undone
 }
 # The worst-slack cache can go stale across swaps (it read -1,077.5 ps
@@ -552,7 +554,7 @@ if {[sta::worst_slack -min -corner fast] < $vt_hold_target} {
 # timing is brought up to date in full before the figures are read.
 sta::find_timing_cmd 1
 set setup_vt [sta::worst_slack -max -corner slow]
-set hold_vt [sta::worst_slack -min -corner fast]
+set hold_vt [sta::worst_slack -min]
 set slew_vt [sta::max_slew_violation_count]
 puts [format "vt eco: %d hold swaps, %d undone for setup; clock eco: %d clock and %d data swaps, %d undone; setup %.1f ps, hold %.1f ps, %d slew misses" \
         $vt_swaps $vt_refused $clock_swaps $clock_data_swaps $clock_undone $setup_vt $hold_vt $slew_vt]

@@ -24,20 +24,29 @@ set m5_strap_offset 0.3
 
 # Clock wires
 # The platform estimates clock wires at 51 ohm/um and 0.145 fF/um, and the
-# tree runs on M4 to M7. The estimate takes M5's 19.3 ohm/um with
-# 0.1485 fF/um, 0.865 times M5's 0.1716: that is the routed to estimated
-# wire capacitance over the 3,230 clock nets of the fifth pass's routed block
-# (7,627 against 8,816 fF; scripts/clock_rc). With it, the clock arrivals
-# at that block's 16,859 register and 7 SRAM clock pins came 3.2 ps late on
-# the mean at the slow corner (standard deviation 4.6 ps, latest 20.6 ps)
-# and 1.0 ps at the fast corner, where M5's own figures read 14.4 ps
-# (5.9, 37.8) and 7.9 ps late. The routed resistance, vias included, was
-# 1.31 times the estimate's, but taking it moved the arrivals 12 ps further
-# from the routed ones, so the resistance stays M5's (runs/, Seventh pass:
-# repeatable tree stage, clock wires as routed, clean sign-off run, Clock
-# wires as routed).
+# tree runs on M4 to M7. The estimate takes 16.0 ohm/um with 0.1485 fF/um.
+# The capacitance is 0.865 times M5's 0.1716: the routed to estimated wire
+# capacitance over the 3,230 clock nets of the fifth pass's routed block
+# (7,627 against 8,816 fF; scripts/clock_rc). The resistance was M5's 19.3
+# ohm/um, fitted to that pass's tree of BUFx12 buffers and pads. The tree
+# of release 1.1 has fewer, longer nets near the root, which route on M6
+# and M7 (11.9 and 12.5 ohm/um): on the routed block of the whole-flow run
+# of commit 560fa8b their wire delay (Elmore) came to 0.60 to 0.66 times
+# M5's estimate, while the leaf and gate nets' came to 1.0 to 1.2 times.
+# Against that block's extraction (scripts/clock_rc/arrivals.tcl and
+# fit.py), the 16,859 registers' clock arrivals, estimate less routed, were
+# at the slow corner, late: 19.3 ohm/um: +7.0 ps mean, 9.2 ps standard
+# deviation; 16.0: -4.5 and 7.0; 13.0: -14.8 and 6.7; 11.0: -21.5 and 7.4;
+# at the fast corner, early: +4.9 and 5.7; -4.9 and 3.8; -13.8 and 4.1;
+# -19.7 and 5.2. 16.0 ohm/um gives the least spread at FF and nearly the
+# least at SS, with the mean nearest zero. The tree is balanced on the
+# estimate, so its spread is skew that the routed tree shows and the tree
+# stage does not: with M5's figure, registers on the wire-heavy branches
+# came up to 28 ps earlier once routed, and the scan links that they launch
+# missed hold at SS (runs/, Tenth pass: clock tree balanced by structure,
+# release 1.1, Clock wires of the new tree).
 proc set_clock_wire_rc {} {
-  set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.1485
+  set_wire_rc -clock -resistance 1.60E-02 -capacitance 0.1485
 }
 
 # Slow corner

@@ -69,7 +69,7 @@ if {$routed} {
 } else {
   source $platform/setRC.tcl
   # The flow's clock-wire estimate (set_clock_wire_rc in flow/setup.tcl)
-  set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.1485
+  set_wire_rc -clock -resistance 1.60E-02 -capacitance 0.1485
   estimate_parasitics -placement
   puts "CLOCK NOTE parasitics estimated"
 }

@@ -44,7 +44,7 @@ if {$side eq "block"} {
   if {$::env(VIEWS_PARASITICS) eq "estimated"} {
     source $platform/setRC.tcl
     # The flow's clock-wire estimate (set_clock_wire_rc in flow/setup.tcl)
-    set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.1485
+    set_wire_rc -clock -resistance 1.60E-02 -capacitance 0.1485
     estimate_parasitics -placement
   } else {
     set routed 0
