@@ -554,3 +554,134 @@ FF in the tree stage and the ECO stage.
    driver to its loads, the root and the levels above the leaves in blue
    (darker nearer the root), the gates' nets in green, leaf nets in grey,
    delay cells as red dots, macros in grey.
+
+Clock wires of the new tree, and hold at every corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold miss at SS was read again on the run of commit 560fa8b, on the
+global-route stage's database (its own estimate, ``estimate_parasitics
+-global_routing``) and on the ECO stage's database with its extraction,
+with OpenSTA (``report_checks -path_delay min -corner slow``):
+
+- Worst hold at global route: +4.2 ps at SS, +3.6 ps at FF. Global route
+  and the tree stage load both corners, and their repairs take the worst
+  of the two; SS was met there.
+- On the extraction after the ECO stage: -12.5 ps at SS (TNS -341 ps),
+  +2.0 ps at FF. The ECO stage read and repaired hold at FF only.
+- The worst path (launch from ``g_scale_carrier[1] ... g_entry[6]``, capture
+  at ``g_scale_carrier[2] ... g_entry[5]``): at global route the launching
+  register's clock came at 279.2 ps and the capturing one's at 321.5 ps,
+  slack +5.7 ps; once routed, 250.7 and 309.3 ps. The launch branch runs
+  from the root through ``clock_free_l4_2``, a BUFx24 driving eight
+  buffers over long wires: the two nets took 24.5 + 70.8 ps at global
+  route and 23.8 + 62.5 ps routed, and the delay cell below 57.2 and
+  45.7 ps. The capture branch, through five BUFx2 delay cells, lost only
+  12 ps. So the routed tree is faster than the estimate on wire-heavy
+  branches, and the tree stage, which balances on the estimate, left
+  their registers early.
+
+Wire by level: ``scripts/clock_rc/estimate.tcl`` wrote the tree stage's
+placement estimate (M5's 19.3 ohm/um, 0.1485 fF/um) of the 1,524 clock
+nets of 560fa8b's ECO-stage database, and ``scripts/clock_rc/by_level.py``
+set it against the extraction, grouped by the driving cell (routed over
+estimated, summed over the group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets driven by
+     - Nets
+     - Wire capacitance
+     - Wire delay (Elmore, to the farthest sink)
+   * - ``clock_root`` (clk and pclk)
+     - 2
+     - 0.879
+     - 0.598 (60.0 against 100.3 ps)
+   * - ``clock_free_l4``
+     - 3
+     - 0.903
+     - 0.636 (35.1 against 55.2 ps)
+   * - ``clock_free_l3``
+     - 17
+     - 0.886
+     - 0.655
+   * - ``clock_free_l2``
+     - 60
+     - 0.933
+     - 0.953
+   * - ``clock_free_l1``
+     - 38
+     - 0.894
+     - 1.108
+   * - ``clock_datapath_l3``, ``_l4``
+     - 6
+     - 0.821, 0.916
+     - 0.668, 0.805
+   * - register leaves (``clock_free``, ``clock_datapath``)
+     - 375
+     - 0.825, 0.858
+     - 0.991, 1.613
+   * - gates' leaves (``clock_gate``)
+     - 434
+     - 0.974
+     - 1.167
+   * - clock gate outputs
+     - 239
+     - 1.236
+     - 1.196
+
+The long nets near the root route on M6 and M7, whose resistance is 11.9
+and 12.5 ohm/um against M5's 19.3. ``scripts/clock_rc/arrivals.tcl`` then
+estimated the clock arrivals at the 16,859 registers and 7 SRAMs under
+six settings, and ``fit.py`` set them against the extraction (estimate
+less routed; slow corner late, fast corner early):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resistance, capacitance
+     - Registers at SS: mean, sd, min to max (ps)
+     - Registers at FF: mean, sd (ps)
+     - SRAMs at SS: mean (ps)
+   * - 19.3 ohm/um, 0.1485 fF/um (the tree stage of 560fa8b)
+     - +7.0, 9.2, -30.2 to +27.3
+     - +4.9, 5.7
+     - +13.9
+   * - 16.0, 0.1485
+     - -4.5, 7.0, -40.7 to +14.6
+     - -4.9, 3.8
+     - +1.0
+   * - 13.0, 0.1485
+     - -14.8, 6.7, -50.0 to +3.3
+     - -13.8, 4.1
+     - -10.5
+   * - 11.0, 0.1485
+     - -21.5, 7.4
+     - -19.7, 5.2
+     - -18.2
+   * - 13.0, 0.13
+     - -24.9, 7.8
+     - -20.2, 5.1
+     - -20.3
+   * - 11.0, 0.13
+     - -31.1, 8.9
+     - -25.6, 6.4
+     - -27.6
+
+The tree is balanced on the estimate, so the spread of its error is skew
+that only the routed tree shows. 16.0 ohm/um gives the least spread at FF,
+nearly the least at SS, and the mean nearest zero; flow/setup.tcl takes it
+(commit be88310). The capacitance stays.
+
+ECO at every corner, tried on 560fa8b's routed block: flow/eco.tcl of
+be88310 (TT loaded beside SS and FF, hold swaps driven by the worst of the
+three) ran on that run's detailed-route database from a copy. Before: setup
+-12.4 ps, hold -14.2 ps at SS, -6.4 at TT, -7.1 at FF. It made 75 setup and
+269 hold swaps (one undone for setup), one data swap in the clock rounds
+and no clock swap; after, on the new extraction: setup +3.5 ps, hold -2.7
+ps at SS, +3.2 at TT, +1.5 at FF. The SS miss left is the scan link from
+``u_reset_sync_core/stages[3]_reg`` to a scale entry, whose launching
+register could not be swapped within the setup margin, and the FF one
+``u_expander/real_carry[14]_reg/SI``. Swaps alone do not close that block,
+so the next run changes the tree's estimate as well, to remove most of the
+misses where they start.

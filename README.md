@@ -184,7 +184,7 @@ Open:
   `make bump-phases` with the new views, the integration notes, and the
   release record.
 
-## RTL freeze## RTL freeze
+## RTL freeze
 
 The RTL is frozen at commit 82cbd83 (unchanged since). It synthesizes to
 73,174 cells with `CARRIERS = 3`, and 53% utilization at an aspect of 1.6
