@@ -40,11 +40,11 @@ d184ea2; SS, the workload window of 55,050 to 103,275 ns), in mW:
      - 0.428
      - 18.272
    * - Other logic
-     - 56,304
-     - 7.782
-     - 7.252
-     - 0.508
-     - 15.543
+     - 55,004
+     - 7.666
+     - 7.156
+     - 0.507
+     - 15.329
    * - Clock buffers
      - 3,608
      - 11.625
@@ -58,11 +58,11 @@ d184ea2; SS, the workload window of 55,050 to 103,275 ns), in mW:
      - 0.512
      - 7.688
    * - Hold buffers
-     - 6,792
-     - 0.197
-     - 0.087
-     - 0.011
-     - 0.295
+     - 8,092
+     - 0.313
+     - 0.184
+     - 0.013
+     - 0.509
    * - Clock gates
      - 239
      - 0.107
@@ -81,7 +81,12 @@ the sign-off run's own ``clock_power_mw`` (17.507 mW). The group counts
 every cell of the tree by name: the hand-built buffers (``clock_*``, 2,094
 of them), the tree builder's buffers under the gates (``clkbuf_*``, 1,078,
 which include the 50 ``hold_clock`` leaves) and its 436 dummy loads
-(``clkload*``). Hold buffers are the cells named ``hold*``. Grouped this
+(``clkload*``). Hold buffers are the cells whose name, after any
+hierarchy, is ``hold`` and a number: the first version of the script took
+only names that begin so, and counted the 1,300 hold buffers that repair
+had named inside a module (``u_symbol_buffer/hold123``) as other logic
+(6,792 hold buffers, 0.295 mW; other logic 15.543 mW); the table above is
+the corrected script's. Grouped this
 way the clock network is 1.4 mW above a count of the named tree buffers
 alone (16.06 mW); the release 1.1 target of 9.0 mW is judged on this
 group. ``power.macro_mw`` adds 24 mW to the 72.87 mW from Liberty.
@@ -492,10 +497,10 @@ Power by group, release 1.0 and this run (``make clock-power``, mW):
      - 16,859
      - 18.325
    * - Other logic
-     - 56,304
-     - 15.543
-     - 56,219
-     - 15.641
+     - 55,004
+     - 15.329
+     - 55,034
+     - 15.262
    * - Clock buffers
      - 3,608
      - 17.389
@@ -506,11 +511,11 @@ Power by group, release 1.0 and this run (``make clock-power``, mW):
      - 7.688
      - 229
      - 0.273
-   * - Hold buffers (named hold*)
-     - 6,792
-     - 0.295
-     - 5,859
-     - 0.256
+   * - Hold buffers (named hold and a number)
+     - 8,092
+     - 0.509
+     - 7,044
+     - 0.635
    * - Clock gates
      - 239
      - 0.117

@@ -13,7 +13,8 @@ group:
     Clock buffers    name clock_*, clkbuf_* or clkload* (tree cells and the
                      tree builder's dummy loads); of these, the delay pads
                      are named clock_pad_* or clock_delay_*
-    Hold buffers     name hold*
+    Hold buffers     last part of the name (after any hierarchy) hold and a
+                     digit: repair names a buffer inside a module u_x/hold12
     Fill and taps    cell FILLER*, TAPCELL*, DECAP*
     Other logic      the rest
 
@@ -41,7 +42,7 @@ def group_of(name, cell):
         return "Flops"
     if re.match(r"^(clock_|clkbuf_|clkload)", name):
         return "Clock buffers"
-    if name.startswith("hold"):
+    if re.match(r"^hold[0-9]", name.rsplit("/", 1)[-1]):
         return "Hold buffers"
     if re.match(r"^(FILLER|TAPCELL|DECAP)", cell):
         return "Fill and taps"

@@ -18,6 +18,8 @@ TREE = [sys.executable, os.path.join(ROOT, "scripts", "clock", "tree_report.py")
 # command, expected to pass, text it must print
 RUNS = [
     (POWER + [os.path.join(CASES, "good.tsv")], True, "clock network (clock buffers and clock gates): 0.004 mW"),
+    # Hold buffers are counted inside the hierarchy too (u_b/hold3)
+    (POWER + [os.path.join(CASES, "good.tsv")], True, "Hold buffers                   2"),
     (POWER + [os.path.join(CASES, "short_line.tsv")], False, "short_line.tsv:4: 5 fields, not 6"),
     (POWER + [os.path.join(CASES, "not_a_number.tsv")], False, "not_a_number.tsv:3: not a number"),
     (POWER + [os.path.join(CASES, "other_header.tsv")], False, "other_header.tsv:1: header is not"),
