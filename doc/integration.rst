@@ -9,23 +9,34 @@ instance is the same layout in the same orientation (R0). The section and
 weight streams enter on the west edge from the packet engine at the column's
 end, and the samples leave on the east edge to the CPRI mapper.
 
-This is release 1.0, commit d184ea2. The figures below come from its
-release run, ``make signoff`` on a new clone of d184ea2 with an empty
+This is release 1.1, commit 4b909ea. The figures below come from its
+release run, ``make signoff`` on a new clone of 4b909ea with an empty
 build folder, which ended in ``SIGNOFF PASS fhgw`` with every own check
-passing (runs/, Ninth pass: clean sign-off run, release 1.0), unless
-another run is named. The release run's finished database equals that of
-the eighth pass's ECO-onward run (commit cd750a0, same MD5), so the
-figures that name that run hold for the release block unchanged. Figures
-that rest on the typical-only SRAM views are estimates.
+passing (runs/, Tenth pass: clock tree balanced by structure, release 1.1,
+Release run), unless another run is named. The column and the bump phases
+were checked on the views and the finished block of the whole-flow run of
+commit be88310, which the release run rebuilt: its ``rebuilt`` check found
+the LEF, models and constraints equal, the finished databases and the
+netlist views have the same MD5, and the GDS and SPEF differ only in the
+date that they carry. Figures that rest on the typical-only SRAM views are estimates.
+
+Release 1.1 keeps release 1.0's outline, pins, LEF (byte for byte) and
+function; its clock tree was rebuilt for power. For the chip, what changed
+is in the timing models (the clock insertion and the ports' arcs), the
+``clk`` port's pin capacitance (3.41 fF at SS against 2.28 fF, since the
+tree's root is now a BUFx24), the power (87.4 against 96.9 mW) and the
+static drop. Release 1.0 is commit d184ea2.
 
 Views
 -----
 
 ``make signoff`` builds every view from the checked-out sources, in
 build/flow/views/. The release run wrote these, in bytes: ``fhgw.gds``
-187,372,414; ``fhgw.lef`` 68,539; ``fhgw.v`` 23,167,727; ``fhgw.spef``
-146,328,345; ``fhgw_func.sdc`` 174,943; ``fhgw_shift.sdc`` 167,509;
-``fhgw_SS.lib`` 442,345; ``fhgw_TT.lib`` 441,747; ``fhgw_FF.lib`` 441,415.
+182,852,646; ``fhgw.lef`` 68,598; ``fhgw.v`` 22,047,260; ``fhgw.spef``
+141,403,801; ``fhgw_func.sdc`` 174,185; ``fhgw_shift.sdc`` 163,800;
+``fhgw_SS.lib`` 442,271; ``fhgw_TT.lib`` 441,687; ``fhgw_FF.lib`` 441,342.
+The LEF, the three models and both constraint files are also committed in
+views/, and every sign-off run compares the ones that it builds with them.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +78,7 @@ build/flow/views/. The release run wrote these, in bytes: ``fhgw.gds``
 
 The own Liberty check compares every port's setup, hold and clock-to-output
 in the models with the block's own timing at each corner. In the release
-run the largest difference was 1.2 ps, against a limit of 10 ps.
+run the largest difference was 0.7 ps, against a limit of 10 ps.
 
 Column
 ------
@@ -76,14 +87,14 @@ Column
 the last, and checks that every ``n_*`` pin meets the ``s_*`` pin of the
 same name in the instance north of it at the same x and layer, that no two
 instances' shapes overlap, and that the west and east pins stay on their
-edges. On the release run's LEF all 94 pairs met at each of the five
-seams.
+edges. On the release LEF all 94 pairs met at each of the five seams.
 
 The chip must feed the six instances' ``clk`` and ``pclk`` ports at the same
 time. With that, a hop across a seam is timed inside one instance (from its
 clock port to the output) and inside the next (from the input to its
 registers), against the period less the setup uncertainty of 28 ps. The
-hops from the release run's timing models are below. The chip's skew between
+hops from the release's timing models (``make column`` on the views of the
+run of be88310, which equal the release run's) are below. The chip's skew between
 the clock ports of two neighbours comes out of the hold slack.
 
 .. list-table::
@@ -99,41 +110,41 @@ the clock ports of two neighbours comes out of the hold slack.
      - timing bus
      - ``clk``
      - 9
-     - 528.6 ps
-     - 245.4 ps
+     - 491.4 ps
+     - 274.9 ps
    * - SS
      - APB chain
      - ``pclk``
      - 85
-     - 7,347.0 ps
-     - 232.3 ps
+     - 7,340.4 ps
+     - 231.2 ps
    * - TT
      - timing bus
      - ``clk``
      - 9
-     - 609.3 ps
-     - 180.9 ps
+     - 610.9 ps
+     - 197.8 ps
    * - TT
      - APB chain
      - ``pclk``
      - 85
-     - 7,517.6 ps
-     - 178.9 ps
+     - 7,511.4 ps
+     - 175.1 ps
    * - FF
      - timing bus
      - ``clk``
      - 9
-     - 655.4 ps
-     - 140.9 ps
+     - 673.0 ps
+     - 150.5 ps
    * - FF
      - APB chain
      - ``pclk``
      - 85
-     - 7,616.0 ps
-     - 139.3 ps
+     - 7,610.1 ps
+     - 135.0 ps
 
-These come from ``make column``'s model hop script on the release run's
-timing models. They leave out the OCV derates, which the models are written
+These come from ``make column``'s model hop script on the release timing
+models. They leave out the OCV derates, which the models are written
 without, and assume that the chip delivers each clock to the six instances'
 ports at the same time. The hops were not timed in shift mode, whose models
 were not written; the scan chains themselves stay inside each instance.
@@ -148,7 +159,7 @@ parasitics when its driver lies outside the instance; the check fails if
 the pair leaves any driver unannotated that the block alone does not. The
 clock reaches both instances from one port, so the derates apply to each
 instance's tree in full. Every one of the 94 seam nets carries a timed
-setup and hold path at each corner. On the release run's views:
+setup and hold path at each corner. On the release views:
 
 .. list-table::
    :header-rows: 1
@@ -161,43 +172,45 @@ setup and hold path at each corner. On the release run's views:
    * - SS
      - timing bus
      - ``clk``
-     - 472.4 ps
-     - 210.5 ps
+     - 439.1 ps
+     - 239.0 ps
    * - SS
      - APB chain
      - ``pclk``
-     - 7,282.8 ps
-     - 195.6 ps
+     - 7,277.8 ps
+     - 195.1 ps
    * - TT
      - timing bus
      - ``clk``
-     - 567.6 ps
-     - 153.0 ps
+     - 570.3 ps
+     - 169.2 ps
    * - TT
      - APB chain
      - ``pclk``
-     - 7,468.9 ps
-     - 147.7 ps
+     - 7,462.9 ps
+     - 144.1 ps
    * - FF
      - timing bus
      - ``clk``
-     - 621.4 ps
-     - 116.6 ps
+     - 639.2 ps
+     - 126.5 ps
    * - FF
      - APB chain
      - ``pclk``
-     - 7,576.0 ps
-     - 114.0 ps
+     - 7,569.7 ps
+     - 107.0 ps
 
-Run without the derates on the ECO-onward run's views, whose netlist and
-SPEF are the release's, the flat timing came within
-10 ps of the models' figures (timing bus setup at SS 518.7 against
-528.6 ps, APB hold at FF 141.5 against 139.3 ps, on the same pair). The
+Run without the derates on release 1.0's views (the eighth pass's
+ECO-onward run, whose netlist and SPEF were 1.0's), the flat timing came
+within 10 ps of the models' figures (timing bus setup at SS 518.7 against
+528.6 ps, APB hold at FF 141.5 against 139.3 ps, on the same pair); that
+comparison was not repeated on the views of 1.1. The
 timing bus and the request half of the APB chain run south and the APB
 answer runs north, so skew between two neighbours' clock ports in either
 direction comes out of a hold slack: with the derates counted, the chip
 must keep the skew between the clock ports of neighbouring instances under
-114 ps at FF, 147 ps at TT and 195 ps at SS.
+107 ps at FF, 144 ps at TT and 195 ps at SS (release 1.0: 114, 147 and
+195 ps).
 
 The clock insertion delay that the chip must balance between the instances
 and their neighbours is the block's own, from its clock port to its
@@ -214,40 +227,43 @@ derates:
      - Skew
    * - SS
      - ``clk``
-     - 255.6 ps
-     - 325.7 ps
-     - 70.1 ps
+     - 238.6 ps
+     - 305.3 ps
+     - 66.6 ps
    * - SS
      - ``pclk``
-     - 285.8 ps
-     - 325.4 ps
-     - 39.7 ps
+     - 289.8 ps
+     - 296.2 ps
+     - 6.4 ps
    * - TT
      - ``clk``
-     - 199.3 ps
-     - 261.6 ps
-     - 62.2 ps
+     - 194.0 ps
+     - 244.5 ps
+     - 50.5 ps
    * - TT
      - ``pclk``
-     - 226.5 ps
-     - 260.9 ps
-     - 34.4 ps
+     - 234.1 ps
+     - 243.5 ps
+     - 9.4 ps
    * - FF
      - ``clk``
-     - 168.8 ps
-     - 227.5 ps
-     - 58.7 ps
+     - 168.9 ps
+     - 214.9 ps
+     - 46.0 ps
    * - FF
      - ``pclk``
-     - 193.4 ps
-     - 224.9 ps
-     - 31.5 ps
+     - 202.0 ps
+     - 214.9 ps
+     - 12.9 ps
 
 The ``clk`` figures cover its 16,684 registers and the seven SRAM clock
 pins, the ``pclk`` figures its 175 registers; shift mode gives the same.
-They are the release run's (own clock check, read by ``make column``). The
-chip balances its own tree to the six ``clk`` ports and the six ``pclk``
-ports, and each port adds this latency behind it.
+They are the own clock check's on the run of be88310, read by ``make
+column``, and equal the release run's own check. Release 1.0's insertion
+was 325.7, 261.6 and 227.5 ps for ``clk`` and 325.4, 260.9 and 224.9 ps
+for ``pclk`` at SS, TT and FF, so a chip built for 1.0 must balance its
+tree again. The chip balances its own tree to the six ``clk`` ports and
+the six ``pclk`` ports, and each port adds this latency behind it.
 
 Port budgets
 ------------
@@ -437,50 +453,50 @@ be aligned in x). The drop at those phases is below.
      - 4
      - 53.733
      - 16.629
-     - 2.17%
-     - 2.17%
+     - 1.85%
+     - 1.87%
    * - 7.999
      - none; the row farthest from the south edge
      - 57.999
      - 12.363
-     - 2.29%
-     - 2.19%
+     - 1.99%
+     - 1.89%
    * - 12.363
      - none; the row farthest from the north edge
      - 12.363
      - 57.999
-     - 1.99%
-     - 2.16%
+     - 1.63%
+     - 1.67%
    * - 14.819
      - 1
      - 14.819
      - 55.543
-     - 1.97%
-     - 2.25%
+     - 1.63%
+     - 1.71%
    * - 24.095
      - 3
      - 24.095
      - 46.267
-     - 2.00%
-     - 2.20%
+     - 1.64%
+     - 1.69%
    * - 33.371
      - 5
      - 33.371
      - 36.991
-     - 2.03%
-     - 2.13%
+     - 1.68%
+     - 1.73%
    * - 35.181
      - 0 (the block's own map)
      - 35.181
      - 35.181
-     - 2.03%
-     - 2.13%
+     - 1.68%
+     - 1.74%
    * - 44.457
      - 2
      - 44.457
      - 25.905
-     - 2.13%
-     - 2.11%
+     - 1.80%
+     - 1.77%
 
 Each phase has six rows of pads, and the instances are counted from the
 one whose rows fall on the block's own map (phase 35.181 um); instance
@@ -489,11 +505,13 @@ north or south edge is left out. The two phases that put a row as far as
 the pitch allows from the south or the north edge bound what any other
 placement of the array can give.
 
-The run is ``make bump-phases`` on the ECO-onward run's finished block,
-whose database is the release block's (the same MD5): the power and drop
-checks, one configuration a phase, 96.9 mW at SS in every run. Every phase stays under the 3% limit: at worst 2.29% on VDD and 2.19%
-on VSS at the bounding phase 7.999 um, and 2.17% on VDD (instance 4) and
-2.25% on VSS (instance 1) among the six instances. The block therefore
+The run is ``make bump-phases`` on the finished block of the run of
+be88310, whose database is the release block's (the same MD5): the power
+and drop checks, one configuration a phase, 87.4 mW at SS in every run.
+Every phase stays under the 3% limit: at worst 1.99% on VDD and 1.89% on
+VSS at the bounding phase 7.999 um, and 1.85% on VDD and 1.87% on VSS
+(instance 4) among the six instances (release 1.0: 2.29% and 2.19% at the
+bounding phase, 2.17% and 2.25% among the instances). The block therefore
 needs no bump map of its own: a chip-wide array at a 50 um pitch with its
 columns on the block's column positions serves every instance of the
 column, whatever its phase in y. These figures rest on the typical-only
@@ -535,10 +553,11 @@ analysis:
 These add to 24 mW. The sign-off's power check takes the macros' power from
 their Liberty views at the workload's activity instead, which came to
 45.2 mW in the release run, the larger figure and so the more pessimistic
-for drop. The release run gave the block 96.9 mW at SS, about 154 mA per
-instance at 0.63 V and 0.92 A for the column, and a static drop of 2.03% on
-VDD and 2.13% on VSS with the block's own bump map. These figures rest on
-the typical-only SRAM views, so they are estimates.
+for drop. The release run gave the block 87.4 mW at SS (release 1.0:
+96.9 mW), about 139 mA per instance at 0.63 V and 0.83 A for the column,
+and a static drop of 1.68% on VDD and 1.74% on VSS with the block's own
+bump map (1.0: 2.03% and 2.13%). These figures rest on the typical-only
+SRAM views, so they are estimates.
 
 The limit covers the block's own grid from the bumps down. The drop in the
 package and in the chip's bump and redistribution layers comes on top of it

@@ -498,3 +498,47 @@ commits 01dd099 and e0e0266.
      -
      -
      - Tenth pass: clock tree balanced by structure, release 1.1
+   * - tenth pass, whole flow with tree A
+     - 560fa8b
+     - whole flow and sign-off: SIGNOFF FAIL on slack (hold -12.5 ps at SS, -3.3 ps at TT) and rebuilt; own checks pass
+     - +6.7 (func)
+     - 0
+     - -12.5 (SS), -3.3 (TT), +2.0 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 80,459
+     -
+     - Tenth pass: clock tree balanced by structure, release 1.1 (Whole flow with tree A)
+   * - tenth pass, whole flow with the refitted clock wires
+     - be88310
+     - whole flow and sign-off: SIGNOFF FAIL on rebuilt only (1.0's models and constraints then committed); own checks pass; its views committed at 4b909ea
+     - +8.2 (func); +228.2 (shift)
+     - 0
+     - +2.0 (SS), +3.8 (TT), +2.0 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 80,000
+     - 13,029
+     - Tenth pass: clock tree balanced by structure, release 1.1 (Whole flow with the refitted clock wires)
+   * - tenth pass, release run (release 1.1)
+     - 4b909ea
+     - new clone, empty build folder: SIGNOFF PASS (28 passed); own checks pass
+     - +8.2 (func); +228.2 (shift)
+     - 0
+     - +2.0 (SS), +3.8 (TT), +2.0 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 80,000
+     - 13,029
+     - Tenth pass: clock tree balanced by structure, release 1.1 (Release run)
+   * - tenth pass, CI of release 1.1's flow
+     - c6effe6
+     - legalized global placement, audit, floorplan check, early run, clock report faults; ``.ci/run`` with an empty HOME passed in 1,318 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Tenth pass: clock tree balanced by structure, release 1.1 (Release run)

@@ -463,8 +463,10 @@ Its figures (report.json): ``power_mw`` 87.50 (release 1.0: 96.87),
 ``clock_power_mw`` 8.03 (17.51), static drop 1.77% (2.03%), clock skew
 58.5 ps by the sign-off's own measure, port skew 28.8 ps (24.1; limit
 47), clock-pin slew 56.2 ps at TT (53.9; limit 60), setup +6.7 ps, hold
--12.5 ps (at SS). The run wrote its figures to runs/signoff.csv, which is
-not committed: the file keeps release 1.0's, the last run that signed off.
+-12.5 ps (at SS). The run wrote its figures to runs/signoff.csv. This
+record first said that the file was not committed and kept release 1.0's;
+in fact commit 0f91563 committed this run's figures there. The release run
+of 1.1 (below) replaced them.
 
 ``make signoff-own`` passed every own check. The own clock-tree check on
 the finished block (extracted, no derates): clk 245.2 to 316.7 ps (skew
@@ -690,3 +692,207 @@ register could not be swapped within the setup margin, and the FF one
 ``u_expander/real_carry[14]_reg/SI``. Swaps alone do not close that block,
 so the next run changes the tree's estimate as well, to remove most of the
 misses where they start.
+
+Whole flow with the refitted clock wires (commit be88310)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_RECORD=--record`` on a new clone of be88310 with an
+empty build folder, at 8 threads, from 10:47. Synthesis through placement
+came out equal to the run of 560fa8b (the placed database has the same
+MD5), since only the tree stage and later read the clock-wire estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - tree stage and mirroring
+     - 16.6 + 0.8 min
+     - 434 delay cells placed while balancing; registers 266.6 to 312.6 ps
+       (skew 45.9 ps) at SS on the stage's estimate (tree A: 280.7 to
+       327.9 ps); 5,250 hold buffers (tree A: 6,318); setup +1.3 ps, hold
+       +3.3 ps at SS and +3.2 ps at FF
+   * - own checks of the tree stage
+     - the own clock-tree check and ``make tree-power`` (activity of the
+       run of 560fa8b) on the stage's database, estimate
+     - clk 249.9 to 312.5 ps (62.6 ps) at SS, 199.2 to 248.1 ps (48.9) at
+       TT, 161.9 to 213.2 ps (51.3) at FF; pclk skew 11.7, 15.0 and
+       17.6 ps; clock network 8.244 mW, all instances 63.354 mW from
+       Liberty
+   * - global route
+     - 15.4 min (beside the own checks of the tree stage)
+     - 22 buffers and 1,378 hold buffers from its repair; setup +5.1 ps,
+       hold +6.1 ps at SS and +3.5 ps at FF; 80,000 cells; no congested
+       gcell
+   * - detailed route
+     - 26.7 min
+     - 21,628 violations after the first iteration, 2,648, 1,697, 79, 1, 1,
+       then 0; peak memory 18.9 GB; setup +8.2 ps, hold -12.6 ps at SS
+       (TNS -384.9 ps), -4.5 ps at TT, -6.1 ps at FF on the stage's
+       extraction
+   * - ECO
+     - 11.4 min
+     - 213 hold swaps of data cells (one undone for setup), 3 data swaps in
+       the clock rounds, no setup and no clock swap; after, on the new
+       extraction: setup +8.2 ps, hold +2.0 ps at SS, +3.8 at TT, +2.0 at
+       FF; tree (the stage's measure, no derates): clk 305.3 ps and 66.6 ps
+       of skew at SS, 207.3 and 42.7 ps at FF; pclk 296.2 / 6.4 ps and
+       209.3 / 10.6 ps
+   * - finishing, GDS, views
+     - 5.4 min, then 5 min
+     - the LEF equals release 1.0's byte for byte; the models and
+       constraints were committed as views/ (commit 4b909ea)
+
+The misses after detailed routing are still scan links between scale
+entries of u_symbol_buffer (launch 250.8 ps, capture 309.7 ps at SS on the
+worst), so the refitted estimate moved the tree stage's picture but not
+those links: the tree stage's own figures read 45.9 ps of skew where the
+routed tree has 66.6. The ECO stage, now timing hold at all three
+corners, closed them by swaps.
+
+The sign-off run ended in ``SIGNOFF FAIL fhgw (not signed off): 27 passed;
+failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults,
+record``: ``rebuilt`` compared this run's models and constraints with the
+1.0 views committed then (the LEF passed). Every other check passed:
+``power_mw`` 87.43, ``clock_power_mw`` 8.04, static drop 1.74% (VSS;
+1.68% VDD), port skew 23.7 ps, clock-pin slew 57.1 ps at TT, setup
++8.2 ps at SS, hold +2.0 ps at SS, +3.8 ps at TT and +2.0 ps at FF in
+both modes, data slew 295.7 ps at worst (SS). ``make signoff-own`` passed:
+clk 238.6 to 305.3 ps (66.6 ps) at SS, 194.0 to 244.5 ps (50.5) at TT,
+168.9 to 214.9 ps (46.0) at FF; pclk 289.8 to 296.2 ps (6.4), 234.1 to
+243.5 ps (9.4), 202.0 to 214.9 ps (12.9); SLVT 1.74%; Liberty views within
+0.7 ps of the block. Its views were committed, and the release run
+(below) was started from that commit.
+
+Release run (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_RECORD=--record`` on a new clone of commit 4b909ea
+(be88310's flow with its views committed) with an empty build folder, at 8
+threads, from 12:33, beside the end of the run of be88310, the bump phases
+and a CI run. Stage times: synthesis 1.2 min, power grid 1.9, global
+placement 14.6, placement 2.9, tree stage 16.6 + 0.9, global route 15.4,
+detailed route 27.8, ECO 12.4, finishing 6.8, GDS and views about 6 min;
+2 h 21 min to the verdict.
+
+Every checkpoint equals the run of be88310: the synthesized netlist and
+the databases of the floorplan, placement, tree stage, global route,
+detailed route, ECO stage and finished block have the same MD5 (for
+example the finished block 1dc8f0eb...), and so has the netlist view; the
+GDS and SPEF views differ only in the date that they carry. Every figure
+of sign-off's report.json equals that run's but the RTL simulation's
+time.
+
+The run ended in ``SIGNOFF PASS fhgw: 28 passed; not applicable: lock,
+frozen, antenna, levels, faults, record``, with ``rebuilt`` 6 of 6 (the
+LEF, models and constraints equal views/), and ``make signoff-own``
+passed every own check. It wrote its figures to runs/signoff.csv, which
+is committed with this record. Release 1.1 against release 1.0 (the
+release runs at 4b909ea and d184ea2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.0
+   * - ``power_mw`` (target at most 90.0)
+     - 87.43
+     - 96.87
+   * - clock network, ``make clock-power`` (target at most 9.0 mW)
+     - 8.042 mW
+     - 17.507 mW
+   * - all instances from Liberty
+     - 63.428 mW
+     - 72.866 mW
+   * - delay pads
+     - 193 BUFx2_SL delay cells, 0.307 mW
+     - 1,492 BUFx12_SL pads, 7.688 mW
+   * - clock buffers (all tree cells)
+     - 1,247, 7.919 mW
+     - 3,608, 17.389 mW
+   * - hold buffers (named hold and a number)
+     - 6,628, 0.483 mW
+     - 8,092, 0.509 mW
+   * - cells routed
+     - 80,000
+     - 83,802
+   * - setup at SS (func, shift)
+     - +8.2 ps, +228.2 ps
+     - +7.7 ps, +224.4 ps
+   * - hold at SS, TT, FF (both modes)
+     - +2.0, +3.8, +2.0 ps
+     - +4.3, +2.7, +2.0 ps
+   * - clk insertion and skew at SS, TT, FF (own check)
+     - 305.3 / 66.6, 244.5 / 50.5, 214.9 / 46.0 ps
+     - 325.7 / 70.1, 261.6 / 62.2, 227.5 / 58.7 ps
+   * - pclk insertion and skew at SS, TT, FF (own check)
+     - 296.2 / 6.4, 243.5 / 9.4, 214.9 / 12.9 ps
+     - 325.4 / 39.7, 260.9 / 34.4, 224.9 / 31.5 ps
+   * - clock-pin slew (TT), port skew (SS)
+     - 57.1 ps, 23.7 ps
+     - 53.9 ps, 24.1 ps
+   * - data slew at worst (SS)
+     - 295.7 ps
+     - 318.2 ps
+   * - static drop, own bump map (VDD, VSS)
+     - 1.68%, 1.74%
+     - 2.03%, 2.13%
+   * - static drop, chip-wide array, worst phase (VDD, VSS)
+     - 1.99%, 1.89%
+     - 2.29%, 2.19%
+   * - SLVT share
+     - 1.74%
+     - 4.12%
+   * - Liberty views against the block
+     - 0.7 ps
+     - 1.2 ps
+   * - detailed route
+     - 27.8 min, 0 violations after 7 iterations
+     - 106.9 min, 0 after 8
+   * - LEF
+     - equal to 1.0's byte for byte
+     -
+
+Power by group, 1.1's release run (``make clock-power``, mW; 1.0's is in
+Power by group above, by the same script): SRAMs 21.249 (7 cells), flops
+18.325 (16,859), other logic 15.329 (55,027), clock buffers 7.919 (1,247;
+of which 193 delay cells 0.307), hold buffers 0.483 (6,628), clock gates
+0.123 (239); all instances 63.428 mW, to which ``power.macro_mw`` adds
+24 mW. The SRAM figures rest on the typical-only views and are estimates.
+
+Branches of the finished tree (``make clock-tree-report`` on the run of
+be88310, whose finished database is the release's), mean insertion at SS,
+TT and FF: SRAM clock pins 245.8, 199.3, 174.2 ps; datapath gate
+registers 286.6, 231.9, 202.9 ps; other gated registers 285.4, 222.3,
+187.8 ps; ungated registers 271.2, 218.1, 189.2 ps; pclk registers 292.5,
+240.9, 212.8 ps. Of the 193 delay cells, 55 drive a gate, 54 a leaf
+buffer, 56 a tree buffer and 28 another delay cell (chains of two or
+more). The tree's picture is runs/tree_b.png.
+
+``make column`` (views of be88310, equal to the release's): 94 twin pairs
+at each of 5 seams; model hops without derates +491.4 ps setup (timing
+bus, SS) and +135.0 ps hold (APB chain, FF) at worst; flat with the OCV
+derates +439.1 ps and +107.0 ps, so neighbours' clock ports may differ by
+up to 107 ps at FF (1.0: 114 ps), 144 ps at TT and 195 ps at SS.
+``make bump-phases`` on the same finished block: every phase passes, at
+worst 1.99% on VDD and 1.89% on VSS at the bounding phase 7.999 um. The
+phases ran in two runners side by side to save time; the first runner's
+own run of phase 35.181 was refused by ``signoff`` (another run held the
+folder) and ended its make in an error, and the table was then read by
+``scripts/bump_phases.py --table`` from the eight complete folders.
+
+CI: ``.ci/run`` with an empty HOME on a new clone of c6effe6 passed in
+1,318 s.
+
+.. figure:: layout.png
+
+   Release run of 1.1 (4b909ea), finished block: M3 to M7 of the GDS,
+   drawn by flow/picture.py.
+
+.. figure:: tree_b.png
+
+   The clock tree of release 1.1, finished block, drawn by
+   scripts/clock/tree_picture.py as for tree_a.png: 1,486 clock nets, 193
+   delay cells (red).

@@ -13,44 +13,38 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-**Release 1.0 is commit d184ea2**, and it stands. The RTL is frozen.
-**Release 1.1**, which recovers the clock tree's power at the same outline,
-pins, LEF and function, **is under way and not yet declared**: its tree
-meets the power targets in a whole-flow run, which fails sign-off on hold
-at SS and TT; what is done and what is open is in the section Release 1.1
-below.
+**Release 1.1 is commit 4b909ea.** It recovers the clock tree's power at
+release 1.0's outline, pins, LEF and function: the tree is built by
+structure, with 193 BUFx2_SL delay cells where 1.0 had 1,492 BUFx12_SL
+pads, and the clock network takes 8.04 mW where 1.0's took 17.51 mW.
+**Release 1.0 is commit d184ea2**, and it stays buildable: `git checkout
+d184ea2`, then `make signoff` with an empty build folder (runs/, Ninth
+pass: clean sign-off run, release 1.0). The RTL is frozen at 82cbd83 in
+both.
 
-
-* Release run: `make signoff SIGNOFF_RECORD=--record` on a new clone of
-  d184ea2 with an empty build folder, at 8 threads (3 h 50 min), ended in
-  **`SIGNOFF PASS fhgw: 27 passed; not applicable: lock, frozen, antenna,
-  rebuilt, levels, faults, record`**, and `make signoff-own` passed every
-  own check (runs/, Ninth pass: clean sign-off run, release 1.0). Its
-  views in build/flow/views/ are the release. The lock check had no locked
-  limits beside the clone; in this checkout `signoff lock` compares them
-  and passes.
-* Repeatability: every checkpoint of the release run, from the floorplan
-  to the detailed route, the ECO stage and the finished database, equals
-  that of the eighth pass's builds of the same flow files on this machine
-  (DEF digests and database MD5s, runs/, Ninth pass, Repeatability). The
-  views equal the eighth pass's ECO-onward run's but for dates in the GDS
-  and SPEF and the order of two derate commands in the functional SDC.
-  Whether the flow repeats on another machine was not tried.
-* Commits after d184ea2 add the column's flat hop timing and its planted
-  faults, records and documents; `make signoff` reads none of them (its
-  stage stamps hash their inputs' contents). `make signoff` on a new clone
-  of e927844 (the commit that declares the release), in a copy of the
-  release run's build folder, found every stage and view up to date, and
-  its sign-off run and own checks ended in **`SIGNOFF PASS fhgw: 28
-  passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-  faults`** (the record check compared the figures with runs/signoff.csv)
-  and `signoff-own: PASS` (runs/, Ninth pass, Sign-off at the release
-  commit).
-* Open: nothing in signoff/pending. Weak points: hold margins are thin
-  (+2.0 ps at FF, +2.7 ps at TT); data slew is 318.2 ps at SS against
-  320 ps, since global route repairs slew on its estimate with no margin
-  against the routed wire; clk skew at SS is 70.1 ps, 0.1 ps over the
-  70 ps aimed at (the limit is 80 ps); what inside the tree stage's long
+* Release run of 1.1: `make signoff SIGNOFF_RECORD=--record` on a new
+  clone of 4b909ea with an empty build folder, at 8 threads, ended in
+  **`SIGNOFF PASS fhgw: 28 passed; not applicable: lock, frozen, antenna,
+  levels, faults, record`** (2 h 21 min to the verdict), and `make signoff-own` passed every own check
+  (runs/, Tenth pass: clock tree balanced by structure, release 1.1,
+  Release run). Its views in build/flow/views/ are the release; the LEF,
+  the models and the constraints among them equal views/ (its `rebuilt`
+  check). The clone had no locked limits beside it; in this checkout
+  `signoff lock` compares them and passes.
+* Repeatability: every checkpoint of the release run equals that of the
+  whole-flow run of be88310 (MD5s of the synthesized netlist and of every
+  database from the floorplan to the finished block, and of the netlist
+  view; the GDS and SPEF differ only in their dates), whose views were
+  committed as views/ at 4b909ea. `make column` and `make bump-phases`
+  were run on that run's views and finished block.
+* Open: nothing in signoff/pending. Weak points: hold is +2.0 ps at SS and
+  at FF, on the target with nothing to spare (+3.8 ps at TT); the scan
+  links between the scale entries of u_symbol_buffer still miss hold at SS
+  after routing (-12.6 ps before the ECO stage), since the tree stage's
+  estimate reads 45.9 ps of skew where the routed tree has 66.6 ps, and
+  the ECO stage closes them by 213 threshold-voltage swaps rather than
+  where they start; the `clk` port's pin capacitance rose from 2.28 to
+  3.41 fF at SS (the root is a BUFx24); what inside the tree stage's long
   session made `optimize_mirroring` differ in earlier passes was not
   found; after `rst_n` falls, `sec_tready` and `wgt_tready` stay high
   until the fifth `clk` edge, so beats taken in that window are lost with
@@ -59,43 +53,47 @@ below.
   enters only as a skew budget between neighbours.
 
 Figures name the run and the commit that made them. The table's figures
-are the release run's at d184ea2 unless another run is named.
+for 1.1 are the release run's at 4b909ea, and those for 1.0 the release
+run's at d184ea2, unless another run is named.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed
-on a new clone of cd750a0 in 1,331 s (22.2 minutes), and on a new clone
-of 0410c56 (the release flow with the column's flat hop timing) in 1,403 s
-(23.4 minutes), beside the release run's own checks and `make column`.
-Both are over the 20 minutes aimed at, most of it in global placement
-(about 15 minutes at 8 threads). On a new clone of 656a343, which adds
-`make clock-report-faults` to the command, it passed in 1,153 s (19.2
-minutes), beside a tree stage of the flow. The clones had no locked limits
-beside them, so the command's lock check compared nothing.
+on a new clone of c6effe6 (release 1.1's flow with the corrected
+hold-buffer grouping) in 1,318 s (22.0 minutes), beside the release run's
+routing and the bump phases, over the 20 minutes aimed at. Earlier it
+passed on 656a343 in 1,153 s (19.2 minutes) and on 0410c56, release
+1.0's flow, in 1,403 s; most of it is global placement (about 15 minutes
+at 8 threads). The
+clones had no locked limits beside them, so the command's lock check
+compared nothing.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Release 1.1 (4b909ea) | Release 1.0 (d184ea2) | State |
 |---|---|---|---|---|
-| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | release run, d184ea2 | met |
-| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | release run, d184ea2 | met |
-| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | release run, d184ea2 | met |
-| Mutants, coverage | as in the specification; 90% of lines and branches | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | release run, d184ea2 | met |
-| Setup, every corner and mode | no negative slack | +7.7 ps at SS in func, +224.4 ps at SS in shift | release run, d184ea2 | met |
-| Hold, every corner and mode | no negative slack | +2.0 ps at FF, +2.7 ps at TT, +4.3 ps at SS, in func and shift | release run, d184ea2 | met |
-| Data slew and capacitance | 320 ps | 318.2 ps at worst (SS); electrical passes | release run, d184ea2 | met |
-| Clock slew | 60 ps at a clock pin (TT) | 53.9 ps, 0 of 16,859 pins over | release run, d184ea2 | met |
-| Port skew | 47 ps (5% of the period) | 24.1 ps at SS, 0 of 185 clk port registers over | release run, d184ea2 | met |
-| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,863 after synthesis, 83,802 routed | release run, d184ea2 | over the statement of work |
-| Outline | 1:1.6 at 53% utilization | die 201.036 x 320.362 um (64,404 um2, inside the 64,404 to 64,405 goal), the frozen outline; 55.7% of the core after routing | release run, d184ea2 | met |
-| Routing and DRC | M1 to M7, no violations | router 0 after 8 iterations; routing and drc pass | release run, d184ea2 | met |
-| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | release run, d184ea2 | met |
-| Static IR drop | 3% per rail | 2.03% VDD, 2.13% VSS at 96.9 mW, with the block's own bump map (estimate) | release run, d184ea2 | met |
-| Static IR drop under a chip-wide 50 um array | 3% per rail | at most 2.29% VDD and 2.25% VSS over the six instances' row phases and the two bounding ones (estimate) | ECO-onward run's block (the release block's database, same MD5), `make bump-phases` | met |
-| Constraints | within the locked limits | sdc, constrained and exceptions pass | release run, d184ea2 | met |
-| RTL against the final netlist | equal | rtl 7 of 7 and equiv 6 of 6 items pass | release run, d184ea2 | met |
-| SLVT share | at most 32% of cells | 4.12% | release run, own check, d184ea2 | met |
-| Clock insertion and skew | 350 ps and 80 ps at every corner | clk 325.7 ps and 70.1 ps at SS, 261.6 and 62.2 ps at TT, 227.5 and 58.7 ps at FF; pclk 325.4 and 39.7 ps at SS, 260.9 and 34.4 ps at TT, 224.9 and 31.5 ps at FF | release run, own check, d184ea2 | met |
-| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | release run, own checks, d184ea2 | met |
-| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | release run, own check, d184ea2 | met |
-| Liberty views against the block | 10 ps | 1.2 ps at worst over SS, TT and FF | release run, own check, d184ea2 | met |
-| Column of six | twin pins meet, no overlap, edges kept | 94 pairs at each of 5 seams; hops timed flat with the OCV derates: setup +472.4 ps (timing bus, SS), hold +114.0 ps (APB chain, FF) at worst, so neighbours' clock ports may differ by up to 114 ps at FF; from the models without derates +528.6 and +139.3 ps | release run's views, `make column` at 0410c56 | met |
+| Power (`power_mw`, SS, the workload's second symbol) | at most 90.0 mW in 1.1 | 87.43 mW | 96.87 mW | met |
+| Clock network (clock buffers and gates, `make clock-power`) | at most 9.0 mW in 1.1 | 8.042 mW (clock buffers 7.919, of which 193 BUFx2_SL delay cells 0.307; gates 0.123) | 17.507 mW (of which 1,492 BUFx12_SL pads 7.688) | met |
+| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | 51,253 | met |
+| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | 2,102 | met |
+| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | the same | met |
+| Mutants, coverage | as in the specification; 90% of lines and branches | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | the same | met |
+| Setup, every corner and mode | at least +5 ps at SS | +8.2 ps at SS in func, +228.2 ps at SS in shift | +7.7 and +224.4 ps | met |
+| Hold, every corner and mode | at least +2 ps | +2.0 ps at SS, +3.8 ps at TT, +2.0 ps at FF, in func and shift | +4.3, +2.7 and +2.0 ps | met |
+| Data slew and capacitance | 320 ps | 295.7 ps at worst (SS); electrical passes | 318.2 ps | met |
+| Clock slew | 60 ps at a clock pin (TT) | 57.1 ps, 0 of 16,859 pins over | 53.9 ps | met |
+| Port skew | 47 ps (5% of the period) | 23.7 ps at SS, 0 of 187 clk port registers over | 24.1 ps | met |
+| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,863 after synthesis, 80,000 routed | 72,863 and 83,802 | over the statement of work |
+| Hold buffers (cells named hold and a number, `make clock-power`) | reported, no limit | 6,628 (0.483 mW) | 8,092 (0.509 mW) | reported |
+| Outline and LEF | the frozen outline; 1.1's LEF equal to 1.0's | die 201.036 x 320.362 um (64,404 um2); the LEF equals 1.0's byte for byte; 54.7% of the core after routing | the same outline; 55.7% | met |
+| Routing and DRC | M1 to M7, no violations | router 0 after 7 iterations; routing and drc pass | router 0 after 8 | met |
+| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | passes | met |
+| Static IR drop | 3% per rail | 1.68% VDD, 1.74% VSS at 87.4 mW, with the block's own bump map (estimate) | 2.03% and 2.13% | met |
+| Static IR drop under a chip-wide 50 um array | 3% per rail | at most 1.99% VDD and 1.89% VSS over the six instances' row phases and the two bounding ones (estimate; `make bump-phases` on the finished block of be88310, the release block's database) | at most 2.29% VDD and 2.25% VSS | met |
+| Constraints | within the locked limits | sdc, constrained and exceptions pass | pass | met |
+| RTL against the final netlist | equal | rtl 7 of 7 and equiv 6 of 6 items pass | pass | met |
+| SLVT share | at most 32% of cells | 1.74% | 4.12% | met |
+| Clock insertion and skew | 350 ps and 80 ps at every corner; 70 ps of skew aimed at | clk 305.3 and 66.6 ps at SS, 244.5 and 50.5 ps at TT, 214.9 and 46.0 ps at FF; pclk 296.2 and 6.4 ps at SS, 243.5 and 9.4 ps at TT, 214.9 and 12.9 ps at FF | clk 325.7 / 70.1, 261.6 / 62.2, 227.5 / 58.7 ps; pclk 325.4 / 39.7, 260.9 / 34.4, 224.9 / 31.5 ps | met |
+| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | the same | met |
+| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | the same | met |
+| Liberty views against the block | 10 ps | 0.7 ps at worst over SS, TT and FF | 1.2 ps | met |
+| Column of six | twin pins meet, no overlap, edges kept | 94 pairs at each of 5 seams; hops timed flat with the OCV derates: setup +439.1 ps (timing bus, SS), hold +107.0 ps (APB chain, FF) at worst, so neighbours' clock ports may differ by up to 107 ps at FF; from the models without derates +491.4 and +135.0 ps (`make column` on the views of be88310, equal to the release's) | +472.4 and +114.0 ps flat | met |
 
 Two figures rest on choices made at the first synthesis. The cell count
 came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
@@ -115,16 +113,15 @@ apply.
 ## Release 1.1
 
 Release 1.1 recovers the clock tree's power at release 1.0's outline,
-pins, LEF and function. Its targets, from one clean `make signoff` at the
-resolving commit: `power_mw` at most 90.0 mW (1.0: 96.87), the clock
-network (clock buffers, clock gates and the tree builder's dummy loads, by
-`make clock-power`) at most 9.0 mW (1.0: 17.51 mW by that grouping), every
-target of 1.0 still met, and the rebuilt LEF equal to 1.0's.
+pins, LEF and function. Its targets were `power_mw` at most 90.0 mW (1.0:
+96.87), the clock network (clock buffers, clock gates and the tree
+builder's dummy loads, by `make clock-power`) at most 9.0 mW (1.0:
+17.51 mW by that grouping), every target of 1.0 still met, and the
+rebuilt LEF equal to 1.0's. Each is met in the release run (the table
+above). How it got there (runs/, Tenth pass: clock tree balanced by
+structure, release 1.1):
 
-Done so far (runs/, Tenth pass: clock tree balanced by structure, release
-1.1):
-
-* The tree of 1.0 is measured: by group, its 1,492 BUFx12_SL pads take
+* The tree of 1.0 was measured: by group, its 1,492 BUFx12_SL pads took
   7.69 mW of the clock network's 17.51 mW; they made up level counts
   between the branches (the ungated registers had 5.7 cells on the path
   against 7.5 behind the datapath gate) more than wire.
@@ -134,55 +131,20 @@ Done so far (runs/, Tenth pass: clock tree balanced by structure, release
   branch delays from BUFx2_SL cells high in the tree, and leaf buffers
   sized to their loads; its cells are legalized before they are balanced
   and stay FIRM through the stage's repair. There is no BUFx12 pad.
-* On the placed block, the tree stage of commit 31c1769 gave a clock
-  network of 7.13 mW and 62.47 mW for all instances from Liberty (release
-  1.0's tree stage: 17.68 and 72.76 mW by the same script and activity;
-  estimates on placement parasitics).
-* Whole flow with the tree of commit 560fa8b (`make signoff
-  SIGNOFF_RECORD=--record` in a build folder whose stages up to placement
-  equal a clean build's; runs/, Tenth pass, Whole flow with tree A): tree
-  stage 16.3 min, 6,318 hold buffers (1.0: 6,771); global route setup
-  +5.2 ps, hold +3.6 ps; detailed route 27.7 min (1.0: 106.9 min) to 0
-  violations; ECO stage setup +5.0 ps and hold +2.0 ps at FF, with 75
-  setup and 202 hold swaps and no clock swap; 80,459 cells (1.0: 83,802).
-  The rebuilt LEF equals release 1.0's byte for byte. Its sign-off power
-  check gives, by `make clock-power`, a clock network of 8.027 mW (1.0:
-  17.507; 229 BUFx2_SL delay cells take 0.273 mW of it, against 7.688 mW
-  for 1.0's 1,492 pads) and 63.496 mW for all instances from Liberty
-  (1.0: 72.866), to which `power.macro_mw` adds 24 mW (estimates on the
-  typical-only SRAM views). The run ended in `SIGNOFF FAIL fhgw (not
-  signed off): 27 passed; failed: slack, rebuilt; not applicable: frozen,
-  antenna, levels, faults, record`, with `power_mw` 87.50 (target 90.0;
-  1.0: 96.87), `clock_power_mw` 8.03 (target 9.0), static drop 1.77%,
-  port skew 28.8 ps, clock-pin slew 56.2 ps at TT, setup +6.7 ps at SS
-  and hold +2.0 ps at FF but -12.5 ps at SS and -3.3 ps at TT. Its own
-  checks (`signoff-own: PASS`): clk 245.2 to 316.7 ps (skew 71.5 ps) at
-  SS, 196.8 to 244.9 ps (48.1) at TT, 169.9 to 215.1 ps (45.2) at FF;
-  pclk skew 19.1, 24.6 and 27.8 ps (release 1.0: clk 325.7 / 70.1, 261.6
-  / 62.2, 227.5 / 58.7 ps); SLVT share 1.80%; Liberty views within
-  0.7 ps of the block.
-
-Open:
-
-* Hold at SS and TT: the sign-off run of the tree of 560fa8b fails the
-  slack check on scan shift paths between the scale entries of
-  u_symbol_buffer: -12.5 ps at SS (64 of 34,718 endpoints, -341 ps in
-  all) and -3.3 ps at TT (12 endpoints), in both modes, while FF holds
-  +2.0 ps. The flow repairs hold at FF only, where release 1.0's tree
-  left SS and TT with more margin (+4.3 and +2.7 ps). The cause: the
-  capturing register's branch takes its delay from a chain of five BUFx2
-  delay cells at the root, the launching register's from a long top-level
-  wire; balanced at SS only, the capture comes 58.6 ps after the launch at
-  SS but 15.0 ps at FF, since the cells' delay grows faster than the
-  wire's from FF to SS (runs/, Tenth pass, Whole flow with tree A). The
-  branch delays are to be balanced at SS and FF together, and hold
-  repaired at every corner.
-* The 1.1 Liberty and SDC views: the run's `rebuilt` check passes the LEF
-  and fails the models and constraints against the committed 1.0 views,
-  as it must until 1.1's are committed.
-* The clean `make signoff` at the resolving commit, `make column` and
-  `make bump-phases` with the new views, the integration notes, and the
-  release record.
+* A first whole-flow run (commit 560fa8b) met the power targets (87.50 and
+  8.03 mW) but failed sign-off on hold at SS (-12.5 ps) and TT (-3.3 ps)
+  on scan links between the scale entries of u_symbol_buffer: the flow
+  repaired hold at FF only after routing, and the tree stage had balanced
+  the tree on a clock-wire estimate that made its long nets near the root
+  about 1.6 times slower than routed, so the registers on wire-heavy
+  branches came up to 28 ps early once routed.
+* Commit be88310 fits the clock-wire resistance of the estimate to that
+  routed tree (16.0 ohm/um where M5's 19.3 stood; the spread of the
+  registers' estimate error fell from 9.2 to 7.0 ps at SS and from 5.7 to
+  3.8 ps at FF), and has the ECO stage load TT beside SS and FF and repair
+  hold at all three. Its whole-flow run failed only `rebuilt`, against
+  1.0's models and constraints; its views were committed (4b909ea), and
+  the release run rebuilt them byte for byte.
 
 ## RTL freeze
 
@@ -200,7 +162,9 @@ netlist then has 72,863 cells, and the outline stands.
 
 ## Layout
 
-![Release run (d184ea2), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
+![Release 1.1 run (4b909ea), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
+
+![Clock tree of release 1.1 (4b909ea), finished block: each clock net as lines from its driver to its loads, the levels above the leaves in blue, the gates' nets in green, leaf nets in grey, the 193 delay cells as red dots; drawn by scripts/clock/tree_picture.py](runs/tree_b.png)
 
 The five 2048x39 buffers stand along the north edge with their read ends
 south, the transform fills the south part around its two delay-line
@@ -240,7 +204,7 @@ fhgw_FF.lib) and the constraints of both modes (fhgw_func.sdc,
 fhgw_shift.sdc, with the derates written in a sorted order so that they
 repeat). The `rebuilt` check of every sign-off run compares the views that
 it built with them (`[[rebuilt]]` in signoff/fhgw.toml). They are release
-1.0's until release 1.1 commits its own.
+1.1's; release 1.0's were committed at d4b6ce7 and stand there until 4b909ea.
 
 Release 1.0 is built from its commit: `git checkout d184ea2`, then
 `make signoff` with an empty build folder (runs/, Ninth pass).
