@@ -542,3 +542,14 @@ commits 01dd099 and e0e0266.
      -
      -
      - Tenth pass: clock tree balanced by structure, release 1.1 (Release run)
+   * - tenth pass, sign-off at the declaring commit
+     - 46a68d8
+     - whole sign-off run and own checks on a copy of the release run's build folder, every stage up to date: SIGNOFF PASS (29 passed, record compared); own checks pass
+     - +8.2 (func); +228.2 (shift)
+     - 0
+     - +2.0 (SS), +3.8 (TT), +2.0 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 80,000
+     - 13,029
+     - Tenth pass: clock tree balanced by structure, release 1.1 (Release run)

@@ -886,6 +886,14 @@ folder) and ended its make in an error, and the table was then read by
 CI: ``.ci/run`` with an empty HOME on a new clone of c6effe6 passed in
 1,318 s.
 
+Sign-off at the declaring commit: ``make signoff`` on a new clone of
+46a68d8, which declares release 1.1 in the README, in a copy of the
+release run's build folder, found every stage and view up to date (no
+stage ran), and ended in ``SIGNOFF PASS fhgw: 29 passed; not applicable:
+lock, frozen, antenna, levels, faults``, the record check comparing the
+figures with the committed runs/signoff.csv (17 of 17), and
+``signoff-own: PASS``.
+
 .. figure:: layout.png
 
    Release run of 1.1 (4b909ea), finished block: M3 to M7 of the GDS,

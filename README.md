@@ -31,6 +31,13 @@ both.
   the models and the constraints among them equal views/ (its `rebuilt`
   check). The clone had no locked limits beside it; in this checkout
   `signoff lock` compares them and passes.
+* Sign-off at the declaring commit: `make signoff` on a new clone of
+  46a68d8 (the commit that declares 1.1), in a copy of the release run's
+  build folder, found every stage and view up to date, and its sign-off
+  run and own checks ended in **`SIGNOFF PASS fhgw: 29 passed; not
+  applicable: lock, frozen, antenna, levels, faults`** (the record check
+  compared the figures with runs/signoff.csv, 17 of 17) and
+  `signoff-own: PASS`.
 * Repeatability: every checkpoint of the release run equals that of the
   whole-flow run of be88310 (MD5s of the synthesized netlist and of every
   database from the floorplan to the finished block, and of the netlist
