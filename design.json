@@ -25,6 +25,7 @@
   "rtl/fhgw_sram_64x256.sv",
   "rtl/fhgw_symbol_buffer.sv",
   "rtl/fhgw_sync.sv",
+  "rtl/fhgw_tie.sv",
   "rtl/fhgw_timing_hop.sv",
   "rtl/fhgw_twiddle_rom_1024.sv",
   "rtl/fhgw_twiddle_rom_16.sv",

@@ -359,7 +359,9 @@ Registers are in the ``clk`` domain and reset by ``rst_n``.
      - ``[31:0]``
      - RO
      - 0x46480001
-     - block identifier and version
+     - block identifier (``[31:16]``, 0x4648) and version (``[15:0]``).
+       The revision field ``[7:0]`` reads 1 on the first die and is raised
+       by each metal-only revision.
    * - 0x004
      - ``SCRATCH``
      - ``[31:0]``

@@ -46,6 +46,14 @@ foreach macro $macros {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top fhgw
+# The revision field's tie modules become the kit's tie cells before any
+# optimization can fold their constants into the read-back logic, and are
+# kept (rtl/fhgw_tie.sv).
+chtype -set TIEHIx1_ASAP7_75t_L t:fhgw_tie_high*
+chtype -set TIELOx1_ASAP7_75t_L t:fhgw_tie_low*
+setattr -set keep 1 t:TIEHIx1_ASAP7_75t_L t:TIELOx1_ASAP7_75t_L
+select -assert-count 8 t:TIEHIx1_ASAP7_75t_L t:TIELOx1_ASAP7_75t_L
+hierarchy -top fhgw
 # Register arrays become one flop word each, as the RTL names them, before
 # synth's memory passes can merge the words of an array into one wide word
 # (memory_share, opt_mem_widen) or fold address flops into read ports

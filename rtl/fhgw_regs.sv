@@ -23,7 +23,21 @@ module fhgw_regs (
   output logic [10:0] ifft_scale
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4648_0001;
+  // ID: the block code 0x4648 and the version in [15:0]. The revision field
+  // ID[7:0] comes from one tie cell a bit, each net read by the read-back
+  // logic alone, so that a metal-only change sets it by moving a bit's net to
+  // a spare tie cell of the other kind. It reads 0x01.
+  localparam logic [23:0] IDENTIFIER = 24'h4648_00;
+  logic [7:0] revision;
+
+  fhgw_tie_high u_revision_0 (.H(revision[0]));
+  fhgw_tie_low u_revision_1 (.L(revision[1]));
+  fhgw_tie_low u_revision_2 (.L(revision[2]));
+  fhgw_tie_low u_revision_3 (.L(revision[3]));
+  fhgw_tie_low u_revision_4 (.L(revision[4]));
+  fhgw_tie_low u_revision_5 (.L(revision[5]));
+  fhgw_tie_low u_revision_6 (.L(revision[6]));
+  fhgw_tie_low u_revision_7 (.L(revision[7]));
 
   // Word addresses
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -122,7 +136,7 @@ module fhgw_regs (
       read_value = {16'd0, count[count_select]};
     end else begin
       case (reg_address)
-        ADDRESS_ID: read_value = IDENTIFIER;
+        ADDRESS_ID: read_value = {IDENTIFIER, revision};
         ADDRESS_SCRATCH: read_value = scratch;
         ADDRESS_IFFT_SCALE: read_value = {21'd0, ifft_scale};
         ADDRESS_STATUS: read_value = {24'd0, status};
