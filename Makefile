@@ -58,13 +58,13 @@ pdn: pins
 
 global-place: pdn
 	@$(STAGE) --name global_place --dir $(FLOW_DIR)/global_place $(STA_FATAL) $(SETUP_FATAL) \
-	  --inputs flow/global_place.tcl flow/scan.tcl $(SHARED) $(FLOW_DIR)/pdn/fhgw.odb \
+	  --inputs flow/global_place.tcl flow/scan.tcl flow/spares.tcl $(SHARED) $(FLOW_DIR)/pdn/fhgw.odb \
 	  --outputs $(FLOW_DIR)/global_place/fhgw.odb \
 	  -- $(OPENROAD) flow/global_place.tcl
 
 place: global-place
 	@$(STAGE) --name place --dir $(FLOW_DIR)/place $(STA_FATAL) $(SETUP_FATAL) \
-	  --inputs flow/place.tcl flow/scan.tcl $(SHARED) $(FLOW_DIR)/global_place/fhgw.odb \
+	  --inputs flow/place.tcl flow/scan.tcl flow/spares.tcl $(SHARED) $(FLOW_DIR)/global_place/fhgw.odb \
 	  --outputs $(FLOW_DIR)/place/fhgw.odb \
 	  -- $(OPENROAD) flow/place.tcl
 	@cat $(FLOW_DIR)/place/place.rpt
@@ -80,7 +80,7 @@ export AUDIT_ODB
 
 audit:
 	@$(STAGE) --name audit --dir $(AUDIT_DIR) $(STA_FATAL) $(SETUP_FATAL) \
-	  --inputs flow/audit.tcl $(SHARED) $(AUDIT_ODB) \
+	  --inputs flow/audit.tcl flow/spares.tcl $(SHARED) $(AUDIT_ODB) \
 	  -- $(OPENROAD) flow/audit.tcl
 
 check-floorplan:
@@ -111,6 +111,14 @@ include flow/backend.mk
 
 # Hand-off views
 include flow/views.mk
+
+# The integration notes' table of spare islands, from the finished block
+SPARE_TABLE_ODB ?= $(FLOW_DIR)/final/fhgw.odb
+SPARE_TABLE_SOURCE ?= the finished block of the last make signoff
+.PHONY: spare-table
+spare-table:
+	openroad -python -no_splash -exit scripts/spare_table.py $(SPARE_TABLE_ODB) \
+	  --out doc/spare_islands.rst --source "$(SPARE_TABLE_SOURCE)"
 
 # Checks of the six-instance column on the views
 include flow/column.mk

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/spares.tcl
 
 # The legalized global placement, or the checkpoint named in AUDIT_ODB
 read_slow_corner
@@ -6,7 +7,7 @@ read_db [expr {[info exists ::env(AUDIT_ODB)] && $::env(AUDIT_ODB) ne "" ? $::en
 read_sdc $func_sdc
 
 # Constraints
-check_setup -verbose
+check_setup_spares
 
 # Macros and cells
 check_macros

@@ -3,6 +3,7 @@
 # with electrical repair.
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 load_stage pdn
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set stage_dir $flow_dir/global_place
@@ -50,6 +51,13 @@ foreach inst $hop_cells {
 scan_stitch $stage_dir/scan_chains.rpt 7
 puts [exec cat $stage_dir/scan_chains.rpt]
 
+# Spare cells and the revision field
+# The islands are created once the logic has its places (flow/spares.tcl),
+# legalized with it, and held from here on.
+spare_islands $stage_dir/spares.rpt
+puts [exec head -1 $stage_dir/spares.rpt]
+puts [exec tail -1 $stage_dir/spares.rpt]
+
 # Legal placement
 # The checks of the placed block (flow/audit.tcl, the floorplan and scan
 # check and the early sign-off run) read this checkpoint in continuous
@@ -57,8 +65,11 @@ puts [exec cat $stage_dir/scan_chains.rpt]
 detailed_placement
 check_placement -verbose
 
-# Supplies of the buffers that timing-driven placement adds
+# Supplies of the buffers that timing-driven placement adds and of the
+# spares, which global_connect skips once they are marked dont_touch
 global_connect
 check_supplies
+puts "spare cells held: [spare_hold]"
+puts "revision tie cells held: [revision_hold]"
 
 save_stage global_place

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/spares.tcl
 source flow/scan.tcl
 load_stage global_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -31,7 +32,7 @@ check_supplies
 # The derates and uncertainty come from the functional SDC.
 estimate_parasitics -placement
 set report $stage_dir/timing.rpt
-check_setup -verbose
+check_setup_spares
 report_checks -unconstrained -path_delay max -group_path_count 1 > $report
 report_checks -path_delay max -group_path_count 20 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report

@@ -293,7 +293,9 @@ def reach(net):
 def check_scan(check, block):
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"^DFFH", inst.getMaster().getName())]
     check.expect(not plain, f"{len(plain)} flops without scan, e.g. {plain[:3]}")
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    # Spare flops (spare_*) are tied off and belong to no chain.
+    flops = [inst for inst in block.getInsts()
+             if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")]
     check.expect(len(flops) > 0, "no scan flops")
     domains = {inst.getName(): clock_source(inst.findITerm("CLK")) for inst in flops}
     seen = set()

@@ -101,7 +101,9 @@ def main():
     if block is None:
         fail(f"{args.odb} holds no block")
 
-    scan_flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDF")}
+    # Spare flops (spare_*) are tied off and belong to no chain.
+    scan_flops = {inst.getName() for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDF") and not inst.getName().startswith("spare_")}
     if not scan_flops:
         fail("the database holds no scan flops")
     plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"^(DFF|DHL|DLL)", inst.getMaster().getName())]

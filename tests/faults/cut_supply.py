@@ -9,7 +9,7 @@ db = odb.dbDatabase.create()
 odb.read_db(db, source)
 block = db.getChip().getBlock()
 for inst in block.getInsts():
-    if inst.getMaster().getName().startswith("SDFH"):
+    if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_"):
         supply = inst.findITerm("VDD")
         supply.disconnect()
         break

@@ -16,6 +16,7 @@ FAULTS = [
     ("unconstrained_output", "unconstrained_output.patch", "audit", r"unconstrained endpoints|missing set_output_delay"),
     ("overlap_macro", "overlap_macro.py", "audit", r"u_wb1\S* overlaps"),
     ("cut_supply", "cut_supply.py", "audit", r"VDD is not connected"),
+    ("unclocked_register", "unclocked_register.py", "audit", r"There are 1 unclocked register/latch pins"),
     ("flip_macro", "flip_macro.py", "check-floorplan", r"orientation R180"),
     ("move_twin_pin", "move_twin_pin.py", "check-floorplan", r"twin s_apb_paddr\[3\] at x .* differ"),
 ]

@@ -188,7 +188,7 @@ at `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: lock, design, bench, coverage and mutant checks beside the flow through legalized global placement, then the audit of that checkpoint, the early sign-off run and the floorplan and scan check side by side |
-| `make flow-faults` | Plants six faults (a misspelt port, an unconstrained output, overlapping macros, a cut supply, a flipped macro, a moved twin pin) in copies of the global-placement checkpoint and its constraints, after the same checks pass on the unplanted one, and expects each to be caught |
+| `make flow-faults` | Plants seven faults (a misspelt port, an unconstrained output, overlapping macros, a cut supply, a register with its clock cut, a flipped macro, a moved twin pin) in copies of the global-placement checkpoint and its constraints, after the same checks pass on the unplanted one, and expects each to be caught |
 | `make bench` | `signoff run signoff/fhgw.toml --only design,bench` |
 | `make synth floorplan global-place place` | The flow stages, each with a checkpoint under build/flow/; the floorplan holds the frozen die, `DIE_WIDTH` x `DIE_HEIGHT` (201.036 x 320.362 um); `global-place` ends with a legal placement, `place` adds the electrical repair |
 | `make cts global-route detail-route eco finish gds picture` | The back-end stages, each from the checkpoint before it; `eco` repairs the routed block's last setup, slew and hold misses on its extraction by threshold-voltage swaps, which change no wire: data cells first (a slew miss by a faster driver), then clock buffers above the launching registers of hold misses, each swap held to the tree's insertion and skew limits. `ECO_ROUTE=1` adds buffers and sizing with a reroute of the nets that they touch; it is off by default, because it has not been seen to converge |
