@@ -11,7 +11,7 @@ SIGNOFF_POWER ?= build/signoff/fhgw/power/instances.tsv
 TREE_POWER_ODB ?= $(FLOW_DIR)/cts/fhgw.odb
 TREE_POWER_ACTIVITY ?= build/signoff/fhgw/activity/activity.tcl
 
-.PHONY: clock-tree-report clock-power tree-power clock-report-faults
+.PHONY: clock-tree-report clock-power tree-power hold-buffers clock-report-faults
 
 clock-tree-report:
 	@mkdir -p $(CLOCK_DIR)
@@ -23,6 +23,12 @@ clock-tree-report:
 clock-power:
 	@mkdir -p $(CLOCK_DIR)
 	$(PYTHON) scripts/clock/power_groups.py $(SIGNOFF_POWER) | tee $(CLOCK_DIR)/power.rpt
+
+# Hold buffers by the kind of endpoint that they serve
+HOLD_BUFFERS_ODB ?= $(FLOW_DIR)/final/fhgw.odb
+hold-buffers:
+	@mkdir -p $(CLOCK_DIR)
+	openroad -python -no_splash -exit scripts/clock/hold_buffers.py $(HOLD_BUFFERS_ODB) | tee $(CLOCK_DIR)/hold_buffers.rpt
 
 # The placed block's power with a sign-off run's activity, before routing
 tree-power:

@@ -921,15 +921,16 @@ if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
   exit
 }
 
-# Scan chains in clock order
-# The chains are relinked from the latest-clocked registers to the earliest
-# (see scan_restitch), and the new links are buffered for slew and load with
-# the scan enable and test mode freed.
+# Scan chains in clock-tree order
+# The chains are relinked in one walk of each clock's tree (see
+# scan_restitch), and the new links are buffered for slew and load with the
+# scan enable and test mode freed.
 # Every scan flop must trace to a clock port. A flop cut off from the tree
 # (behind a builder's clone of the feed without an input, say) is shown with
 # its driver chain.
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   if {[clock_source [$inst findITerm CLK]] eq ""} {
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
@@ -945,7 +946,7 @@ foreach inst [$block getInsts] {
     error "[$inst getName] traces to no clock port"
   }
 }
-scan_restitch $stage_dir/scan_chains.rpt 7 15
+scan_restitch $stage_dir/scan_chains.rpt 7
 puts [exec cat $stage_dir/scan_chains.rpt]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

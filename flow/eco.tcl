@@ -66,7 +66,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
 # corner and the swap adds no slew miss; otherwise it is undone. Clock-tree cells are left to the clock
 # swaps below. Timing is in functional mode, where the scan inputs' hold
 # checks are timed as well.
-set vt_hold_target 2
+set vt_hold_target 4
 set vt_setup_margin 10
 # Each swap that stands, as cell and former master, in order
 set swap_journal {}
@@ -78,6 +78,22 @@ proc slower_flavour {master} {
     return ${base}_ASAP7_75t_R
   }
   return ""
+}
+# Hold swaps by the kind of endpoint that they mend
+set hold_swap_kinds [dict create scan_link 0 sram_input 0 port 0 register_input 0]
+proc endpoint_kind {endpoint} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} {
+    return port
+  }
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match fakeram* $master]} {
+    return sram_input
+  }
+  if {[string match SDFH* $master] && [get_property $pin lib_pin_name] eq "SI"} {
+    return scan_link
+  }
+  return register_input
 }
 proc vt_hold_swaps {} {
   set swaps 0
@@ -123,6 +139,7 @@ proc vt_hold_swaps {} {
           continue
         }
         lappend ::swap_journal [list $name $master]
+        dict incr ::hold_swap_kinds [endpoint_kind $endpoint]
         incr swaps
         incr round_swaps
       }
@@ -587,6 +604,9 @@ if {$vt_closed || $no_reroute} {
   puts $handle "vt_slew_swaps $vt_slew_swaps"
   puts $handle "vt_hold_swaps $vt_swaps"
   puts $handle "vt_swaps_undone $vt_refused"
+  dict for {kind swaps} $hold_swap_kinds {
+    puts $handle "vt_hold_swaps_$kind $swaps"
+  }
   puts $handle "clock_swaps $clock_swaps"
   puts $handle "clock_round_data_swaps $clock_data_swaps"
   puts $handle "clock_round_swaps_undone $clock_undone"

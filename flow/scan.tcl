@@ -214,19 +214,34 @@ proc scan_stitch {report_file core_chains} {
   close $report
 }
 
-# Restitching by clock arrival, once the clock tree is built
-# Chains stitched by location alone link registers of early and late branches
-# of the tree, and each link whose capturing register is clocked later than
-# its launching one needs hold buffers. The first pass carried 16,316 hold
-# buffers after the tree, most of them on such links. Each chain keeps its
-# band of registers, but runs from the latest-clocked to the earliest: the
-# registers are taken in bins of bin_ps of clock arrival, latest bin first,
-# and each bin in nearest-neighbour order from where the chain stands.
-# A link inside a bin has at most bin_ps of adverse skew, and a link between
-# bins has none. Buffers that drove only scan inputs are removed, and the
-# scan ports' own buffers are kept.
-proc clock_arrival {flop} {
-  return [get_property [get_pins [[$flop findITerm CLK] getName /]] arrival_max_rise]
+# Restitching in clock-tree order, once the tree is built
+# A hold check on a scan link sees the launch and capture clocks only below
+# the last buffer that they share, and that is where the tree stage's wire
+# estimate errs and the derates bite. Chains stitched by location or by
+# estimated arrival linked registers of different top branches, and after
+# routing up to 27 ps of estimate error showed on such links (release 1.1
+# closed them only by ECO swaps). So the registers of each clock are taken
+# in one walk of their tree: a node's own registers in nearest-neighbour
+# order, then its child branches, nearest first from where the walk stands.
+# Consecutive registers then share all but the last levels of their clock
+# path. The clk walk is cut into the core chains of equal length.
+proc clock_parents {iterm} {
+  set parents {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      lappend parents "port:[[lindex [$net getBTerms] 0] getName]"
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    lappend parents [$inst getName]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $parents
 }
 
 proc nearest_order {entries here_x here_y} {
@@ -252,25 +267,106 @@ proc nearest_order {entries here_x here_y} {
   return $ordered
 }
 
-# Entries are {inst x y arrival}; the result is the chain's flops in order.
-proc arrival_order {entries bin_ps here_x here_y} {
-  if {![llength $entries]} {
-    return {}
-  }
-  set latest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 3}]]
-  set bins [dict create]
+# Entries are {inst x y}; the result is the registers in walk order.
+proc tree_order {entries here_x here_y} {
+  set children [dict create]
+  set registers [dict create]
+  set roots {}
   foreach entry $entries {
-    dict lappend bins [expr {int(($latest - [lindex $entry 3]) / $bin_ps)}] $entry
+    set path [lreverse [clock_parents [[lindex $entry 0] findITerm CLK]]]
+    if {![llength $path]} {
+      error "scan: no clock path behind [[lindex $entry 0] getName]"
+    }
+    if {[lindex $path 0] ni $roots} {
+      lappend roots [lindex $path 0]
+    }
+    foreach parent [lrange $path 0 end-1] child [lrange $path 1 end] {
+      if {![dict exists $children $parent] || $child ni [dict get $children $parent]} {
+        dict lappend children $parent $child
+      }
+    }
+    dict lappend registers [lindex $path end] $entry
   }
-  set flops {}
-  foreach bin [lsort -integer [dict keys $bins]] {
-    set ordered [nearest_order [dict get $bins $bin] $here_x $here_y]
-    lassign [lindex $ordered end] inst here_x here_y
-    foreach entry $ordered {
-      lappend flops [lindex $entry 0]
+
+  # Centres of the branches, leaves upward
+  set centres [dict create]
+  set pending [lreverse $roots]
+  set visit {}
+  while {[llength $pending]} {
+    set node [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend visit $node
+    if {[dict exists $children $node]} {
+      lappend pending {*}[dict get $children $node]
     }
   }
-  return $flops
+  foreach node [lreverse $visit] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    if {[dict exists $registers $node]} {
+      foreach entry [dict get $registers $node] {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+        incr count
+      }
+    }
+    if {[dict exists $children $node]} {
+      foreach child [dict get $children $node] {
+        lassign [dict get $centres $child] x y n
+        set sum_x [expr {$sum_x + $x * $n}]
+        set sum_y [expr {$sum_y + $y * $n}]
+        incr count $n
+      }
+    }
+    dict set centres $node [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
+  }
+
+  # The walk, with an explicit stack of {node children-left}
+  set ordered {}
+  set left_roots $roots
+  while {[llength $left_roots]} {
+    set root [nearest_node $left_roots $centres $here_x $here_y]
+    set left_roots [lsearch -all -inline -not -exact $left_roots $root]
+    set stack [list [list $root {} 0]]
+    while {[llength $stack]} {
+      lassign [lindex $stack end] node left entered
+      if {!$entered} {
+        if {[dict exists $registers $node]} {
+          set group [nearest_order [dict get $registers $node] $here_x $here_y]
+          lappend ordered {*}$group
+          lassign [lindex $group end] inst here_x here_y
+        }
+        set left [expr {[dict exists $children $node] ? [dict get $children $node] : {}}]
+        lset stack end [list $node $left 1]
+      }
+      if {![llength $left]} {
+        set stack [lrange $stack 0 end-1]
+        continue
+      }
+      set child [nearest_node $left $centres $here_x $here_y]
+      lset stack end [list $node [lsearch -all -inline -not -exact $left $child] 1]
+      lappend stack [list $child {} 0]
+    }
+  }
+  if {[llength $ordered] != [llength $entries]} {
+    error "scan: tree walk took [llength $ordered] of [llength $entries] registers"
+  }
+  return [lmap entry $ordered {lindex $entry 0}]
+}
+
+proc nearest_node {nodes centres here_x here_y} {
+  set best ""
+  set best_distance -1
+  foreach node $nodes {
+    lassign [dict get $centres $node] x y
+    set distance [expr {abs($x - $here_x) + abs($y - $here_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $node
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc is_buffer {inst} {
@@ -356,15 +452,17 @@ proc sweep_dead_buffers {} {
   }
 }
 
-proc scan_restitch {report_file core_chains bin_ps} {
+proc scan_restitch {report_file core_chains} {
   set block [ord::get_db_block]
   set core_flops {}
   set apb_flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Spare flops (flow/spares.tcl) are on no chain.
+    if {[string match spare_* [$inst getName]]} continue
     set domain [clock_source [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
-    set entry [list $inst $x $y [clock_arrival $inst]]
+    set entry [list $inst $x $y]
     switch $domain {
       clk { lappend core_flops $entry }
       pclk { lappend apb_flops $entry }
@@ -372,23 +470,19 @@ proc scan_restitch {report_file core_chains bin_ps} {
     }
   }
   set report [open $report_file w]
-  puts $report "core flops [llength $core_flops] apb flops [llength $apb_flops] arrival bin $bin_ps"
+  puts $report "core flops [llength $core_flops] apb flops [llength $apb_flops] in clock-tree order"
 
-  # Core chains: the same bands of equal count from south to north
-  set core_flops [lsort -integer -index 2 $core_flops]
-  set total [llength $core_flops]
-  set start 0
+  set port [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+  set walk [tree_order $core_flops [$port xMin] [$port yMin]]
+  set total [llength $walk]
   for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set end [expr {($chain + 1) * $total / $core_chains}]
-    set band [lrange $core_flops $start [expr {$end - 1}]]
-    set port [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    set flops [arrival_order $band $bin_ps [$port xMin] [$port yMin]]
-    relink_chain $chain [settle_end $flops clk] $report
-    set start $end
+    set first [expr {$chain * $total / $core_chains}]
+    set last [expr {($chain + 1) * $total / $core_chains - 1}]
+    relink_chain $chain [settle_end [lrange $walk $first $last] clk] $report
   }
 
   set port [[lindex [[$block findBTerm "scan_in\[$core_chains\]"] getBPins] 0] getBBox]
-  set flops [arrival_order $apb_flops $bin_ps [$port xMin] [$port yMin]]
+  set flops [tree_order $apb_flops [$port xMin] [$port yMin]]
   relink_chain $core_chains [settle_end $flops pclk] $report
   puts $report "dead buffers removed [sweep_dead_buffers]"
   close $report
