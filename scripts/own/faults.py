@@ -27,6 +27,8 @@ FAULTS = [
     ("own_liberty_views", "liberty_views", "views", r"SS sec_tvalid setup: model slack .* off by -[0-9.]+ ps"),
     ("own_liberty_unconnected", "liberty_views", "views", r"SS {damaged} (setup|hold): timed only in the model"),
     ("own_summary", "summary", "logs", r"own-clock-tree +verdict .* FAIL \(the log has no exit status\)"),
+    ("own_spare_kind", "spare_reach", "patches", r"gate status_1: kind nand3 is held by no island"),
+    ("own_spare_island", "spare_reach", "odb", r"island {damaged}: no spare left in the finished database"),
 ]
 
 
@@ -37,6 +39,11 @@ def plant(name, source, work):
     if len(entry) != 1:
         raise RuntimeError(f"{len(entry)} files for fault {name} under {' and '.join(FAULT_DIRS)}")
     entry = entry[0]
+    # A bad input that stands whole in the fault folder is used as it is.
+    if entry.endswith(".toml"):
+        copy = os.path.join(work, os.path.basename(entry))
+        shutil.copy(entry, copy)
+        return copy, ""
     if entry.endswith(".patch"):
         copy = os.path.join(work, os.path.basename(source))
         shutil.copytree(source, copy)
@@ -72,6 +79,10 @@ def command(check, copy, args, work):
     if check == "summary":
         return [sys.executable, f"{script}/summary.py", "--logs", copy, "--out", f"{work}/summary.txt",
                 "own-vt-mix", "own-clock-tree"]
+    if check == "spare_reach":
+        finished, patches = (args.odb, copy) if copy.endswith(".toml") else (copy, os.path.join(script, "spare_patches.toml"))
+        return OPENROAD_PYTHON + [f"{script}/spare_reach.py", "--placed", args.placed, "--finished", finished,
+                                  "--patches", patches]
     if check == "vt_mix":
         return OPENROAD_PYTHON + [f"{script}/vt_mix.py", copy]
     if check == "clock_tree":
@@ -89,6 +100,8 @@ def main():
     parser.add_argument("--clock-odb", required=True, help="database with a clock tree for the clock faults")
     parser.add_argument("--netlist", required=True, help="final netlist for the reset and model faults")
     parser.add_argument("--views", required=True, help="folder of the timing models")
+    parser.add_argument("--placed", default=os.path.join(os.environ.get("FLOW_DIR", "build/flow"), "global_place", "fhgw.odb"),
+                        help="database after global placement for the spare faults")
     parser.add_argument("--views-parasitics", choices=("extracted", "estimated"), default="extracted",
                         help="estimated only to try the model fault on an unrouted database")
     parser.add_argument("--work", default="build/own/faults")
@@ -98,7 +111,7 @@ def main():
 
     sources = {"rtl": os.path.join(ROOT, "rtl"), "odb": args.odb, "clock_odb": args.clock_odb,
                "sdc": os.path.join(ROOT, "constraints"), "netlist": args.netlist, "views": args.views,
-               "logs": os.path.join(work_root, "no_logs")}
+               "logs": os.path.join(work_root, "no_logs"), "patches": os.path.join(ROOT, "scripts", "own", "spare_patches.toml")}
     caught = missed = 0
     for name, check, kind, expected in FAULTS:
         if args.only and name not in args.only:
@@ -109,6 +122,8 @@ def main():
         try:
             if kind in ("odb", "clock_odb", "netlist") and not os.path.isfile(sources[kind]):
                 raise RuntimeError(f"{sources[kind]} does not exist")
+            if check == "spare_reach" and not os.path.isfile(args.placed):
+                raise RuntimeError(f"{args.placed} does not exist")
             if kind == "views" and not os.path.isdir(sources[kind]):
                 raise RuntimeError(f"{sources[kind]} does not exist")
             copy, damaged = plant(name, sources[kind], work)

@@ -12,7 +12,8 @@ OWN_FLOORPLAN ?= $(FLOW_DIR)/floorplan/fhgw.odb
 OWN_VIEWS ?= $(FLOW_DIR)/views
 OWN_MODES ?= --mode func=constraints/fhgw_func.sdc --mode shift=constraints/fhgw_shift.sdc
 OWN_REPORT ?= build/signoff/fhgw/report.json
-OWN_CHECKS = own-reset-x own-scan-flush own-clock-tree own-vt-mix own-floorplan own-liberty-views
+OWN_PLACED ?= $(FLOW_DIR)/global_place/fhgw.odb
+OWN_CHECKS = own-reset-x own-scan-flush own-clock-tree own-vt-mix own-floorplan own-liberty-views own-spare-reach
 
 .PHONY: signoff signoff-own own-faults $(OWN_CHECKS)
 
@@ -35,6 +36,11 @@ own-floorplan:
 
 own-liberty-views:
 	$(PYTHON) scripts/own/liberty_views.py --odb $(OWN_ODB) --netlist $(OWN_NETLIST) --views $(OWN_VIEWS) --work $(OWN_DIR)/liberty_views
+
+# Spares as held since global placement, and the patch list's reach
+own-spare-reach:
+	openroad -python -no_splash -exit scripts/own/spare_reach.py --placed $(OWN_PLACED) --finished $(OWN_ODB) \
+	  --patches scripts/own/spare_patches.toml --report $(OWN_DIR)/spare_reach.rpt
 
 # Every check runs, and the target fails if any one did.
 signoff-own:
@@ -68,4 +74,4 @@ signoff:
 
 own-faults:
 	$(PYTHON) scripts/own/faults.py --odb $(OWN_ODB) --clock-odb $(OWN_CLOCK_ODB) --netlist $(OWN_NETLIST) \
-	  --views $(OWN_VIEWS) --work $(OWN_DIR)/faults
+	  --views $(OWN_VIEWS) --placed $(OWN_PLACED) --work $(OWN_DIR)/faults

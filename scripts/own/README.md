@@ -2,8 +2,9 @@
 
 These scripts measure the targets that the `signoff` command does not: the
 reset state seen at the ports, the scan chains, the clock trees, the Vt mix,
-the floorplan and the timing models against the routed block.
-`make signoff-own` runs all six on the current build after the full flow and
+the floorplan, the timing models against the routed block and the spare
+cells' reach.
+`make signoff-own` runs all seven on the current build after the full flow and
 the views, and fails if any one fails. Each prints its figures as
 `FIGURE name value limit` and ends with a PASS or FAIL line. A missing input,
 a line that the script does not understand, a crash or a time-out is a
@@ -26,6 +27,7 @@ SIGNOFF OPEN passes, since every miss then stands in `signoff/pending`.
 | `own-vt-mix` | SLVT share of the standard cells | `$(OWN_ODB)` | `slvt_cells_pct` | 32% |
 | `own-floorplan` | `scripts/check_floorplan.py` on the floorplan and the final layout | `$(OWN_FLOORPLAN)`, `$(OWN_ODB)` | utilization and outline at the floorplan | 53%, 1:1.6 |
 | `own-liberty-views` | Port slack of the timing models against the routed block at SS, TT and FF | `$(OWN_ODB)`, `$(OWN_NETLIST)`, `$(OWN_VIEWS)` | `liberty_port_error_ps` | 10 ps |
+| `own-spare-reach` | Spare islands complete, tied off and unmoved since global placement, and a spare of its kind for every gate of `spare_patches.toml`, nearest first | `$(OWN_PLACED)`, `$(OWN_ODB)`, `flow/spares.tcl` | `spare_cells`, `spare_area_um2`, `spare_islands`, `spare_reach_worst_um` and one `spare_reach_*_um` a gate | 40 um from the spare's centre to its load's, Manhattan |
 
 `OWN_ODB` is `build/flow/final/fhgw.odb` unless set on the command line, for
 example `make own-scan-flush OWN_ODB=build/flow/place/fhgw.odb` while the
@@ -128,3 +130,5 @@ faults, and `OWN_VIEWS` the models of `OWN_ODB`.
 | `own_liberty_views.py` | 50 ps added to the SS model's setup arcs of `sec_tvalid` | that port's setup off |
 | `own_liberty_unconnected.py` | the SS model gives the unconnected `wgt_tdata[40]` the arcs of `wgt_tdata[0]` | that port timed only in the model |
 | `own_summary.py` | a check's log without its exit status | that check counted as failed |
+| `own_spare_kind.toml` | a patch list with a gate of kind `nand3`, which no island holds | that gate held by no island |
+| `own_spare_island.py` | the finished database without the cells of island `spare_i037` | that island's spares missing |
