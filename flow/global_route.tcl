@@ -48,7 +48,12 @@ write_stage_report $stage_dir routed_estimate
 # 119, and the router did not converge on the crowded block.
 set route_setup_margin 5
 set route_hold_margin 5
-repair_design
+# Slew and capacitance are repaired 20% inside their limits here. In the
+# first whole run of the eleventh pass a BUFx3 from the placement's repair
+# drove 40 loads over 142 um of routed wire, and 32 of its loads saw up to
+# 358 ps against the 320 ps limit after routing, past what a
+# threshold-voltage swap of the driver mends.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
