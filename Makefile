@@ -115,10 +115,14 @@ include flow/views.mk
 # The integration notes' table of spare islands, from the finished block
 SPARE_TABLE_ODB ?= $(FLOW_DIR)/final/fhgw.odb
 SPARE_TABLE_SOURCE ?= the finished block of the last make signoff
-.PHONY: spare-table
+.PHONY: spare-table spare-picture
 spare-table:
 	openroad -python -no_splash -exit scripts/spare_table.py $(SPARE_TABLE_ODB) \
 	  --out doc/spare_islands.rst --source "$(SPARE_TABLE_SOURCE)"
+
+# The spare islands over the placement, for the runs record
+spare-picture:
+	openroad -python -no_splash -exit scripts/spare_picture.py $(SPARE_TABLE_ODB) runs/spares.png 600
 
 # Checks of the six-instance column on the views
 include flow/column.mk
