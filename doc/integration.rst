@@ -377,16 +377,78 @@ must be low in functional operation. Shift is timed at 10 ns on both clocks.
      - 175
 
 The chains are stitched by location after global placement and stitched
-again by clock arrival once the tree is built (release run, tree stage's
-chain report). Chains 0 to 6 share the ``clk`` registers in bands of about
-equal length, and chain 7 holds every ``pclk`` register. No chain ends on
-the first stage of a synchronizer. The kit's scan flops have a QN output
-only, which the patterns must allow for; the own scan check flushes every
-chain on the final netlist.
+again in clock-tree order once the tree is built. The ``clk`` registers are
+taken in one walk of their tree (a buffer's own registers, then its
+branches, nearest first) and the walk is cut into chains 0 to 6 of about
+equal length. Chain 7 holds every ``pclk`` register, in a walk of its own
+tree. Consecutive registers of a chain therefore share all but the last
+levels of their clock path. No chain ends on the first stage of a
+synchronizer. The kit's scan flops have a QN output only, which the
+patterns must allow for, and the own scan check flushes every chain on the
+final netlist. The spare flops (below) are on no chain.
 
-Within each chain the ``clk`` registers run from the latest-clocked to the
-earliest, in bins of 15 ps of clock arrival as the tree stage estimates it,
-so that a shift link sees at most 15 ps of adverse skew there.
+Spare cells and metal revisions
+-------------------------------
+
+The block carries 1,406 spare cells in 74 islands for fixes in metal
+alone. 64 islands stand on a 30 um grid over the standard-cell rows, off the
+macros and their halos, and 10 more stand at a 12 um pitch over the register
+file, whose STATUS and counter flops are the likeliest to take a patch. No
+row site lies farther than 22.6 um from an island's centre. Every island
+holds the same 19 cells, all LVT, so that a patch gate is as fast as the
+logic around it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells in each island
+     - Names
+   * - 2 ``NAND2x1``, 2 ``NOR2x1``, 2 ``INVx1``
+     - ``spare_iNNN_nand2_0``, ``_1``; ``_nor2_0``, ``_1``; ``_inv_0``, ``_1``
+   * - ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1``,
+       ``XOR2x1``, ``BUFx2``
+     - ``spare_iNNN_and2_0``, ``_or2_0``, ``_ao21_0``, ``_oa21_0``,
+       ``_ao22_0``, ``_xor2_0``, ``_buf_0``
+   * - 2 ``SDFHx1``, the design's register
+     - ``spare_iNNN_dff_0``, ``_1``
+   * - ``TIEHIx1``, ``TIELOx1``, free for a revision bit
+     - ``spare_iNNN_tiehi_0``, ``_tielo_0``
+   * - 2 ``TIELOx1`` that tie the inputs
+     - ``spare_iNNN_tie_gates`` on net ``spare_iNNN_gates_low``,
+       ``spare_iNNN_tie_flops`` on net ``spare_iNNN_flops_low``
+
+Every input of a spare gate is on its island's ``gates_low`` net, and the
+flops' D, SI, SE and clock pins on its ``flops_low`` net, so no spare is a
+clock sink and none toggles. Every output is open. The spares are in the
+netlist view under these names, and they are timed as unclocked registers
+with no path, which the chip's timing can ignore.
+
+A metal-only revision takes a gate from the nearest island that holds its
+kind, moves its inputs from the tie net to the signals that it needs and
+wires its output to its load. The base layers stay as they are, and the
+chip keeps the same six instances. Release 1.2.1 is planned as such a
+revision, with an OR2 at each STATUS flop's D, an AO21 at each counter's
+bit 0 and the revision field raised to 2. ``make own-spare-reach`` assigns
+its 18 gates (scripts/own/spare_patches.toml) to distinct spares, nearest
+first, on the finished block, and fails if one lies farther than 40 um from
+the cell that it feeds.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[7:0]`` is the revision field. Each bit is driven by a tie cell of its
+own, ``u_regs/u_revision_0`` (``TIEHIx1``) to ``u_regs/u_revision_7``
+(``TIELOx1``), whose net feeds one read-back cell and nothing else. The
+first die reads 0x01. A metal revision flips a bit by moving that
+read-back cell's input to a spare tie cell of the other kind nearby
+(``spare_iNNN_tiehi_0`` for a 0 that becomes 1, ``spare_iNNN_tielo_0`` for a
+1 that becomes 0) and leaving the old tie cell without a load. Version 2
+(0x46480002) flips bits 0 and 1.
+
+Islands
+~~~~~~~
+
+.. include:: spare_islands.rst
 
 Supply
 ------

@@ -441,12 +441,16 @@ reset of either side alone can neither replay nor lose an access.
 Scan uses eight chains (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``).
 Chain 7 holds the ``pclk`` flops and chains 0 to 6 the ``clk`` flops, so no
 chain crosses a domain. Clock gates take ``scan_en`` on their test enable.
-The core chains each take a band of the block's registers of equal count,
-south to north. Once the clock tree is built, each chain runs from its
-latest-clocked registers to its earliest, in bins of 15 ps of clock
-arrival and in nearest-neighbour order within a bin, so that no shift link
-sees more than a bin of adverse skew. No chain ends on a synchronizer's
-first stage.
+After global placement the chains are stitched by location, the core
+chains each over a band of the block's registers of equal count, south to
+north. Once the clock tree is built they are stitched again in one walk of
+each clock's tree: a buffer's own registers in nearest-neighbour order,
+then its child branches, nearest first. The ``clk`` walk is cut into the
+seven core chains of equal length. Consecutive registers then share all but
+the last levels of their clock path, so a shift link's launch and capture
+see the same wire-estimate error and the same derates, and only what lies
+below their last shared buffer counts as skew. No chain ends on a
+synchronizer's first stage.
 
 Size and floorplan
 ==================
@@ -578,6 +582,74 @@ trees, synthesis names, completed views, Synthesis). A later RTL change needs
 a reason from a report, a review or a failing test, and the run record that
 calls for it names it.
 
+The RTL has changed once since, for release 1.2, in structure and not in
+function. A metal-only revision of the die needs a field that it can set,
+so ``ID[7:0]`` now comes from eight tie cells, ``u_regs/u_revision_0``
+(high) to ``u_regs/u_revision_7`` (low), instances of ``fhgw_tie_high`` and
+``fhgw_tie_low`` that synthesis maps to ``TIEHIx1`` and ``TIELOx1`` and
+keeps. Each bit's net feeds one read-back cell alone, so no constant is
+folded into the read-back logic. ``ID`` still reads 0x46480001.
+
+Spare cells and metal revisions
+-------------------------------
+
+The block carries islands of spare cells for fixes in metal alone. They
+stand on a 30 um grid over the rows, off the macros and their halos, with
+closer islands at a 12 um pitch over the register file's flops, whose
+STATUS and counter bits are the likeliest to need a patch. Where a grid
+point falls on a macro, the island moves to the nearest free place within
+10 um or is dropped, and more islands are added until no row site lies
+farther than 25 um from an island's centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per island
+   * - NAND2, NOR2, INV
+     - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+   * - AND2, OR2, AO21, OA21, AO22, XOR2
+     - ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``, ``AO22x1``, ``XOR2x1``
+     - 1 each
+   * - Buffer
+     - ``BUFx2``
+     - 1
+   * - Flop
+     - ``SDFHx1``, the design's register
+     - 2
+   * - Tie cells
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+   * - Input ties
+     - ``TIELOx1``
+     - 2
+
+Every spare is LVT. A metal-only change cannot swap a flavour later, and a
+patch gate lands in a path of the 941 ps clock with up to twice the reach in
+new wire, so the spares take the fastest flavour that the logic is mapped to
+and stay out of the SLVT share. Every input is tied low, the gates' by the
+island's ``tie_gates`` cell and the flops' D, SI, SE and clock by its
+``tie_flops`` cell, so that no spare is a clock sink, and every output is
+open. The islands are created after global placement, legalized with the
+logic and then held (FIRM, dont_touch), so that neither the repair nor the
+tree stage can move, resize or remove one. Cells are named
+``spare_iNNN_KIND_N`` (``spare_i012_or2_0``), with the input ties
+``spare_iNNN_tie_gates`` and ``spare_iNNN_tie_flops`` driving the nets
+``spare_iNNN_gates_low`` and ``spare_iNNN_flops_low``.
+
+A metal-only revision uses them as follows. A gate is taken from the
+nearest island that holds its kind, its inputs are moved from the tie net
+to the signals that it needs, and its output is wired to the load. A
+revision bit is flipped by moving the read-back cell's input from its
+``u_regs/u_revision_N`` net to a spare tie cell of the other kind
+(``spare_iNNN_tiehi_0`` or ``spare_iNNN_tielo_0``) and leaving the old tie
+cell without a load. ``make own-spare-reach`` assigns the gates of the
+first such revision, listed in scripts/own/spare_patches.toml, to distinct
+spares, nearest first, and fails if one lies farther than 40 um from what
+it feeds or if an island lacks a kind.
+
 Clock tree and closure
 ======================
 
@@ -600,8 +672,10 @@ to about 30 ps ahead of the registers, because the SRAM views ask 50 ps of
 hold at every input. The ``pclk`` tree comes from the builder and is
 balanced by moving early and late leaf buffers to other ``pclk`` nets.
 
-The placement estimate of a clock wire takes M5's resistance of 19.3
-ohm/um and 0.1485 fF/um. The capacitance is the routed one: over the 3,230
+The placement estimate of a clock wire takes 16.0 ohm/um, fitted to the
+routed tree of release 1.1's first run where M5's 19.3 ohm/um had made the
+long nets near the root about 1.6 times slower than routed, and
+0.1485 fF/um. The capacitance is the routed one: over the 3,230
 clock nets of the fifth pass's routed block the extraction gave 0.865 times
 the estimate's wire capacitance at M5's 0.1716 fF/um, and the estimate with
 the corrected figure puts the 16,866 clock pins within 3.2 ps of their
@@ -618,11 +692,11 @@ port path without new wires. The port budgets count from the register that
 sign-off's session of the fast corner takes, and a routed stage reads its
 extraction before the constraints, so that it takes that register on the
 routed clock arrivals. After detailed routing, the ECO stage (flow/eco.tcl)
-repairs what the extraction shows by threshold-voltage swaps, which change
-no wire. Data cells are swapped first: to a faster flavour for a setup
-miss, and for a slew miss the driver of the net, while hold keeps its
-margin; then to a slower flavour for a hold miss, while setup keeps its
-margin and no slew miss is added. For hold misses that remain, the
+repairs what the extraction shows at SS, TT and FF by threshold-voltage
+swaps, which change no wire. Data cells are swapped first: to a faster
+flavour for a setup miss, and for a slew miss the driver of the net, while
+hold keeps 4 ps; then to a slower flavour for an endpoint under 4 ps of
+hold at any corner, while setup keeps 10 ps and no slew miss is added. For hold misses that remain, the
 clock buffers above the launching registers are swapped to slower flavours,
 one at a time, and a swap stands only while setup keeps its margin and each
 clock's insertion delay and skew stay within 348 ps and 72 ps at the slow and
@@ -663,6 +737,10 @@ with these limits from the statement of work (Targets):
        orientation, keep-outs, routing layers
      - 53%, as in Size and floorplan
      - ``check_floorplan.py``
+   * - Spare islands complete and unmoved since global placement, and a
+       spare for every gate of the next metal revision
+     - 40 um from the spare to the cell that the gate feeds
+     - ``spare_reach.py``
 
 The 350 ps and 80 ps let abutted instances match their neighbours' clocks at
 the north and south ports.
