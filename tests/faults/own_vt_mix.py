@@ -17,7 +17,8 @@ block = design.getBlock()
 
 swapped = 0
 candidates = [inst for inst in block.getInsts() if re.search(r"_ASAP7_75t_(L|R)$", inst.getMaster().getName())
-              and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))]
+              and not inst.getMaster().getName().startswith(("TAPCELL", "FILLER", "DECAP"))
+              and not inst.isDoNotTouch()]
 for inst in candidates[::2]:
     twin = design.getDb().findMaster(re.sub(r"_(L|R)$", "_SL", inst.getMaster().getName()))
     if twin is not None and inst.swapMaster(twin):
