@@ -9,32 +9,38 @@ instance is the same layout in the same orientation (R0). The section and
 weight streams enter on the west edge from the packet engine at the column's
 end, and the samples leave on the east edge to the CPRI mapper.
 
-This is release 1.1, commit 4b909ea. The figures below come from its
-release run, ``make signoff`` on a new clone of 4b909ea with an empty
-build folder, which ended in ``SIGNOFF PASS fhgw`` with every own check
-passing (runs/, Tenth pass: clock tree balanced by structure, release 1.1,
-Release run), unless another run is named. The column and the bump phases
-were checked on the views and the finished block of the whole-flow run of
-commit be88310, which the release run rebuilt: its ``rebuilt`` check found
-the LEF, models and constraints equal, the finished databases and the
-netlist views have the same MD5, and the GDS and SPEF differ only in the
-date that they carry. Figures that rest on the typical-only SRAM views are estimates.
+This is release 1.2, commit 2353888. Its release run did not sign off:
+``make signoff`` on a new clone of 2353888 with the locked limits beside it
+and an empty build folder ended in ``SIGNOFF FAIL fhgw (not signed off): 28
+passed; failed: clocks``, on the clock-pin slew at TT (67.0 ps on 16 pins
+against 60 ps), so release 1.1 (commit 4b909ea) stays the signed-off
+release. The figures below come from that run (runs/, Eleventh pass: spare
+cells, revision field and scan order, release 1.2, Release run) unless
+another run is named. The column and the bump phases were checked on the
+views and the finished block of the second whole run of commit dc425b8,
+whose finished block and netlist view have the MD5 of the release run's
+and whose LEF, models and constraints the release run's ``rebuilt`` check
+found equal. Figures that rest on the typical-only SRAM views are
+estimates.
 
-Release 1.1 keeps release 1.0's outline, pins, LEF (byte for byte) and
-function; its clock tree was rebuilt for power. For the chip, what changed
-is in the timing models (the clock insertion and the ports' arcs), the
-``clk`` port's pin capacitance (3.41 fF at SS against 2.28 fF, since the
-tree's root is now a BUFx24), the power (87.4 against 96.9 mW) and the
-static drop. Release 1.0 is commit d184ea2.
+Release 1.2 keeps release 1.1's outline, pins, LEF (byte for byte) and
+function. It adds the spare cells and the revision field below, and its
+scan chains run in clock-tree order. For the chip, what changed is in the
+timing models: the clock insertion rose (at SS the models' latest rising
+``clk`` tree path is 330.8 ps against 295.5 ps, and ``pclk`` 341.0 ps
+against 289.2 ps), and the clock ports' pin capacitance is 3.44 fF for ``clk`` and
+2.34 fF for ``pclk`` at SS (1.1: 3.41 and 2.21 fF). The netlist view now
+holds the spare cells. The power is 87.2 mW (1.1: 87.4 mW). Release
+1.1 is commit 4b909ea and release 1.0 is commit d184ea2.
 
 Views
 -----
 
 ``make signoff`` builds every view from the checked-out sources, in
 build/flow/views/. The release run wrote these, in bytes: ``fhgw.gds``
-182,852,646; ``fhgw.lef`` 68,598; ``fhgw.v`` 22,047,260; ``fhgw.spef``
-141,403,801; ``fhgw_func.sdc`` 174,185; ``fhgw_shift.sdc`` 163,800;
-``fhgw_SS.lib`` 442,271; ``fhgw_TT.lib`` 441,687; ``fhgw_FF.lib`` 441,342.
+183,485,200; ``fhgw.lef`` 68,598; ``fhgw.v`` 21,931,580; ``fhgw.spef``
+142,725,303; ``fhgw_func.sdc`` 175,031; ``fhgw_shift.sdc`` 163,800;
+``fhgw_SS.lib`` 442,428; ``fhgw_TT.lib`` 441,818; ``fhgw_FF.lib`` 441,534.
 The LEF, the three models and both constraint files are also committed in
 views/, and every sign-off run compares the ones that it builds with them.
 
@@ -78,7 +84,7 @@ views/, and every sign-off run compares the ones that it builds with them.
 
 The own Liberty check compares every port's setup, hold and clock-to-output
 in the models with the block's own timing at each corner. In the release
-run the largest difference was 0.7 ps, against a limit of 10 ps.
+run the largest difference was 0.5 ps, against a limit of 10 ps.
 
 Column
 ------
@@ -94,8 +100,9 @@ time. With that, a hop across a seam is timed inside one instance (from its
 clock port to the output) and inside the next (from the input to its
 registers), against the period less the setup uncertainty of 28 ps. The
 hops from the release's timing models (``make column`` on the views of the
-run of be88310, which equal the release run's) are below. The chip's skew between
-the clock ports of two neighbours comes out of the hold slack.
+second whole run of dc425b8, which the release run rebuilt) are below. The
+chip's skew between the clock ports of two neighbours comes out of the hold
+slack.
 
 .. list-table::
    :header-rows: 1
@@ -110,38 +117,38 @@ the clock ports of two neighbours comes out of the hold slack.
      - timing bus
      - ``clk``
      - 9
-     - 491.4 ps
-     - 274.9 ps
+     - 490.2 ps
+     - 267.1 ps
    * - SS
      - APB chain
      - ``pclk``
      - 85
-     - 7,340.4 ps
-     - 231.2 ps
+     - 7,343.7 ps
+     - 247.8 ps
    * - TT
      - timing bus
      - ``clk``
      - 9
-     - 610.9 ps
-     - 197.8 ps
+     - 597.5 ps
+     - 191.7 ps
    * - TT
      - APB chain
      - ``pclk``
      - 85
-     - 7,511.4 ps
-     - 175.1 ps
+     - 7,507.6 ps
+     - 177.3 ps
    * - FF
      - timing bus
      - ``clk``
      - 9
-     - 673.0 ps
-     - 150.5 ps
+     - 656.8 ps
+     - 147.8 ps
    * - FF
      - APB chain
      - ``pclk``
      - 85
-     - 7,610.1 ps
-     - 135.0 ps
+     - 7,601.8 ps
+     - 134.9 ps
 
 These come from ``make column``'s model hop script on the release timing
 models. They leave out the OCV derates, which the models are written
@@ -172,44 +179,44 @@ setup and hold path at each corner. On the release views:
    * - SS
      - timing bus
      - ``clk``
-     - 439.1 ps
-     - 239.0 ps
+     - 431.3 ps
+     - 229.1 ps
    * - SS
      - APB chain
      - ``pclk``
-     - 7,277.8 ps
-     - 195.1 ps
+     - 7,275.9 ps
+     - 208.6 ps
    * - TT
      - timing bus
      - ``clk``
-     - 570.3 ps
-     - 169.2 ps
+     - 553.2 ps
+     - 161.8 ps
    * - TT
      - APB chain
      - ``pclk``
-     - 7,462.9 ps
-     - 144.1 ps
+     - 7,454.1 ps
+     - 142.5 ps
    * - FF
      - timing bus
      - ``clk``
-     - 639.2 ps
-     - 126.5 ps
+     - 619.9 ps
+     - 122.4 ps
    * - FF
      - APB chain
      - ``pclk``
-     - 7,569.7 ps
-     - 107.0 ps
+     - 7,556.3 ps
+     - 102.7 ps
 
 Run without the derates on release 1.0's views (the eighth pass's
 ECO-onward run, whose netlist and SPEF were 1.0's), the flat timing came
 within 10 ps of the models' figures (timing bus setup at SS 518.7 against
 528.6 ps, APB hold at FF 141.5 against 139.3 ps, on the same pair); that
-comparison was not repeated on the views of 1.1. The
+comparison was not repeated on the views of 1.1 or 1.2. The
 timing bus and the request half of the APB chain run south and the APB
 answer runs north, so skew between two neighbours' clock ports in either
 direction comes out of a hold slack: with the derates counted, the chip
 must keep the skew between the clock ports of neighbouring instances under
-107 ps at FF, 144 ps at TT and 195 ps at SS (release 1.0: 114, 147 and
+102 ps at FF, 142 ps at TT and 208 ps at SS (release 1.1: 107, 144 and
 195 ps).
 
 The clock insertion delay that the chip must balance between the instances
@@ -227,43 +234,44 @@ derates:
      - Skew
    * - SS
      - ``clk``
-     - 238.6 ps
-     - 305.3 ps
-     - 66.6 ps
+     - 262.3 ps
+     - 340.7 ps
+     - 78.4 ps
    * - SS
      - ``pclk``
-     - 289.8 ps
-     - 296.2 ps
-     - 6.4 ps
+     - 329.2 ps
+     - 348.3 ps
+     - 19.0 ps
    * - TT
      - ``clk``
-     - 194.0 ps
-     - 244.5 ps
-     - 50.5 ps
+     - 210.1 ps
+     - 264.6 ps
+     - 54.5 ps
    * - TT
      - ``pclk``
-     - 234.1 ps
-     - 243.5 ps
-     - 9.4 ps
+     - 269.3 ps
+     - 292.7 ps
+     - 23.4 ps
    * - FF
      - ``clk``
-     - 168.9 ps
-     - 214.9 ps
-     - 46.0 ps
+     - 181.5 ps
+     - 227.4 ps
+     - 45.9 ps
    * - FF
      - ``pclk``
-     - 202.0 ps
-     - 214.9 ps
-     - 12.9 ps
+     - 235.9 ps
+     - 262.6 ps
+     - 26.7 ps
 
 The ``clk`` figures cover its 16,684 registers and the seven SRAM clock
 pins, the ``pclk`` figures its 175 registers; shift mode gives the same.
-They are the own clock check's on the run of be88310, read by ``make
-column``, and equal the release run's own check. Release 1.0's insertion
-was 325.7, 261.6 and 227.5 ps for ``clk`` and 325.4, 260.9 and 224.9 ps
-for ``pclk`` at SS, TT and FF, so a chip built for 1.0 must balance its
-tree again. The chip balances its own tree to the six ``clk`` ports and
-the six ``pclk`` ports, and each port adds this latency behind it.
+They are the own clock check's on the finished block of the run of
+dc425b8, read by ``make column``. Release 1.1's insertion was 305.3, 244.5
+and 214.9 ps for ``clk`` and 296.2, 243.5 and 214.9 ps for ``pclk`` at SS,
+TT and FF, so a chip built for 1.1 must balance its tree again (``pclk``
+comes 52 ps later at SS). The chip balances its own tree to the six
+``clk`` ports and the six ``pclk`` ports, and each port adds this latency
+behind it.
 
 Port budgets
 ------------
@@ -515,50 +523,50 @@ be aligned in x). The drop at those phases is below.
      - 4
      - 53.733
      - 16.629
-     - 1.85%
-     - 1.87%
+     - 1.78%
+     - 1.91%
    * - 7.999
      - none; the row farthest from the south edge
      - 57.999
      - 12.363
-     - 1.99%
-     - 1.89%
+     - 1.93%
+     - 1.92%
    * - 12.363
      - none; the row farthest from the north edge
      - 12.363
      - 57.999
-     - 1.63%
-     - 1.67%
+     - 1.53%
+     - 1.79%
    * - 14.819
      - 1
      - 14.819
      - 55.543
-     - 1.63%
-     - 1.71%
+     - 1.51%
+     - 1.80%
    * - 24.095
      - 3
      - 24.095
      - 46.267
-     - 1.64%
-     - 1.69%
+     - 1.55%
+     - 1.76%
    * - 33.371
      - 5
      - 33.371
      - 36.991
-     - 1.68%
-     - 1.73%
+     - 1.60%
+     - 1.76%
    * - 35.181
      - 0 (the block's own map)
      - 35.181
      - 35.181
-     - 1.68%
-     - 1.74%
+     - 1.60%
+     - 1.77%
    * - 44.457
      - 2
      - 44.457
      - 25.905
+     - 1.73%
      - 1.80%
-     - 1.77%
 
 Each phase has six rows of pads, and the instances are counted from the
 one whose rows fall on the block's own map (phase 35.181 um); instance
@@ -567,17 +575,17 @@ north or south edge is left out. The two phases that put a row as far as
 the pitch allows from the south or the north edge bound what any other
 placement of the array can give.
 
-The run is ``make bump-phases`` on the finished block of the run of
-be88310, whose database is the release block's (the same MD5): the power
-and drop checks, one configuration a phase, 87.4 mW at SS in every run.
-Every phase stays under the 3% limit: at worst 1.99% on VDD and 1.89% on
-VSS at the bounding phase 7.999 um, and 1.85% on VDD and 1.87% on VSS
-(instance 4) among the six instances (release 1.0: 2.29% and 2.19% at the
-bounding phase, 2.17% and 2.25% among the instances). The block therefore
-needs no bump map of its own: a chip-wide array at a 50 um pitch with its
-columns on the block's column positions serves every instance of the
-column, whatever its phase in y. These figures rest on the typical-only
-SRAM views and are estimates.
+The run is ``make bump-phases`` on the finished block of the second whole
+run of dc425b8, whose database the release run rebuilt: the power and drop
+checks, one configuration a phase, 87.2 mW at SS in every run. Every phase
+stays under the 3% limit: at worst 1.93% on VDD and 1.92% on VSS at the
+bounding phase 7.999 um, and 1.78% on VDD and 1.91% on VSS (instance 4)
+among the six instances (release 1.1: 1.99% and 1.89% at the bounding
+phase, 1.85% and 1.87% among the instances). The block therefore needs no
+bump map of its own: a chip-wide array at a 50 um pitch with its columns on
+the block's column positions serves every instance of the column, whatever
+its phase in y. These figures rest on the typical-only SRAM views and are
+estimates.
 
 The feed points of the drop analysis are generated from the layout by
 ``scripts/bump_sources.py`` into ``signoff/fhgw.bumps.toml``, which the
@@ -615,10 +623,10 @@ analysis:
 These add to 24 mW. The sign-off's power check takes the macros' power from
 their Liberty views at the workload's activity instead, which came to
 45.2 mW in the release run, the larger figure and so the more pessimistic
-for drop. The release run gave the block 87.4 mW at SS (release 1.0:
-96.9 mW), about 139 mA per instance at 0.63 V and 0.83 A for the column,
-and a static drop of 1.68% on VDD and 1.74% on VSS with the block's own
-bump map (1.0: 2.03% and 2.13%). These figures rest on the typical-only
+for drop. The release run gave the block 87.2 mW at SS (release 1.1:
+87.4 mW), about 138 mA per instance at 0.63 V and 0.83 A for the column,
+and a static drop of 1.60% on VDD and 1.77% on VSS with the block's own
+bump map (1.1: 1.68% and 1.74%). These figures rest on the typical-only
 SRAM views, so they are estimates.
 
 The limit covers the block's own grid from the bumps down. The drop in the

@@ -553,3 +553,47 @@ commits 01dd099 and e0e0266.
      - 80,000
      - 13,029
      - Tenth pass: clock tree balanced by structure, release 1.1 (Release run)
+   * - eleventh pass, CI with spares and the revision field
+     - 2c161da
+     - legalized global placement, audit, floorplan check, early run, clock report faults; ``.ci/run`` with an empty HOME passed in 1,270 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Eleventh pass: spare cells, revision field and scan order, release 1.2
+   * - eleventh pass, first whole run
+     - 2c161da
+     - ECO stage (stopped at finishing): 32 slew misses left
+     - +6.7
+     - 0
+     - +15.4 (SS), +10.0 (TT), +4.0 (FF)
+     - 0
+     - 0 from the router
+     - 77,696
+     - 12,914
+     - Eleventh pass: spare cells, revision field and scan order, release 1.2 (First whole run)
+   * - eleventh pass, second whole run
+     - dc425b8
+     - views, from the first run's tree stage; own checks of the finished block pass
+     - +6.3
+     - 0
+     - +15.9 (SS), +10.0 (TT), +4.0 (FF)
+     - 0
+     - 0 from the router
+     - 77,702
+     - 12,916
+     - Eleventh pass: spare cells, revision field and scan order, release 1.2 (Second whole run)
+   * - eleventh pass, release run (release 1.2)
+     - 2353888
+     - new clone with the locked limits beside it, empty build folder: SIGNOFF FAIL (28 passed; failed: clocks, the clock-pin slew at TT, 67.0 ps against 60)
+     - +6.3 (func); +225.1 (shift)
+     - 0
+     - +15.9 (SS), +10.0 (TT), +4.0 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 77,702
+     - 12,916
+     - Eleventh pass: spare cells, revision field and scan order, release 1.2 (Release run)
