@@ -318,8 +318,11 @@ finished block cfedddfa...). The views equal the committed ones.
 The run ended after 2 h 9 min in ``SIGNOFF FAIL fhgw (not signed off): 28
 passed; failed: clocks; not applicable: frozen, antenna, levels, faults,
 record``, with ``lock`` compared and passed (3 of 3) and ``rebuilt`` 6 of
-6. It wrote its figures to runs/signoff.csv, which is committed with this
-record. The failure:
+6. ``make signoff-own`` then passed every own check (the spare reach
+among them, worst 28.81 um; clk 78.4 ps of skew and pclk 348.3 ps of
+insertion at SS; SLVT 1.80%; Liberty views 0.5 ps). The run wrote its
+figures to runs/signoff.csv, which is committed with this record. The
+failure:
 
 .. code-block:: text
 
@@ -327,14 +330,20 @@ record. The failure:
            fail slew/func/TT: 67.042 ps (at most 60), u_ifft/u_small_lines/hold[16]_reg/CLK; 16 of 16859 pins over
            fail slew/shift/TT: 67.042 ps (at most 60), u_ifft/u_small_lines/hold[16]_reg/CLK; 16 of 16859 pins over
 
-The worst pin hangs on ``clock_gate_349_1_net``, a leaf of a gate's tree
-from OpenROAD's builder: a BUFx4_SL (FIRM at 71.1, 16.2 um) drives 32
-registers of ``u_ifft/u_small_lines`` over 49.4 um of routed wire, and 19
-spare cells of an island lie inside that net's box grown by 5 um. 1.1's
-worst clock pin was 57.1 ps. The cause was not traced further in this
-session, and no repair was tried: the leaf would need a stronger driver or
-a split, which the ECO stage's swaps cannot give (the driver is SLVT
-already). The miss stands in signoff/pending.
+The worst pin hangs on ``clock_gate_349_1_net``, a leaf of a gate's tree:
+a BUFx4_SL (FIRM at 71.1, 16.2 um) drives 32 registers of
+``u_ifft/u_small_lines`` over 49.4 um of routed wire, and the 19 cells of
+one spare island lie inside that net's box grown by 5 um. In 1.1 the same
+32 registers hung on ``clock_gate_354_0_net``, a BUFx8_SL with 51.0 um of
+wire, and 1.1's worst clock pin was 57.1 ps. So the tree stage's leaf
+sizing, which picks each leaf buffer's size to balance arrivals, chose a
+buffer half as strong here. It holds a leaf to 70 ps of clock-pin slew at
+SS on the placement estimate (``leaf_slew_limit``, meant to keep 60 ps at
+TT), and this leaf came out slower once routed; the estimate's slew of
+this leaf was not read in this session. No repair was tried: the leaf needs
+a stronger driver, or the limit more margin against the routed slew, which
+the ECO stage's swaps cannot give (the driver is SLVT already). The miss
+stands in signoff/pending.
 
 Figures of the release run beside release 1.1's release run:
 

@@ -13,94 +13,99 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-**Release 1.1 is commit 4b909ea.** It recovers the clock tree's power at
-release 1.0's outline, pins, LEF and function: the tree is built by
-structure, with 193 BUFx2_SL delay cells where 1.0 had 1,492 BUFx12_SL
-pads, and the clock network takes 8.04 mW where 1.0's took 17.51 mW.
-**Release 1.0 is commit d184ea2**, and it stays buildable: `git checkout
-d184ea2`, then `make signoff` with an empty build folder (runs/, Ninth
-pass: clean sign-off run, release 1.0). The RTL is frozen at 82cbd83 in
-both.
+**Release 1.1 (commit 4b909ea) is still the signed-off release.** Release
+1.2, commit 2353888, adds 1,406 spare cells in 74 islands and a revision
+field, `ID[7:0]`, that a metal-only change can set, at release 1.1's
+outline, pins, LEF (byte for byte) and function, and repairs the scan
+links' hold where the misses started: the chains are stitched in
+clock-tree order, and the block carries 2,916 hold buffers where 1.1 had
+6,628. **Its release run did not sign off**: one check, `clocks`, fails
+on the clock-pin slew at TT (67.0 ps against 60 ps), which stands in
+signoff/pending. Release 1.0 is commit d184ea2. Releases 1.1 and 1.0 stay
+buildable: `git checkout 4b909ea` (or `d184ea2`), then `make signoff`
+with an empty build folder (runs/, Tenth pass, Release run, and Ninth
+pass). The RTL is frozen at 82cbd83 in 1.0 and 1.1; 1.2 changes only the
+revision field's structure (the specification, RTL freeze).
 
-* Release run of 1.1: `make signoff SIGNOFF_RECORD=--record` on a new
-  clone of 4b909ea with an empty build folder, at 8 threads, ended in
-  **`SIGNOFF PASS fhgw: 28 passed; not applicable: lock, frozen, antenna,
-  levels, faults, record`** (2 h 21 min to the verdict), and `make signoff-own` passed every own check
-  (runs/, Tenth pass: clock tree balanced by structure, release 1.1,
-  Release run). Its views in build/flow/views/ are the release; the LEF,
-  the models and the constraints among them equal views/ (its `rebuilt`
-  check). The clone had no locked limits beside it; in this checkout
-  `signoff lock` compares them and passes.
-* Sign-off at the declaring commit: `make signoff` on a new clone of
-  46a68d8 (the commit that declares 1.1), in a copy of the release run's
-  build folder, found every stage and view up to date, and its sign-off
-  run and own checks ended in **`SIGNOFF PASS fhgw: 29 passed; not
-  applicable: lock, frozen, antenna, levels, faults`** (the record check
-  compared the figures with runs/signoff.csv, 17 of 17) and
-  `signoff-own: PASS`.
-* Repeatability: every checkpoint of the release run equals that of the
-  whole-flow run of be88310 (MD5s of the synthesized netlist and of every
-  database from the floorplan to the finished block, and of the netlist
-  view; the GDS and SPEF differ only in their dates), whose views were
-  committed as views/ at 4b909ea. `make column` and `make bump-phases`
+* Release run of 1.2: `make signoff SIGNOFF_RECORD=--record` on a new
+  clone of 2353888 with the locked limits beside it, an empty build
+  folder and 8 threads, ended after 2 h 9 min in **`SIGNOFF FAIL fhgw (not signed off): 28 passed; failed:
+  clocks; not applicable: frozen, antenna, levels, faults, record`**, with
+  `lock` compared and passed, and `make signoff-own` passed every own check (runs/,
+  Eleventh pass: spare cells, revision field and scan order, release 1.2,
+  Release run). Its `rebuilt` check found the LEF, models and constraints
+  equal to views/.
+* Repeatability: every checkpoint of the release run, from the
+  synthesized netlist to the finished block, has the MD5 of the second
+  whole run of dc425b8, whose views were committed at 2353888; `make
+  column`, `make bump-phases`, `make own-faults` and `make hold-buffers`
   were run on that run's views and finished block.
-* Open: nothing in signoff/pending. Weak points: hold is +2.0 ps at SS and
-  at FF, on the target with nothing to spare (+3.8 ps at TT); the scan
-  links between the scale entries of u_symbol_buffer still miss hold at SS
-  after routing (-12.6 ps before the ECO stage), since the tree stage's
-  estimate reads 45.9 ps of skew where the routed tree has 66.6 ps, and
-  the ECO stage closes them by 213 threshold-voltage swaps rather than
-  where they start; the `clk` port's pin capacitance rose from 2.28 to
-  3.41 fF at SS (the root is a BUFx24); what inside the tree stage's long
-  session made `optimize_mirroring` differ in earlier passes was not
-  found; after `rst_n` falls, `sec_tready` and `wgt_tready` stay high
-  until the fifth `clk` edge, so beats taken in that window are lost with
-  the reset (the interface specification states the timing). The column's
-  hops are timed flat with the OCV derates, but the chip's own clock tree
-  enters only as a skew budget between neighbours.
+* Open: the clock-pin slew at TT (signoff/pending, no repair tried yet):
+  the tree stage's leaf sizing, which balances arrivals and holds a leaf
+  to 70 ps at SS only on the placement estimate, left a BUFx4_SL on 32
+  registers of u_ifft/u_small_lines where 1.1 had a BUFx8_SL.
+  Weak points: the `clk` skew at SS is 78.4 ps, inside the 80 ps limit
+  but over the 70 ps aimed at, and the `pclk` insertion at SS is 348.3 ps
+  against 350 ps (1.1: 66.6 and 296.2 ps), because long clock nets route
+  slower than the tree stage's single clock-wire resistance foresees (the
+  `pclk` root net went to M4 where 1.1's ran on M6); the ECO stage still
+  makes 6 hold swaps on scan links (none aimed at) and 181 at SRAM
+  inputs; the spares are 1.8% of the routed cells, not the 1% expected,
+  since the 30 um pitch over this core sets 64 grid islands of 19 cells;
+  the chains carry 17.5 mm more scan wire; hold buffers at other register
+  inputs rose from 1,246 to 1,830; the check_setup filter of the spare
+  flops' clocks works by name. Still open from 1.1: what inside the tree
+  stage's long session made `optimize_mirroring` differ in earlier passes
+  was not found; after `rst_n` falls, `sec_tready` and `wgt_tready` stay
+  high until the fifth `clk` edge (the interface specification states
+  it); the column's hops are timed flat with the OCV derates, but the
+  chip's own clock tree enters only as a skew budget between neighbours,
+  and the flat-versus-model comparison without derates was not repeated
+  on 1.1's or 1.2's views.
 
 Figures name the run and the commit that made them. The table's figures
-for 1.1 are the release run's at 4b909ea, and those for 1.0 the release
-run's at d184ea2, unless another run is named.
+for 1.2 are the release run's at 2353888, for 1.1 the release run's at
+4b909ea and for 1.0 the release run's at d184ea2, unless another run is
+named.
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed
-on a new clone of c6effe6 (release 1.1's flow with the corrected
-hold-buffer grouping) in 1,318 s (22.0 minutes), beside the release run's
-routing and the bump phases, over the 20 minutes aimed at. Earlier it
-passed on 656a343 in 1,153 s (19.2 minutes) and on 0410c56, release
-1.0's flow, in 1,403 s; most of it is global placement (about 15 minutes
-at 8 threads). The
-clones had no locked limits beside them, so the command's lock check
-compared nothing.
+on a new clone of 2c161da (release 1.2's flow before the global route's
+slew margin) in 1,270 s (21.2 minutes), over the 20 minutes aimed at;
+most of it is global placement (about 13 minutes at 8 threads). Earlier it
+passed on c6effe6, release 1.1's flow, in 1,318 s. The clones had no
+locked limits beside them, so the command's lock check compared nothing.
 
-| Target | Limit | Release 1.1 (4b909ea) | Release 1.0 (d184ea2) | State |
-|---|---|---|---|---|
-| Power (`power_mw`, SS, the workload's second symbol) | at most 90.0 mW in 1.1 | 87.43 mW | 96.87 mW | met |
-| Clock network (clock buffers and gates, `make clock-power`) | at most 9.0 mW in 1.1 | 8.042 mW (clock buffers 7.919, of which 193 BUFx2_SL delay cells 0.307; gates 0.123) | 17.507 mW (of which 1,492 BUFx12_SL pads 7.688) | met |
-| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | 51,253 | met |
-| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | 2,102 | met |
-| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist | the same | met |
-| Mutants, coverage | as in the specification; 90% of lines and branches | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | the same | met |
-| Setup, every corner and mode | at least +5 ps at SS | +8.2 ps at SS in func, +228.2 ps at SS in shift | +7.7 and +224.4 ps | met |
-| Hold, every corner and mode | at least +2 ps | +2.0 ps at SS, +3.8 ps at TT, +2.0 ps at FF, in func and shift | +4.3, +2.7 and +2.0 ps | met |
-| Data slew and capacitance | 320 ps | 295.7 ps at worst (SS); electrical passes | 318.2 ps | met |
-| Clock slew | 60 ps at a clock pin (TT) | 57.1 ps, 0 of 16,859 pins over | 53.9 ps | met |
-| Port skew | 47 ps (5% of the period) | 23.7 ps at SS, 0 of 187 clk port registers over | 24.1 ps | met |
-| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,863 after synthesis, 80,000 routed | 72,863 and 83,802 | over the statement of work |
-| Hold buffers (cells named hold and a number, `make clock-power`) | reported, no limit | 6,628 (0.483 mW) | 8,092 (0.509 mW) | reported |
-| Outline and LEF | the frozen outline; 1.1's LEF equal to 1.0's | die 201.036 x 320.362 um (64,404 um2); the LEF equals 1.0's byte for byte; 54.7% of the core after routing | the same outline; 55.7% | met |
-| Routing and DRC | M1 to M7, no violations | router 0 after 7 iterations; routing and drc pass | router 0 after 8 | met |
-| LVS | clean | passes (metal traced to cell pins, no LVS deck for the kit) | passes | met |
-| Static IR drop | 3% per rail | 1.68% VDD, 1.74% VSS at 87.4 mW, with the block's own bump map (estimate) | 2.03% and 2.13% | met |
-| Static IR drop under a chip-wide 50 um array | 3% per rail | at most 1.99% VDD and 1.89% VSS over the six instances' row phases and the two bounding ones (estimate; `make bump-phases` on the finished block of be88310, the release block's database) | at most 2.29% VDD and 2.25% VSS | met |
-| Constraints | within the locked limits | sdc, constrained and exceptions pass | pass | met |
-| RTL against the final netlist | equal | rtl 7 of 7 and equiv 6 of 6 items pass | pass | met |
-| SLVT share | at most 32% of cells | 1.74% | 4.12% | met |
-| Clock insertion and skew | 350 ps and 80 ps at every corner; 70 ps of skew aimed at | clk 305.3 and 66.6 ps at SS, 244.5 and 50.5 ps at TT, 214.9 and 46.0 ps at FF; pclk 296.2 and 6.4 ps at SS, 243.5 and 9.4 ps at TT, 214.9 and 12.9 ps at FF | clk 325.7 / 70.1, 261.6 / 62.2, 227.5 / 58.7 ps; pclk 325.4 / 39.7, 260.9 / 34.4, 224.9 / 31.5 ps | met |
-| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | the same | met |
-| Floorplan | 53% utilization, aspect 1.6 | 53.02%, 1:1.594 | the same | met |
-| Liberty views against the block | 10 ps | 0.7 ps at worst over SS, TT and FF | 1.2 ps | met |
-| Column of six | twin pins meet, no overlap, edges kept | 94 pairs at each of 5 seams; hops timed flat with the OCV derates: setup +439.1 ps (timing bus, SS), hold +107.0 ps (APB chain, FF) at worst, so neighbours' clock ports may differ by up to 107 ps at FF; from the models without derates +491.4 and +135.0 ps (`make column` on the views of be88310, equal to the release's) | +472.4 and +114.0 ps flat | met |
+| Target | Limit | Release 1.2 (2353888) | Release 1.1 (4b909ea) | Release 1.0 (d184ea2) | State of 1.2 |
+|---|---|---|---|---|---|
+| Power (`power_mw`, SS, the workload's second symbol) | at most 90.0 mW in 1.1 | 87.19 mW | 87.43 mW | 96.87 mW | met |
+| Clock network (clock buffers and gates, `make clock-power`) | at most 9.0 mW in 1.1 | 7.889 mW (clock buffers 7.766, of which 224 BUFx2_SL delay cells 0.348; gates 0.123) | 8.042 mW (clock buffers 7.919, of which 193 BUFx2_SL delay cells 0.307; gates 0.123) | 17.507 mW (of which 1,492 BUFx12_SL pads 7.688) | met |
+| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | 51,253 | 51,253 | met |
+| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | 2,102 | 2,102 | met |
+| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist (`ID` reads 0x46480001) | bench 12 of 12, gatesim 16 of 16 on the final netlist | the same | met |
+| Mutants, coverage | as in the specification; 90% of lines and branches | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | the same | met |
+| Setup, every corner and mode | at least +5 ps at SS | +6.3 ps at SS in func, +225.1 ps at SS in shift | +8.2 ps at SS in func, +228.2 ps at SS in shift | +7.7 and +224.4 ps | met |
+| Hold, every corner and mode | at least +2 ps | +15.9 ps at SS, +10.0 ps at TT, +4.0 ps at FF, in func and shift | +2.0 ps at SS, +3.8 ps at TT, +2.0 ps at FF, in func and shift | +4.3, +2.7 and +2.0 ps | met |
+| Data slew and capacitance | 320 ps | 302.1 ps at worst (FF); electrical passes | 295.7 ps at worst (SS); electrical passes | 318.2 ps | met |
+| Clock slew | 60 ps at a clock pin (TT) | 67.0 ps, 16 of 16,859 pins over | 57.1 ps, 0 of 16,859 pins over | 53.9 ps | missed (signoff/pending) |
+| Port skew | 47 ps (5% of the period) | 26.3 ps at SS, 0 of 191 clk port registers over | 23.7 ps at SS, 0 of 187 clk port registers over | 24.1 ps | met |
+| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,797 after synthesis, 77,702 routed (1,406 of them spares) | 72,863 after synthesis, 80,000 routed | 72,863 and 83,802 | over the statement of work |
+| Hold buffers (cells named hold and a number, `make clock-power`) | reported, no limit | 2,916 (0.275 mW): 1,020 on port paths, 23 at SRAM inputs, 43 on scan links, 1,830 at other register inputs (`make hold-buffers`; 1.1: 944, 117, 4,321 and 1,246) | 6,628 (0.483 mW) | 8,092 (0.509 mW) | reported |
+| Outline and LEF | the frozen outline; 1.1's LEF equal to 1.0's | the same outline; the LEF equals 1.1's byte for byte; 54.5% of the core after routing | die 201.036 x 320.362 um (64,404 um2); the LEF equals 1.0's byte for byte; 54.7% of the core after routing | the same outline; 55.7% | met |
+| Routing and DRC | M1 to M7, no violations | router 0 after 7 iterations; routing and drc pass | router 0 after 7 iterations; routing and drc pass | router 0 after 8 | met |
+| LVS | clean | passes | passes (metal traced to cell pins, no LVS deck for the kit) | passes | met |
+| Static IR drop | 3% per rail | 1.60% VDD, 1.77% VSS at 87.2 mW (estimate) | 1.68% VDD, 1.74% VSS at 87.4 mW, with the block's own bump map (estimate) | 2.03% and 2.13% | met |
+| Static IR drop under a chip-wide 50 um array | 3% per rail | at most 1.93% VDD and 1.92% VSS (estimate; `make bump-phases` on the finished block of dc425b8's run, the release block's database) | at most 1.99% VDD and 1.89% VSS over the six instances' row phases and the two bounding ones (estimate; `make bump-phases` on the finished block of be88310, the release block's database) | at most 2.29% VDD and 2.25% VSS | met |
+| Constraints | within the locked limits | sdc, constrained and exceptions pass; `lock` compared and passed | sdc, constrained and exceptions pass | pass | met |
+| RTL against the final netlist | equal | rtl 7 of 7 and equiv 6 of 6 items pass | rtl 7 of 7 and equiv 6 of 6 items pass | pass | met |
+| SLVT share | at most 32% of cells | 1.80% | 1.74% | 4.12% | met |
+| Clock insertion and skew | 350 ps and 80 ps at every corner; 70 ps of skew aimed at | clk 340.7 and 78.4 ps at SS, 264.6 and 54.5 ps at TT, 227.4 and 45.9 ps at FF; pclk 348.3 and 19.0 ps at SS, 292.7 and 23.4 ps at TT, 262.6 and 26.7 ps at FF | clk 305.3 and 66.6 ps at SS, 244.5 and 50.5 ps at TT, 214.9 and 46.0 ps at FF; pclk 296.2 and 6.4 ps at SS, 243.5 and 9.4 ps at TT, 214.9 and 12.9 ps at FF | clk 325.7 / 70.1, 261.6 / 62.2, 227.5 / 58.7 ps; pclk 325.4 / 39.7, 260.9 / 34.4, 224.9 / 31.5 ps | met; 70 ps aimed at missed at SS |
+| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops; the 148 spare flops are on none); no unknown control output in the RTL, synthesis and final netlists | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | the same | met |
+| Floorplan | 53% utilization, aspect 1.6 | 53.01%, 1:1.594 | 53.02%, 1:1.594 | the same | met |
+| Liberty views against the block | 10 ps | 0.5 ps at worst over SS, TT and FF | 0.7 ps at worst over SS, TT and FF | 1.2 ps | met |
+| Column of six | twin pins meet, no overlap, edges kept | 94 pairs at each of 5 seams; flat with the OCV derates: setup +431.3 ps (timing bus, SS), hold +102.7 ps (APB chain, FF); from the models +490.2 and +134.9 ps (`make column` on the views of dc425b8's run, equal to the release's) | 94 pairs at each of 5 seams; hops timed flat with the OCV derates: setup +439.1 ps (timing bus, SS), hold +107.0 ps (APB chain, FF) at worst, so neighbours' clock ports may differ by up to 107 ps at FF; from the models without derates +491.4 and +135.0 ps (`make column` on the views of be88310, equal to the release's) | +472.4 and +114.0 ps flat | met |
+| Spare cells | islands on a grid of at most 30 um, every row site within 25 um of one; about 1% of the routed cells expected | 1,406 cells (154.3 um2) in 74 islands of 19, every row site within 22.6 um; 1.8% of the routed cells | none | none | met; the count over the 1% expected |
+| Reach of release 1.2.1's patch gates (`make own-spare-reach`) | every gate within 40 um of a distinct spare of its kind | 18 of 18, worst 28.8 um (the AO21 at counter 7's bit 0) | none | none | met |
+| ECO stage's swaps | reported; no hold swap on a scan link aimed at | 1 setup and 217 hold swaps: 6 on scan links, 181 at SRAM inputs, 30 at other register inputs, none on port paths | 213 hold swaps, not counted by kind | | reported |
 
 Two figures rest on choices made at the first synthesis. The cell count
 came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
@@ -110,12 +115,48 @@ macros rests on their typical-only views and is an estimate.
 
 The targets that the `signoff` command does not measure (clock insertion,
 skew and slew at every corner, the SLVT share, the scan flush and the
-four-state reset on the final netlist, the floorplan and the Liberty views)
+four-state reset on the final netlist, the floorplan, the Liberty views and
+the spare cells' reach)
 are checked by the project's own scripts in scripts/own/, which
 `make signoff` runs beside the command.
 
 There is one level, `fhgw`, so flat timing across a hierarchy does not
 apply.
+
+## Release 1.2
+
+Release 1.2 (not signed off, see Status) prepares the block for fixes in
+metal alone, at release 1.1's
+outline, pins, LEF and function, and moves the scan links' hold repair to
+where the misses start (runs/, Eleventh pass: spare cells, revision field
+and scan order, release 1.2):
+
+* Spare cells (flow/spares.tcl): after global placement, 64 islands on a
+  30 um grid over the rows and 10 more at 12 um over the register file,
+  each with two NAND2, NOR2, INV and scan flops, one AND2, OR2, AO21,
+  OA21, AO22, XOR2 and BUFx2, a free TIEHI and TIELO, and two tie cells
+  that hold every input low (the flops' clocks too). All are LVT, with
+  open outputs, legalized with the logic and then FIRM and dont_touch.
+  No row site lies farther than 22.6 um from an island. The islands are
+  listed in the integration notes, and runs/spares.png shows them.
+* Revision field: `ID[7:0]` comes from eight tie cells
+  (`u_regs/u_revision_0` to `_7`), each read by one read-back cell, so a
+  metal revision flips a bit by moving that input to a spare tie cell of
+  the other kind. `ID` reads 0x46480001 on the final netlist.
+* Reach of the next revision: `make own-spare-reach` gives each of the 18
+  gates of release 1.2.1's patch list (scripts/own/spare_patches.toml) a
+  distinct spare of its kind, nearest first, and fails past 40 um; the
+  worst is 28.8 um. It fails on a gate of a kind that no island holds and
+  on a block with an island removed (`make own-faults`).
+* Scan order: the tree stage restitches the chains in one walk of each
+  clock's tree, so consecutive registers share all but the last levels of
+  their clock path. On 1.1's blocks the links' worst routed hold skew fell
+  from 57.5 to 36.9 ps and the estimate's worst error on them from 26.4 to
+  14.2 ps (scripts/scan_order). In the release run hold at SS after
+  detailed routing is +9.6 ps at worst, where 1.1's scan links missed by
+  12.6 ps, 43 hold buffers serve scan links (1.1: 4,321), and the ECO
+  stage's 217 hold swaps, now to a 4 ps target at every corner, include
+  6 on scan links.
 
 ## Release 1.1
 
@@ -169,7 +210,9 @@ netlist then has 72,863 cells, and the outline stands.
 
 ## Layout
 
-![Release 1.1 run (4b909ea), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
+![Release run of 1.2 (2353888), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
+
+![Spare islands of 1.2 over the finished block of the run of dc425b8 (the release run's database): islands in red, the register file in blue; drawn by scripts/spare_picture.py](runs/spares.png)
 
 ![Clock tree of release 1.1 (4b909ea), finished block: each clock net as lines from its driver to its loads, the levels above the leaves in blue, the gates' nets in green, leaf nets in grey, the 193 delay cells as red dots; drawn by scripts/clock/tree_picture.py](runs/tree_b.png)
 
@@ -200,6 +243,8 @@ at `$FLOW_HOME/platforms/asap7`.
 | `make clock-tree-report` | Each branch of the clock tree (SRAM clock pins, the datapath gate's registers, the other gates' registers, the ungated registers, pclk): insertion, cells on the path, delay pads and the split of the delay into pads, cells and wire at SS, TT and FF, from a database (`CLOCK_ODB`) and the own clock-tree check's logs of it; and where each pad stands |
 | `make clock-power` | Instance power of a sign-off run grouped by cell and name (SRAMs, flops, other logic, clock buffers and their delay pads, hold buffers, clock gates), with the clock network's total |
 | `make tree-power` | The same grouping on a placed block before routing (`TREE_POWER_ODB`), with a sign-off run's activity, to judge a clock tree at the tree stage (estimate) |
+| `make hold-buffers` | Hold buffers of a database (`HOLD_BUFFERS_ODB`, the finished block by default) by the kind of endpoint that they serve: port paths, SRAM inputs, scan links and other register inputs |
+| `make spare-table`, `make spare-picture` | The integration notes' table of spare islands (doc/spare_islands.rst) and runs/spares.png, from the finished block (`SPARE_TABLE_ODB`) |
 | `make clock-report-faults` | Shows the two report scripts failing on damaged inputs (tests/cases/clock_reports/); run by `make ci` |
 
 `build/` is a working folder and is never committed.
@@ -211,7 +256,9 @@ fhgw_FF.lib) and the constraints of both modes (fhgw_func.sdc,
 fhgw_shift.sdc, with the derates written in a sorted order so that they
 repeat). The `rebuilt` check of every sign-off run compares the views that
 it built with them (`[[rebuilt]]` in signoff/fhgw.toml). They are release
-1.1's; release 1.0's were committed at d4b6ce7 and stand there until 4b909ea.
+1.2's (commit 2353888); release 1.1's were committed at 4b909ea and release
+1.0's at d4b6ce7.
 
-Release 1.0 is built from its commit: `git checkout d184ea2`, then
-`make signoff` with an empty build folder (runs/, Ninth pass).
+Releases 1.1 and 1.0 are built from their commits: `git checkout 4b909ea`
+or `git checkout d184ea2`, then `make signoff` with an empty build folder
+(runs/, Tenth pass and Ninth pass).
