@@ -339,11 +339,14 @@ wire, and 1.1's worst clock pin was 57.1 ps. So the tree stage's leaf
 sizing, which picks each leaf buffer's size to balance arrivals, chose a
 buffer half as strong here. It holds a leaf to 70 ps of clock-pin slew at
 SS on the placement estimate (``leaf_slew_limit``, meant to keep 60 ps at
-TT), and this leaf came out slower once routed; the estimate's slew of
-this leaf was not read in this session. No repair was tried: the leaf needs
-a stronger driver, or the limit more margin against the routed slew, which
-the ECO stage's swaps cannot give (the driver is SLVT already). The miss
-stands in signoff/pending.
+TT). On the tree stage's database of the release run, with the placement
+estimate and no derates, the worst pin reads 68.4 ps at SS, inside that
+limit; routed, the same pin reads 67.0 ps at TT. So the 10 ps between the
+limit at SS and the target at TT did not cover the routed wire of this
+leaf. No repair was tried: the leaf needs a stronger driver, or the limit
+more margin against the routed slew (60 ps at SS on the estimate would have
+refused the BUFx4), which the ECO stage's swaps cannot give (the driver is
+SLVT already). The miss stands in signoff/pending.
 
 Figures of the release run beside release 1.1's release run:
 
