@@ -83,7 +83,8 @@
    "+test=stall",
    "+test=reset_core",
    "+test=apb",
-   "+test=reset_apb +verilator+rand+reset+2"
+   "+test=reset_apb +verilator+rand+reset+2",
+   "+test=reset_ready"
   ]
  },
  "spec": "doc/spec.rst",

@@ -477,8 +477,30 @@ def run_reset_apb():
     return build.run
 
 
+def run_reset_ready():
+    build = Builder("reset_ready", 19, watchdog=12000, dut_position=3, inst_id=3)
+    # Single data beats with tlast and no header are framing faults, so each
+    # stream's ready is high every other cycle. Both streams offer them from
+    # 100 cycles before each of three core resets, 401 cycles apart, so that
+    # each reset finds the ready in another phase, and the bench keeps
+    # offering them for eight edges after rst_n falls.
+    orphan = [(0, 1, 0x0123456789ABCDEF)]
+    resets = [2000, 2401, 2802]
+    for cycle in resets:
+        for chunks in (build.run.sections, build.run.weights):
+            chunks.append(Chunk(orphan, cycle - 100, repeat=1000))
+        build.run.resets.append((cycle, 1))
+    # after the last reset both streams take beats again
+    after = resets[-1] + 400
+    for chunks in (build.run.sections, build.run.weights):
+        chunks.append(Chunk(orphan, after, repeat=20))
+    build.check_all(after + 200)
+    build.run.end = after + 300
+    return build.run
+
+
 RUNS = [run_workload, run_ready, run_errors, run_handover, run_stall, run_reset_core,
-        run_apb, run_reset_apb]
+        run_apb, run_reset_apb, run_reset_ready]
 
 
 # Output

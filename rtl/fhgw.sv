@@ -80,9 +80,10 @@ module fhgw #(
   assign scan_out = 8'd0;
 
   // Resets
-  // Only the APB target refuses work ahead of its reset, so the early tap of
-  // the core chain is left open.
+  // The early taps close the input ports before the reset reaches the logic
+  // behind them: the stream ports' ready flops and the APB target's refusal.
   logic reset;
+  logic reset_early;
   logic apb_reset;
   logic apb_reset_early;
 
@@ -91,8 +92,15 @@ module fhgw #(
     .reset_n_in(rst_n),
     .test_mode(test_mode),
     .reset_out(reset),
-    .reset_early()
+    .reset_early(reset_early)
   );
+
+  // In test_mode the chain is bypassed and rst_n clears the logic at the next
+  // clk edge, so the stream ports close in the cycle in which rst_n is low. In
+  // shift the flops take their scan inputs and a reset clears nothing, so
+  // scan_en keeps the ports as they are.
+  logic stream_close;
+  assign stream_close = test_mode && !scan_en && !rst_n;
 
   fhgw_reset_sync u_reset_sync_apb (
     .clk(pclk),
@@ -256,6 +264,8 @@ module fhgw #(
   ) u_ingress (
     .clk(clk),
     .reset(reset),
+    .reset_early(reset_early),
+    .stream_close(stream_close),
     .scan_en(scan_en),
     .sec_tdata(sec_tdata),
     .sec_tvalid(sec_tvalid),
@@ -366,6 +376,8 @@ module fhgw #(
   ) u_weight_loader (
     .clk(clk),
     .reset(reset),
+    .reset_early(reset_early),
+    .stream_close(stream_close),
     .scan_en(scan_en),
     .wgt_tdata(wgt_tdata),
     .wgt_tvalid(wgt_tvalid),

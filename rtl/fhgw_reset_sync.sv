@@ -18,9 +18,11 @@ module fhgw_reset_sync (
   // Scan bypass
   assign reset_out = test_mode ? !reset_n_in : stages[3];
 
-  // The reset after the first two flops, for logic that must stop taking
-  // work before the reset itself arrives
-  assign reset_early = test_mode ? !reset_n_in : stages[1];
+  // The reset from the second flop on, held until the reset itself ends, for
+  // logic that must stop taking work before the reset arrives: a flop that
+  // it clears is low at every edge at which reset_out holds the logic, even
+  // after a pulse of one cycle on the pin
+  assign reset_early = test_mode ? !reset_n_in : |stages[3:1];
 
 endmodule
 

@@ -12,6 +12,8 @@ module fhgw_weight_loader #(
 ) (
   input  wire                 clk,
   input  wire                 reset,
+  input  wire                 reset_early,
+  input  wire                 stream_close,
   input  wire                 scan_en,
 
   input  wire  [63:0]         wgt_tdata,
@@ -131,7 +133,6 @@ module fhgw_weight_loader #(
       write_slot <= 2'd0;
       read_slot <= 2'd0;
       fill <= 2'd0;
-      wgt_tready <= 1'b0;
     end else begin
       if (push) begin
         write_slot <= write_slot == 2'd2 ? 2'd0 : write_slot + 2'd1;
@@ -140,11 +141,27 @@ module fhgw_weight_loader #(
         read_slot <= read_slot == 2'd2 ? 2'd0 : read_slot + 2'd1;
       end
       fill <= fill + 2'(push) - 2'(pop);
-      // Room for the beat in the pin register and one more
-      wgt_tready <= 3'(fill) + 3'(push) - 3'(pop) + 3'(wgt_tready) <= 3'd2;
       assert (!(push && !pop && fill == 2'd3));
     end
   end
+
+  // Ready
+  // Room for the beat in the pin register and one more. The flop is cleared
+  // by the early tap of the reset chain, so the port is low at every edge at
+  // which the reset holds the logic behind it; in test_mode, where rst_n
+  // clears the logic at the next edge, stream_close holds the port low in
+  // the cycle itself.
+  logic ready;
+
+  always_ff @(posedge clk) begin
+    if (reset_early) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= 3'(fill) + 3'(push) - 3'(pop) + 3'(wgt_tready) <= 3'd2;
+    end
+  end
+
+  assign wgt_tready = ready && !stream_close;
 
   // Set ownership and in-order counts per (set, carrier)
   logic       in_use [2];

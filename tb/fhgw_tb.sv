@@ -313,6 +313,20 @@ module fhgw_tb;
         end
     end
 
+    // No stream beat is taken at a clk edge at which the core reset holds the
+    // logic: from the fifth edge after rst_n falls to the fourth after it
+    // rises, as the four-flop chain passes it on, and in test_mode at every
+    // edge with rst_n low.
+    logic [3:0] core_reset_chain = 4'b1111;
+
+    always @(posedge clk) begin
+        if (test_mode ? !rst_n : core_reset_chain[3]) begin
+            if (sec_tvalid && sec_tready) fail("section beat taken at a clk edge at which the core reset holds the logic");
+            if (wgt_tvalid && wgt_tready) fail("weight beat taken at a clk edge at which the core reset holds the logic");
+        end
+        core_reset_chain <= {core_reset_chain[2:0], !rst_n};
+    end
+
     // Streams
 
     int sec_errors, wgt_errors;
@@ -793,16 +807,20 @@ module fhgw_tb;
             automatic int which = int'(reset_table[number][31:0]);
             wait_for_cycle(at);
             #0.3;
-            if (which & 1) begin
-                abort_end = at + 138;
-                abort_streams = 1'b1;
-                @(posedge clk);
-                #0.1 abort_streams = 1'b0;
-            end
             fork
                 hold_resets((which & 1) != 0, (which & 2) != 0, (which & 4) != 0, RESET_LENGTH - 0.1);
                 if (test == "reset_core")
                     check_target_in_reset();
+                // The packet engine keeps offering its beats until the ready
+                // falls, and drops what is left a few edges later.
+                if (which & 1) begin
+                    repeat (8) @(posedge clk);
+                    #0.1;
+                    abort_end = at + 138;
+                    abort_streams = 1'b1;
+                    @(posedge clk);
+                    #0.1 abort_streams = 1'b0;
+                end
             join
             if (which & 1)
                 drop_cut_transforms();
