@@ -76,9 +76,17 @@ from_ns = 55050
 to_ns = 103275
 
 # The upper 28 bits of a weight beat carry no field in either beat format.
+# Each is named, since a bus's name stands for every bit: bits 35:0 carry
+# the weights and the exponent and are judged.
 [[allow]]
 what = "unread_input"
-names = ["wgt_tdata[*]"]
+names = ["wgt_tdata[36]", "wgt_tdata[37]", "wgt_tdata[38]", "wgt_tdata[39]",
+         "wgt_tdata[40]", "wgt_tdata[41]", "wgt_tdata[42]", "wgt_tdata[43]",
+         "wgt_tdata[44]", "wgt_tdata[45]", "wgt_tdata[46]", "wgt_tdata[47]",
+         "wgt_tdata[48]", "wgt_tdata[49]", "wgt_tdata[50]", "wgt_tdata[51]",
+         "wgt_tdata[52]", "wgt_tdata[53]", "wgt_tdata[54]", "wgt_tdata[55]",
+         "wgt_tdata[56]", "wgt_tdata[57]", "wgt_tdata[58]", "wgt_tdata[59]",
+         "wgt_tdata[60]", "wgt_tdata[61]", "wgt_tdata[62]", "wgt_tdata[63]"]
 reason = "wgt_tdata[63:36] are unused in the header and data beats of the weight stream (Interface specification, Weight stream)"
 
 # Clock-domain crossings
