@@ -44,10 +44,12 @@ foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f} {
   lappend leaf_sizes BUFx${size}_ASAP7_75t_SL
 }
 set delay_cell BUFx2_ASAP7_75t_SL
-# Clock-pin slew that a leaf size may give at the slow corner, in ps; the
-# constraints allow 60 ps at the typical corner, which the slow corner's
-# 70 ps keeps.
-set leaf_slew_limit 70
+# Clock-pin slew that a leaf size may give at the slow corner on the
+# placement estimate, in ps. The constraints allow 60 ps at the typical
+# corner once routed. A leaf read at 68.4 ps here came to 67.0 ps at TT
+# after routing, since its routed wire was longer than the estimate, so the
+# limit keeps 5 ps under the typical corner's bound.
+set leaf_slew_limit 55
 # Registers at most on one leaf buffer, and the span of one leaf, in um
 set leaf_fanout 36
 set leaf_span 40
