@@ -365,7 +365,8 @@ Scan
 
 The block has eight scan chains, each from ``scan_in[k]`` to
 ``scan_out[k]`` on the west edge. ``scan_en`` selects shift, and
-``test_mode`` holds the clock gates open and bypasses the reset chains. Both
+``test_mode`` bypasses the reset chains. The clock gates take ``scan_en`` on
+their test enable, so in capture they follow their functional enables. Both
 must be low in functional operation. Shift is timed at 10 ns on both clocks.
 
 .. list-table::

@@ -140,11 +140,18 @@ In shift mode both clocks run at 10 ns, and the tester drives the inputs
 and samples the outputs at mid-period, the resets as in functional mode.
 
 Both streams are AXI4-Stream: a beat is taken in a cycle with ``tvalid`` and
-``tready`` high at the rising edge of ``clk``. ``tready`` comes straight from
-a flop. It falls at the fifth rising edge of ``clk`` after ``rst_n`` falls
-(four through the reset chain and one for the flop) and rises again at the
-fifth edge after ``rst_n`` rises. In ``test_mode`` the reset chain is bypassed
-and ``tready`` follows ``rst_n`` at the next edge.
+``tready`` high at the rising edge of ``clk``. ``tready`` comes from a flop
+that the second flop of the reset chain clears: it falls at the third rising
+edge of ``clk`` after ``rst_n`` falls and rises again at the fifth edge after
+``rst_n`` rises, so it is low at every edge at which the reset holds the
+logic behind the port, after a pulse of one cycle too. In ``test_mode`` the
+reset chain is bypassed, and with ``scan_en`` low ``tready`` is low while
+``rst_n`` is low and rises at the first edge after ``rst_n`` rises.
+
+Each stream takes at most one data beat every second ``clk`` cycle. While a
+symbol is walked, a weight word for the carrier being read, and each of the
+two words of a section beat, waits for a cycle without a read of its macro,
+which the null bins give (848 of every 2,048 cycles).
 
 Section stream
 ==============
@@ -202,7 +209,8 @@ before the last data beat, or when a data beat comes with no header before it.
 Its beats are discarded up to and including the first beat with ``tlast``,
 unless a header comes first, since a header always starts a new section. A
 dropped section leaves nothing visible, because its PRBs are marked written
-only when its last beat is taken.
+only when its last beat is taken. A header with a field out of range takes no
+half, set or slot.
 
 Sections of one (symbol, carrier, layer) must not overlap. Where they do, the
 words of the later one stand and the PRBs of both count as written.
@@ -252,6 +260,7 @@ beat per PRB, ``wgt_tlast`` on the last.
      - exponent ``F``
 
 Framing faults are dropped as for sections and counted as ``WGT_ORDER``. A
+header with a field out of range takes no half, set or slot. A
 carrier needs all 800 words of a subframe, antenna 0 PRB 0 to antenna 7 PRB 99
 in that order, usually as eight packets of 100 PRBs. A word that is not the
 carrier's next expected one is dropped and counted as ``WGT_ORDER``.
@@ -267,7 +276,9 @@ to sections and weights that come too late or too early is given in the
 specification (Hand-over between halves and sets). In short:
 
 - a late section or weight packet is dropped and counted,
-- an early one waits with ``tready`` low until its half or set is free,
+- an early one waits with ``tready`` low until its half or set is free, and
+  every beat behind it on that stream waits with it, so sections are sent in
+  symbol order and weights in subframe order, at most one subframe ahead,
 - a missing PRB of one layer contributes zero, a stale half gives a symbol of
   zeros, and an incomplete weight set gives zeros for that carrier.
 
@@ -278,7 +289,9 @@ Timing bus
 ``n_tim_symbol`` and ``n_tim_subframe`` valid in that cycle. All three are
 registered once and leave on ``s_tim_*`` in the next cycle, with no reset, in
 every state of the instance. The block starts a symbol at the registered
-sync. Syncs must be at least 52,000 cycles apart. A subframe number that does
+sync. A sync is seen when ``n_tim_sync`` is high at the fourth ``clk`` edge
+after ``rst_n`` rises or later; an earlier one is lost in the reset. Syncs
+must be at least 52,000 cycles apart. A subframe number that does
 not follow the previous one is allowed (a jump), and each half and set tag
 decides what is read.
 
@@ -293,8 +306,8 @@ rising edge of ``clk`` with ``iq_valid`` and ``iq_ready`` high. Once
 ``iq_valid`` is high it stays high, with the data unchanged, until the sample
 is taken. ``iq_ready`` may change in any cycle. Skipped transforms of an
 overrun symbol send nothing. ``iq_valid`` falls at the fifth rising edge of
-``clk`` after ``rst_n`` falls, as ``tready`` does, and stays low until the
-reset chain has released and a sample is ready.
+``clk`` after ``rst_n`` falls and stays low until the reset chain has
+released and a sample is ready.
 
 APB chain
 =========
@@ -322,7 +335,11 @@ the pulse arrives, and take ``penable`` low for at least one cycle between
 accesses. An access ends exactly once.
 
 - While the target's ``pclk`` or ``clk`` domain is in reset, it answers with
-  ``pslverr`` at once and does nothing else.
+  ``pslverr`` and does nothing else. Its answer leaves the target at the
+  second ``pclk`` edge after the ``penable`` edge reaches it (the master at
+  the top sees instance ``i``'s at edge ``2*(i+1)+2`` after the first that
+  samples ``penable`` high), and for an access already waiting when a reset
+  takes effect, at the next edge.
 - A reset takes effect through its reset chain. ``presetn`` reaches the
   target two ``pclk`` edges after the pin falls, and ``rst_n`` reaches it
   four ``clk`` edges and then two ``pclk`` edges after the pin falls. An
@@ -330,9 +347,12 @@ accesses. An access ends exactly once.
   normally. An access that is still unanswered when either reset takes effect
   is answered once, with ``pslverr``, even if the master keeps ``penable``
   high throughout. A write so answered may or may not have taken effect.
-- An access is answered only while ``penable`` is high. One that the master
-  drops before its answer ends unanswered, and its late completion never
-  answers a later access.
+- An access is answered only while ``penable`` is high at the target. An
+  answer already under way can reach the master up to ``2*(i+1)+1`` ``pclk``
+  cycles after it drops ``penable``, so after dropping an access the master
+  keeps ``penable`` low for at least that long (13 cycles for a column of
+  six) and ignores ``pready`` meanwhile. A dropped write may or may not take
+  effect.
 - An access whose ``penable`` reaches the target within 8 ``pclk`` periods
   after ``presetn`` rises, or within 8 ``pclk`` periods after the core reset
   chain of ``rst_n`` has released, may be answered either way (performed, or

@@ -250,8 +250,9 @@ Section headers are judged against their half:
 - If the half is in use with the same tag, the section is late. It is dropped
   and counted as ``SEC_LATE``.
 - If the half is in use with another tag, the section is early. Its header
-  waits in ingress with ``sec_tready`` low until the half is free. An early
-  section never enters the write queue, so it cannot block words that are due.
+  waits in ingress with ``sec_tready`` low until the half is free, and every
+  beat behind it on the stream waits with it. An early section never enters
+  the write queue, so it cannot block words already in the queue.
 - If the half is free and its tag differs, the half is taken for the new tag:
   its written-map and slot counts are cleared.
 - Otherwise the section is added to the half.
@@ -304,11 +305,17 @@ Further rules settle the edges of these cases:
   matches. Its words are not read again.
 - Stale and incomplete bins still read their words, and only null bins read
   nothing.
+- A section or packet that has already been dropped counts nothing more when
+  a header cuts it.
+- A symbol whose set has gone back (a sync after symbol 13 that repeats the
+  subframe number) reads it as incomplete: zeros, and ``WGT_MISSING`` for
+  each transform.
 
 A half goes back to ingress when its last word has passed the scale lookup and
 the written-map check, counted in enabled datapath cycles after the
 scheduler's last read of it. A set goes back to the loader after the last read
-of symbol 13 of its subframe, or when a sync names another subframe. Writes
+of symbol 13 of its subframe, or when a sync names another subframe; a
+transform that still reads the set finishes first. Writes
 for a half or set that is in use wait in the queue or in the parser until
 then, with ``tready`` low once they are full.
 
@@ -344,8 +351,8 @@ Throughput and latency
 Sample 0 of an inverse transform is the sum of all 2,048 inputs, so latency is
 at least 2,048 cycles. Latency is counted from the rising edge of ``clk`` at
 which ``n_tim_sync`` is high to the edge that takes sample 0 of the symbol's
-first transform, with ``iq_ready`` high and the write queues empty. The RTL
-gives 2,102 cycles against the limit of 2,300:
+first transform, with ``iq_ready`` high and the write queues empty. In the
+plain case the RTL gives 2,102 cycles against the limit of 2,300:
 
 .. list-table::
    :header-rows: 1
@@ -365,6 +372,15 @@ gives 2,102 cycles against the limit of 2,300:
      - 3
    * - Total
      - 2,102
+
+Two cases differ by a cycle. When the datapath is still advancing at the
+sync, because the previous symbol's last samples are still leaving (no
+overrun; an egress stall late in that symbol, say), the step that raises
+``advance`` costs nothing, and the latency is 2,101 cycles. When the sync
+starts a new subframe whose set the previous subframe still holds (a jump by
+an even number of subframes, 2 to 4 say), the set is handed back at the sync
+first, and the latency is 2,103 cycles. The symbol time below moves with it
+(51,252 and 51,254 cycles with three carriers). Both stay within the limits.
 
 With transforms back to back and ``iq_ready`` high, the last sample of a
 symbol leaves ``24 * 2048 - 1 = 49,151`` cycles after its first, so one symbol
@@ -408,6 +424,8 @@ land in the setup window of flops that feed live neighbours (``iq_valid``,
 ASAP7 scan flop has an asynchronous one. In ``test_mode`` the four-flop chains
 are bypassed and each reset pin drives its domain's reset directly.
 
+A core reset clears the tags of both halves and both sets.
+
 Each reset must be held for at least 16 ``pclk`` periods (128 ns) with both
 clocks running. This covers the four-flop chains, the two-flop crossing of
 the core reset into ``pclk``, and the flush of the unreset APB hop registers
@@ -425,9 +443,14 @@ registers of both streams or the flops that hold data rather than state
 table, queue, skid-buffer and FIFO entries, and the bridge's held address,
 write data and read data).
 
-The APB target refuses accesses from the second flop of the ``presetn`` chain,
-two ``pclk`` edges after the pin falls, so that an access met by ``presetn``
-early is refused rather than answered from a half that is about to be cleared.
+Each chain has an early tap, high from its second flop until the reset
+ends. The APB target refuses accesses from the early tap of the ``presetn``
+chain, two ``pclk`` edges after the pin falls, so that an access met by
+``presetn`` early is refused rather than answered from a half that is about
+to be cleared. The ready flops of both streams are cleared by the early tap
+of the ``rst_n`` chain, so ``tready`` is low at every edge at which the reset
+holds the logic behind it; in ``test_mode``, where ``rst_n`` acts at the next
+edge, ``tready`` is also gated by ``rst_n`` while ``scan_en`` is low.
 While either domain of an instance is in reset, its target answers every
 access addressed to it with ``pslverr`` and does nothing else. No input port
 accepts a transfer while the logic behind it is in reset.
@@ -582,13 +605,19 @@ trees, synthesis names, completed views, Synthesis). A later RTL change needs
 a reason from a report, a review or a failing test, and the run record that
 calls for it names it.
 
-The RTL has changed once since, for release 1.2, in structure and not in
-function. A metal-only revision of the die needs a field that it can set,
-so ``ID[7:0]`` now comes from eight tie cells, ``u_regs/u_revision_0``
-(high) to ``u_regs/u_revision_7`` (low), instances of ``fhgw_tie_high`` and
-``fhgw_tie_low`` that synthesis maps to ``TIEHIx1`` and ``TIELOx1`` and
-keeps. Each bit's net feeds one read-back cell alone, so no constant is
-folded into the read-back logic. ``ID`` still reads 0x46480001.
+The RTL changed for release 1.2 in structure and not in function. A metal-only
+revision of the die needs a field that it can set, so ``ID[7:0]`` now comes
+from eight tie cells, ``u_regs/u_revision_0`` (high) to
+``u_regs/u_revision_7`` (low), instances of ``fhgw_tie_high`` and
+``fhgw_tie_low`` that synthesis maps to ``TIEHIx1`` and ``TIELOx1`` and keeps.
+Each bit's net feeds one read-back cell alone, so no constant is folded into
+the read-back logic. ``ID`` still reads 0x46480001.
+
+For release 1.3 the RTL changed in function at the stream ports: the ready
+flops of ``fhgw_ingress`` and ``fhgw_weight_loader`` are cleared by the core
+chain's early tap, which holds from the second flop until the reset ends,
+and in ``test_mode`` with ``scan_en`` low the ports close while ``rst_n`` is
+low (Clocks, resets and modes).
 
 Spare cells and metal revisions
 -------------------------------
