@@ -148,8 +148,9 @@ logic behind the port, after a pulse of one cycle too. In ``test_mode`` the
 reset chain is bypassed, and with ``scan_en`` low ``tready`` is low while
 ``rst_n`` is low and rises at the first edge after ``rst_n`` rises.
 
-Each stream takes at most one data beat every second ``clk`` cycle. While a
-symbol is walked, a weight word for the carrier being read, and each of the
+Each stream takes at most one data beat of a section or packet every second
+``clk`` cycle, and beats that it discards (framing faults) at up to one a
+cycle. While a symbol is walked, a weight word for the carrier being read, and each of the
 two words of a section beat, waits for a cycle without a read of its macro,
 which the null bins give (848 of every 2,048 cycles).
 

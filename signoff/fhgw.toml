@@ -127,3 +127,10 @@ scheme = "qualified"
 from = ["u_apb_bridge.read_data_held[*]_reg", "u_apb_bridge.read_error_held_reg"]
 to = ["u_apb_bridge.answer_rdata[*]_reg", "u_apb_bridge.answer_error_reg"]
 reason = "held by the clk side until the request falls, and taken in pclk on the synchronized acknowledge"
+
+# Reset bypass in test_mode
+[[extra_bench]]
+top = "fhgw_mode_tb"
+files = ["tb/models/fakeram7_2048x39.v", "tb/models/fakeram7_256x256.v",
+         "tb/models/fakeram7_64x256.v", "tests/benches/fhgw_mode_tb.sv"]
+plusargs = ["+seed=1"]
