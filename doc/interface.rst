@@ -144,9 +144,9 @@ Both streams are AXI4-Stream: a beat is taken in a cycle with ``tvalid`` and
 that the second flop of the reset chain clears: it falls at the third rising
 edge of ``clk`` after ``rst_n`` falls and rises again at the fifth edge after
 ``rst_n`` rises, so it is low at every edge at which the reset holds the
-logic behind the port, after a pulse of one cycle too. In ``test_mode`` the
-reset chain is bypassed, and with ``scan_en`` low ``tready`` is low while
-``rst_n`` is low and rises at the first edge after ``rst_n`` rises.
+logic behind the port. In ``test_mode`` the reset chain is bypassed, and
+with ``scan_en`` low ``tready`` is low while ``rst_n`` is low and rises at
+the first edge after ``rst_n`` rises.
 
 Each stream takes at most one data beat of a section or packet every second
 ``clk`` cycle, and beats that it discards (framing faults) at up to one a
