@@ -81,3 +81,78 @@ Leaf slew
 placement estimate, inside its 70 ps limit. The limit is now 55 ps at SS,
 which keeps 5 ps under the typical corner's bound at the ratio that leaf
 showed between the two.
+
+Whole-flow run and release run
+------------------------------
+
+The whole-flow run of 7a61022 (8 threads) reached GDS with the router at 0
+violations after detailed routing; the ECO stage made 4 setup and 296 hold
+swaps and nothing else (scripts/own/eco_swaps.py: 301 swapped cells, no
+other change between the detailed-route and finished databases). Its views
+were committed at 904f142; the LEF equals 1.2's byte for byte.
+
+A sign-off run of that block at ``-j 4``, beside the release run, failed
+``rtl``:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 4833 of 16943 registers' next states differ from the RTL
+           fail macros: 72 of 797 macro inputs differ from the RTL
+
+``rtl`` passed 7 of 7 on that run's floorplan, placement and
+detailed-route databases, and ``equiv`` proved the finished netlist equal
+to the synthesized one. The release run (a new clone of 904f142 with the
+locked limits beside it, an empty build folder, 8 threads) built a
+finished block with the same MD5 and passed ``rtl`` 7 of 7 on it. Why the
+same check on the same netlist gave two verdicts was not found.
+
+Release run verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fhgw (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, levels, faults, record
+   FAIL  clocks       16 of 17 items passed
+           fail pending/slew/*/TT: nothing fails under the pending row fhgw:clocks:slew/*/TT: remove the row
+
+The clock-pin slew itself passed (49.4 ps at TT, 60 allowed); the row left
+from 1.2 had to go. It was removed (f8b5a65) and ``signoff run`` was
+started again on the same build; that run had not ended when this record
+was written. ``make signoff-own`` passed every own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3 (release run of 904f142)
+     - 1.2 (release run of 2353888)
+   * - ``power_mw``
+     - 87.10
+     - 87.19
+   * - setup at SS, func and shift
+     - +7.9 and +243.1 ps
+     - +6.3 and +225.1 ps
+   * - hold at SS, TT, FF
+     - +13.6, +10.3, +4.0 ps
+     - +15.9, +10.0, +4.0 ps
+   * - clock-pin slew at TT
+     - 49.4 ps
+     - 67.0 ps
+   * - clk insertion and skew at SS
+     - 339.3 and 61.3 ps
+     - 340.7 and 78.4 ps
+   * - pclk insertion and skew at SS
+     - 319.0 and 15.0 ps
+     - 348.3 and 19.0 ps
+   * - static drop
+     - 2.07% (estimate)
+     - 1.60% VDD, 1.77% VSS (estimate)
+   * - registers, placed cells
+     - 16,850 and 77,844
+     - 16,859 and 77,702
+
+Synthesis left out nine constant low bits of the expander's sums
+(``real_sum``, ``real_total``, ``imaginary_sum``, ``imaginary_total``) that
+the synthesis of 1.2's RTL kept; ``rtl`` and ``equiv`` pass with them gone.
+Not run on 1.3: ``make column``, ``make bump-phases``, ``make own-faults``,
+``make hold-buffers`` and ``make clock-power``.

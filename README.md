@@ -13,55 +13,51 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-**Release 1.1 (commit 4b909ea) is still the signed-off release.** Release
-1.2, commit 2353888, adds 1,406 spare cells in 74 islands and a revision
-field, `ID[7:0]`, that a metal-only change can set, at release 1.1's
-outline, pins, LEF (byte for byte) and function, and repairs the scan
-links' hold where the misses started: the chains are stitched in
-clock-tree order, and the block carries 2,916 hold buffers where 1.1 had
-6,628. **Its release run did not sign off**: one check, `clocks`, fails
-on the clock-pin slew at TT (67.0 ps against 60 ps), which stands in
-signoff/pending. Release 1.0 is commit d184ea2. Releases 1.1 and 1.0 stay
-buildable: `git checkout 4b909ea` (or `d184ea2`), then `make signoff`
-with an empty build folder (runs/, Tenth pass, Release run, and Ninth
-pass). The RTL is frozen at 82cbd83 in 1.0 and 1.1; 1.2 changes only the
-revision field's structure (the specification, RTL freeze).
+**Release 1.3 (commit 904f142, views; signoff/pending removed at f8b5a65)
+is not yet signed off.** It closes the stream ports ahead of the core
+reset: `sec_tready` and `wgt_tready` fall at the third `clk` edge after
+`rst_n` falls and are low at every edge at which the reset holds the logic
+behind them, and in `test_mode` with `scan_en` low they are low while
+`rst_n` is low (the interface specification). It also names the 28 unused
+weight bits of the unread-input waiver one by one and holds the tree
+stage's leaf buffers to 55 ps of clock-pin slew at SS on the estimate.
+Release 1.1 (commit 4b909ea) is still the last signed-off release; release
+1.2 (2353888) failed on the clock-pin slew and is superseded.
 
-* Release run of 1.2: `make signoff SIGNOFF_RECORD=--record` on a new
-  clone of 2353888 with the locked limits beside it, an empty build
-  folder and 8 threads, ended after 2 h 9 min in **`SIGNOFF FAIL fhgw (not signed off): 28 passed; failed:
-  clocks; not applicable: frozen, antenna, levels, faults, record`**, with
-  `lock` compared and passed, and `make signoff-own` passed every own check (runs/,
-  Eleventh pass: spare cells, revision field and scan order, release 1.2,
-  Release run). Its `rebuilt` check found the LEF, models and constraints
-  equal to views/.
-* Repeatability: every checkpoint of the release run, from the
-  synthesized netlist to the finished block, has the MD5 of the second
-  whole run of dc425b8, whose views were committed at 2353888; `make
-  column`, `make bump-phases`, `make own-faults` and `make hold-buffers`
-  were run on that run's views and finished block.
-* Open: the clock-pin slew at TT (signoff/pending, no repair tried yet):
-  the tree stage's leaf sizing, which balances arrivals and holds a leaf
-  to 70 ps at SS only on the placement estimate, left a BUFx4_SL on 32
-  registers of u_ifft/u_small_lines where 1.1 had a BUFx8_SL.
-  Weak points: the `clk` skew at SS is 78.4 ps, inside the 80 ps limit
-  but over the 70 ps aimed at, and the `pclk` insertion at SS is 348.3 ps
-  against 350 ps (1.1: 66.6 and 296.2 ps), because long clock nets route
-  slower than the tree stage's single clock-wire resistance foresees (the
-  `pclk` root net went to M4 where 1.1's ran on M6); the ECO stage still
-  makes 6 hold swaps on scan links (none aimed at) and 181 at SRAM
-  inputs; the spares are 1.8% of the routed cells, not the 1% expected,
-  since the 30 um pitch over this core sets 64 grid islands of 19 cells;
-  the chains carry 17.5 mm more scan wire; hold buffers at other register
-  inputs rose from 1,246 to 1,830; the check_setup filter of the spare
-  flops' clocks works by name. Still open from 1.1: what inside the tree
-  stage's long session made `optimize_mirroring` differ in earlier passes
-  was not found; after `rst_n` falls, `sec_tready` and `wgt_tready` stay
-  high until the fifth `clk` edge (the interface specification states
-  it); the column's hops are timed flat with the OCV derates, but the
-  chip's own clock tree enters only as a skew budget between neighbours,
-  and the flat-versus-model comparison without derates was not repeated
-  on 1.1's or 1.2's views.
+* Release run of 1.3: `make signoff SIGNOFF_RECORD=--record` on a new
+  clone of 904f142 with the locked limits beside it, an empty build folder
+  and 8 threads ended in `SIGNOFF FAIL fhgw (not signed off): 28 passed;
+  failed: clocks; not applicable: frozen, antenna, levels, faults, record`,
+  with `lock` 3 of 3, `rebuilt` 6 of 6, `rtl` 7 of 7, and `make
+  signoff-own` passing every own check. The one failure is not a design
+  miss: the clone still carried 1.2's pending row for the clock-pin slew,
+  and the command fails a row under which nothing fails (the slew is
+  49.4 ps at TT against 60). The row is removed at f8b5a65. A second
+  `signoff run` of that commit on the same build was started and had not
+  ended when this README was written, so no SIGNOFF PASS stands yet.
+* Figures of the 1.3 release run (the table below still gives 1.2's):
+  power 87.10 mW; setup +7.9 ps at SS (func), +243.1 ps (shift); hold
+  +13.6, +10.3 and +4.0 ps at SS, TT and FF; clock-pin slew 49.4 ps at TT;
+  port skew 15.4 ps; static drop 2.07% at the workload's power (estimate);
+  clk insertion and skew at SS 339.3 and 61.3 ps, pclk 319.0 and 15.0 ps;
+  SLVT 1.87%; Liberty views 0.5 ps; 72,733 cells after synthesis, 77,844
+  placed, 16,850 registers; bench 13 of 13 and gatesim 18 of 18, latency
+  2,102 and symbol 51,253 cycles; ECO stage 4 setup and 296 hold swaps.
+* The finished block of the release run has the MD5 of the whole-flow run
+  of 7a61022, whose views were committed at 904f142.
+* Open and weak points: the sign-off run on 7a61022's finished block
+  (`-j 4`, beside the release run) failed `rtl` (4,833 of 16,943 register
+  next states and 72 SRAM inputs reported different), while the release
+  run passed `rtl` 7 of 7 on a byte-identical netlist, and `rtl` passed on
+  that run's detailed-route database; the cause of the difference between
+  the two runs of the check was not found. The mutant of the APB bridge's
+  held address loaded at every `pclk` edge survives, since it shows only
+  with `clk` slower than about 4 ns. The spares are 1.8% of the routed
+  cells; the chains carry more scan wire since 1.2; what made
+  `optimize_mirroring` differ in earlier passes was not found; the flat
+  hop comparison of the column without derates was not repeated on 1.2's
+  or 1.3's views; `make column`, `make bump-phases` and `make own-faults`
+  were not run on 1.3.
 
 Figures name the run and the commit that made them. The table's figures
 for 1.2 are the release run's at 2353888, for 1.1 the release run's at
@@ -256,8 +252,8 @@ fhgw_FF.lib) and the constraints of both modes (fhgw_func.sdc,
 fhgw_shift.sdc, with the derates written in a sorted order so that they
 repeat). The `rebuilt` check of every sign-off run compares the views that
 it built with them (`[[rebuilt]]` in signoff/fhgw.toml). They are release
-1.2's (commit 2353888); release 1.1's were committed at 4b909ea and release
-1.0's at d4b6ce7.
+1.3's (commit 904f142); release 1.2's were committed at 2353888, release
+1.1's at 4b909ea and release 1.0's at d4b6ce7.
 
 Releases 1.1 and 1.0 are built from their commits: `git checkout 4b909ea`
 or `git checkout d184ea2`, then `make signoff` with an empty build folder
