@@ -148,11 +148,12 @@ logic behind the port. In ``test_mode`` the reset chain is bypassed, and
 with ``scan_en`` low ``tready`` is low while ``rst_n`` is low and rises at
 the first edge after ``rst_n`` rises.
 
-Each stream takes at most one data beat of a section or packet every second
-``clk`` cycle, and beats that it discards (framing faults) at up to one a
-cycle. While a symbol is walked, a weight word for the carrier being read, and each of the
-two words of a section beat, waits for a cycle without a read of its macro,
-which the null bins give (848 of every 2,048 cycles).
+Each stream takes at most n/2 + 2 data beats of a section or packet in any
+n consecutive ``clk`` cycles: after a pause up to four back to back, then one
+every second cycle. Beats that it discards (framing faults) it takes at up to
+one a cycle. While a symbol is walked, a weight word for the carrier being
+read, and each of the two words of a section beat, waits for a cycle without
+a read of its macro, which the null bins give (848 of every 2,048 cycles).
 
 Section stream
 ==============
