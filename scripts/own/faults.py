@@ -29,6 +29,7 @@ FAULTS = [
     ("own_summary", "summary", "logs", r"own-clock-tree +verdict .* FAIL \(the log has no exit status\)"),
     ("own_spare_kind", "spare_reach", "patches", r"gate status_1: kind nand3 is held by no island"),
     ("own_spare_island", "spare_reach", "odb", r"island {damaged}: no spare left in the finished database"),
+    ("own_eco_swaps", "eco_swaps", "odb", r"eco_swaps: {damaged}: NAND2x1_\S+ became NOR2x1_\S+, another function"),
 ]
 
 
@@ -85,6 +86,8 @@ def command(check, copy, args, work):
                                   "--patches", patches]
     if check == "vt_mix":
         return OPENROAD_PYTHON + [f"{script}/vt_mix.py", copy]
+    if check == "eco_swaps":
+        return OPENROAD_PYTHON + [f"{script}/eco_swaps.py", args.eco_before, copy]
     if check == "clock_tree":
         # One corner and mode are enough to show the failure.
         odb = copy if copy.endswith(".odb") else args.clock_odb
@@ -102,6 +105,8 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the timing models")
     parser.add_argument("--placed", default=os.path.join(os.environ.get("FLOW_DIR", "build/flow"), "global_place", "fhgw.odb"),
                         help="database after global placement for the spare faults")
+    parser.add_argument("--eco-before", default=os.path.join(os.environ.get("FLOW_DIR", "build/flow"), "detail_route", "fhgw.odb"),
+                        help="database ahead of the ECO stage for the ECO fault")
     parser.add_argument("--views-parasitics", choices=("extracted", "estimated"), default="extracted",
                         help="estimated only to try the model fault on an unrouted database")
     parser.add_argument("--work", default="build/own/faults")
@@ -124,6 +129,8 @@ def main():
                 raise RuntimeError(f"{sources[kind]} does not exist")
             if check == "spare_reach" and not os.path.isfile(args.placed):
                 raise RuntimeError(f"{args.placed} does not exist")
+            if check == "eco_swaps" and not os.path.isfile(args.eco_before):
+                raise RuntimeError(f"{args.eco_before} does not exist")
             if kind == "views" and not os.path.isdir(sources[kind]):
                 raise RuntimeError(f"{sources[kind]} does not exist")
             copy, damaged = plant(name, sources[kind], work)

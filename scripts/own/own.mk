@@ -13,7 +13,9 @@ OWN_VIEWS ?= $(FLOW_DIR)/views
 OWN_MODES ?= --mode func=constraints/fhgw_func.sdc --mode shift=constraints/fhgw_shift.sdc
 OWN_REPORT ?= build/signoff/fhgw/report.json
 OWN_PLACED ?= $(FLOW_DIR)/global_place/fhgw.odb
-OWN_CHECKS = own-reset-x own-scan-flush own-clock-tree own-vt-mix own-floorplan own-liberty-views own-spare-reach
+OWN_ECO_BEFORE ?= $(FLOW_DIR)/detail_route/fhgw.odb
+OWN_CHECKS = own-reset-x own-scan-flush own-clock-tree own-vt-mix own-floorplan own-liberty-views own-spare-reach \
+  own-eco-swaps
 
 .PHONY: signoff signoff-own own-faults $(OWN_CHECKS)
 
@@ -41,6 +43,10 @@ own-liberty-views:
 own-spare-reach:
 	openroad -python -no_splash -exit scripts/own/spare_reach.py --placed $(OWN_PLACED) --finished $(OWN_ODB) \
 	  --patches scripts/own/spare_patches.toml --report $(OWN_DIR)/spare_reach.rpt
+
+# The ECO stage changes nothing but threshold-voltage flavours
+own-eco-swaps:
+	openroad -python -no_splash -exit scripts/own/eco_swaps.py $(OWN_ECO_BEFORE) $(OWN_ODB)
 
 # Every check runs, and the target fails if any one did.
 signoff-own:
@@ -74,4 +80,4 @@ signoff:
 
 own-faults:
 	$(PYTHON) scripts/own/faults.py --odb $(OWN_ODB) --clock-odb $(OWN_CLOCK_ODB) --netlist $(OWN_NETLIST) \
-	  --views $(OWN_VIEWS) --placed $(OWN_PLACED) --work $(OWN_DIR)/faults
+	  --views $(OWN_VIEWS) --placed $(OWN_PLACED) --eco-before $(OWN_ECO_BEFORE) --work $(OWN_DIR)/faults

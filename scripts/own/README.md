@@ -2,9 +2,9 @@
 
 These scripts measure the targets that the `signoff` command does not: the
 reset state seen at the ports, the scan chains, the clock trees, the Vt mix,
-the floorplan, the timing models against the routed block and the spare
-cells' reach.
-`make signoff-own` runs all seven on the current build after the full flow and
+the floorplan, the timing models against the routed block, the spare
+cells' reach and the ECO stage's changes.
+`make signoff-own` runs all eight on the current build after the full flow and
 the views, and fails if any one fails. Each prints its figures as
 `FIGURE name value limit` and ends with a PASS or FAIL line. A missing input,
 a line that the script does not understand, a crash or a time-out is a
@@ -28,6 +28,7 @@ SIGNOFF OPEN passes, since every miss then stands in `signoff/pending`.
 | `own-floorplan` | `scripts/check_floorplan.py` on the floorplan and the final layout | `$(OWN_FLOORPLAN)`, `$(OWN_ODB)` | utilization and outline at the floorplan | 53%, 1:1.6 |
 | `own-liberty-views` | Port slack of the timing models against the routed block at SS, TT and FF | `$(OWN_ODB)`, `$(OWN_NETLIST)`, `$(OWN_VIEWS)` | `liberty_port_error_ps` | 10 ps |
 | `own-spare-reach` | Spare islands complete, tied off and unmoved since global placement, and a spare of its kind for every gate of `spare_patches.toml`, nearest first | `$(OWN_PLACED)`, `$(OWN_ODB)`, `flow/spares.tcl` | `spare_cells`, `spare_area_um2`, `spare_islands`, `spare_reach_worst_um` and one `spare_reach_*_um` a gate | 40 um from the spare's centre to its load's, Manhattan |
+| `own-eco-swaps` | Every logic cell of the finished block is in the database ahead of the ECO stage, on the same nets and of the same cell but for its threshold-voltage flavour, and no logic cell is added or removed | `$(OWN_ECO_BEFORE)` (`build/flow/detail_route/fhgw.odb`), `$(OWN_ODB)` | `eco_other_changes` | 0 |
 
 `OWN_ODB` is `build/flow/final/fhgw.odb` unless set on the command line, for
 example `make own-scan-flush OWN_ODB=build/flow/place/fhgw.odb` while the
@@ -132,3 +133,4 @@ faults, and `OWN_VIEWS` the models of `OWN_ODB`.
 | `own_summary.py` | a check's log without its exit status | that check counted as failed |
 | `own_spare_kind.toml` | a patch list with a gate of kind `nand3`, which no island holds | that gate held by no island |
 | `own_spare_island.py` | the finished database without the cells of island `spare_i037` | that island's spares missing |
+| `own_eco_swaps.py` | one `NAND2x1` of the finished database made a `NOR2x1` of the same flavour | that cell's function changed |
