@@ -592,8 +592,8 @@ block's supply pins are its M9 straps.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 82cbd83, and the first full pass through the
-layout runs on it. It synthesizes to 73,174 cells with ``CARRIERS = 3``. At
+The RTL was frozen at commit 82cbd83 for the first full pass through the
+layout. It synthesized to 73,174 cells with ``CARRIERS = 3``. At
 53% utilization and an aspect of 1.6 the floorplan sizes the core at
 198.876 x 318.202 um and adds a 1.08 um margin on every side, so the die is
 201.036 x 320.362 um (64,404 um\ :sup:`2`), which can be held as a goal on
@@ -605,19 +605,20 @@ trees, synthesis names, completed views, Synthesis). A later RTL change needs
 a reason from a report, a review or a failing test, and the run record that
 calls for it names it.
 
-The RTL changed for release 1.2 in structure and not in function. A metal-only
-revision of the die needs a field that it can set, so ``ID[7:0]`` now comes
-from eight tie cells, ``u_regs/u_revision_0`` (high) to
-``u_regs/u_revision_7`` (low), instances of ``fhgw_tie_high`` and
-``fhgw_tie_low`` that synthesis maps to ``TIEHIx1`` and ``TIELOx1`` and keeps.
-Each bit's net feeds one read-back cell alone, so no constant is folded into
-the read-back logic. ``ID`` still reads 0x46480001.
+The RTL changed at commit 2042d1e, for release 1.2, in structure and not in
+function. A metal-only revision of the die needs a field that it can set, so
+``ID[7:0]`` now comes from eight tie cells, ``u_regs/u_revision_0`` (high)
+to ``u_regs/u_revision_7`` (low), instances of ``fhgw_tie_high`` and
+``fhgw_tie_low`` that synthesis maps to ``TIEHIx1`` and ``TIELOx1`` and
+keeps. Each bit's net feeds one read-back cell alone, so no constant is
+folded into the read-back logic. ``ID`` still reads 0x46480001.
 
-For release 1.3 the RTL changed in function at the stream ports: the ready
-flops of ``fhgw_ingress`` and ``fhgw_weight_loader`` are cleared by the core
-chain's early tap, which holds from the second flop until the reset ends,
-and in ``test_mode`` with ``scan_en`` low the ports close while ``rst_n`` is
-low (Clocks, resets and modes).
+At commit 417ba01, for release 1.3, the RTL changed in function at the
+stream ports: the ready flops of ``fhgw_ingress`` and ``fhgw_weight_loader``
+are cleared by the core chain's early tap, which holds from the second flop
+until the reset ends, and in ``test_mode`` with ``scan_en`` low the ports
+close while ``rst_n`` is low (Clocks, resets and modes). That RTL
+synthesizes to 72,733 cells, and the outline stands.
 
 Spare cells and metal revisions
 -------------------------------
