@@ -9,38 +9,34 @@ instance is the same layout in the same orientation (R0). The section and
 weight streams enter on the west edge from the packet engine at the column's
 end, and the samples leave on the east edge to the CPRI mapper.
 
-This is release 1.2, commit 2353888. Its release run did not sign off:
-``make signoff`` on a new clone of 2353888 with the locked limits beside it
-and an empty build folder ended in ``SIGNOFF FAIL fhgw (not signed off): 28
-passed; failed: clocks``, on the clock-pin slew at TT (67.0 ps on 16 pins
-against 60 ps), so release 1.1 (commit 4b909ea) stays the signed-off
-release. The figures below come from that run (runs/, Eleventh pass: spare
-cells, revision field and scan order, release 1.2, Release run) unless
-another run is named. The column and the bump phases were checked on the
-views and the finished block of the second whole run of commit dc425b8,
-whose finished block and netlist view have the MD5 of the release run's
-and whose LEF, models and constraints the release run's ``rebuilt`` check
-found equal. Figures that rest on the typical-only SRAM views are
-estimates.
+This is release 1.3, commit 7c11756. Its release run (``make signoff`` on a
+new clone of that commit with the locked limits beside it and an empty build
+folder) ended in ``SIGNOFF PASS fhgw: 29 passed; not applicable: frozen,
+antenna, levels, faults, record``. The figures below come from that run
+(runs/, Twelfth pass: stream ports closed ahead of the core reset, release
+1.3, Second release run) unless another run is named; the column and the
+bump phases were checked on its views and finished block by ``make column``
+and ``make bump-phases`` after it. Figures that rest on the typical-only
+SRAM views are estimates.
 
-Release 1.2 keeps release 1.1's outline, pins, LEF (byte for byte) and
-function. It adds the spare cells and the revision field below, and its
-scan chains run in clock-tree order. For the chip, what changed is in the
-timing models: the clock insertion rose (at SS the models' latest rising
-``clk`` tree path is 330.8 ps against 295.5 ps, and ``pclk`` 341.0 ps
-against 289.2 ps), and the clock ports' pin capacitance is 3.44 fF for ``clk`` and
-2.34 fF for ``pclk`` at SS (1.1: 3.41 and 2.21 fF). The netlist view now
-holds the spare cells. The power is 87.2 mW (1.1: 87.4 mW). Release
-1.1 is commit 4b909ea and release 1.0 is commit d184ea2.
+Release 1.3 keeps release 1.2's outline, pins and LEF (byte for byte). Its
+stream ports now close ahead of the core reset, as the Ports section of the
+interface specification states. For the chip, what changed is in
+the timing models: at SS the models' latest rising ``clk`` tree path is
+329.2 ps (1.2: 330.8 ps) and ``pclk`` 312.1 ps (341.0 ps), and the clock
+ports' pin capacitance is 3.54 fF for ``clk`` and 2.17 fF for ``pclk``
+(3.44 and 2.34 fF). The power is 87.1 mW (1.2: 87.2 mW). Release 1.2 is
+commit 2353888, release 1.1 is commit 4b909ea and release 1.0 is commit
+d184ea2.
 
 Views
 -----
 
 ``make signoff`` builds every view from the checked-out sources, in
 build/flow/views/. The release run wrote these, in bytes: ``fhgw.gds``
-183,485,200; ``fhgw.lef`` 68,598; ``fhgw.v`` 21,931,580; ``fhgw.spef``
-142,725,303; ``fhgw_func.sdc`` 175,031; ``fhgw_shift.sdc`` 163,800;
-``fhgw_SS.lib`` 442,428; ``fhgw_TT.lib`` 441,818; ``fhgw_FF.lib`` 441,534.
+183,254,004; ``fhgw.lef`` 68,598; ``fhgw.v`` 21,977,598; ``fhgw.spef``
+141,864,121; ``fhgw_func.sdc`` 175,031; ``fhgw_shift.sdc`` 168,442;
+``fhgw_SS.lib`` 442,451; ``fhgw_TT.lib`` 441,877; ``fhgw_FF.lib`` 441,662.
 The LEF, the three models and both constraint files are also committed in
 views/, and every sign-off run compares the ones that it builds with them.
 
@@ -80,7 +76,7 @@ views/, and every sign-off run compares the ones that it builds with them.
      - ``fhgw_SS.lib``, ``fhgw_TT.lib``, ``fhgw_FF.lib``
      - ``write_timing_model`` in a session of each corner alone, completed
        by flow/views_model.py with the earliest clock-to-output arcs, and
-       with the die's area of 64,404.694 um\ :sup:`2`
+       with the die's area of 64,404.295 um\ :sup:`2`
 
 The own Liberty check compares every port's setup, hold and clock-to-output
 in the models with the block's own timing at each corner. In the release
@@ -99,8 +95,8 @@ The chip must feed the six instances' ``clk`` and ``pclk`` ports at the same
 time. With that, a hop across a seam is timed inside one instance (from its
 clock port to the output) and inside the next (from the input to its
 registers), against the period less the setup uncertainty of 28 ps. The
-hops from the release's timing models (``make column`` on the views of the
-second whole run of dc425b8, which the release run rebuilt) are below. The
+hops from the release's timing models (``make column`` on the release run's
+views) are below. The
 chip's skew between the clock ports of two neighbours comes out of the hold
 slack.
 
@@ -117,38 +113,38 @@ slack.
      - timing bus
      - ``clk``
      - 9
-     - 490.2 ps
-     - 267.1 ps
+     - 455.0 ps
+     - 269.1 ps
    * - SS
      - APB chain
      - ``pclk``
      - 85
-     - 7,343.7 ps
-     - 247.8 ps
+     - 7,372.0 ps
+     - 218.7 ps
    * - TT
      - timing bus
      - ``clk``
      - 9
-     - 597.5 ps
-     - 191.7 ps
+     - 567.4 ps
+     - 194.5 ps
    * - TT
      - APB chain
      - ``pclk``
      - 85
-     - 7,507.6 ps
-     - 177.3 ps
+     - 7,535.0 ps
+     - 164.8 ps
    * - FF
      - timing bus
      - ``clk``
      - 9
-     - 656.8 ps
-     - 147.8 ps
+     - 630.0 ps
+     - 146.5 ps
    * - FF
      - APB chain
      - ``pclk``
      - 85
-     - 7,601.8 ps
-     - 134.9 ps
+     - 7,628.9 ps
+     - 127.2 ps
 
 These come from ``make column``'s model hop script on the release timing
 models. They leave out the OCV derates, which the models are written
@@ -179,45 +175,45 @@ setup and hold path at each corner. On the release views:
    * - SS
      - timing bus
      - ``clk``
-     - 431.3 ps
-     - 229.1 ps
+     - 392.7 ps
+     - 230.9 ps
    * - SS
      - APB chain
      - ``pclk``
-     - 7,275.9 ps
-     - 208.6 ps
+     - 7,309.1 ps
+     - 183.8 ps
    * - TT
      - timing bus
      - ``clk``
-     - 553.2 ps
-     - 161.8 ps
+     - 520.4 ps
+     - 164.6 ps
    * - TT
      - APB chain
      - ``pclk``
-     - 7,454.1 ps
-     - 142.5 ps
+     - 7,486.0 ps
+     - 134.4 ps
    * - FF
      - timing bus
      - ``clk``
-     - 619.9 ps
-     - 122.4 ps
+     - 591.0 ps
+     - 121.1 ps
    * - FF
      - APB chain
      - ``pclk``
-     - 7,556.3 ps
-     - 102.7 ps
+     - 7,587.8 ps
+     - 99.5 ps
 
 Run without the derates on release 1.0's views (the eighth pass's
 ECO-onward run, whose netlist and SPEF were 1.0's), the flat timing came
 within 10 ps of the models' figures (timing bus setup at SS 518.7 against
 528.6 ps, APB hold at FF 141.5 against 139.3 ps, on the same pair); that
-comparison was not repeated on the views of 1.1 or 1.2. The
+comparison was not repeated on the views of 1.1, 1.2 or 1.3. The
 timing bus and the request half of the APB chain run south and the APB
 answer runs north, so skew between two neighbours' clock ports in either
 direction comes out of a hold slack: with the derates counted, the chip
 must keep the skew between the clock ports of neighbouring instances under
-102 ps at FF, 142 ps at TT and 208 ps at SS (release 1.1: 107, 144 and
-195 ps).
+99 ps at FF, 134 ps at TT and 183 ps at SS (release 1.2: 102, 142 and
+208 ps).
 
 The clock insertion delay that the chip must balance between the instances
 and their neighbours is the block's own, from its clock port to its
@@ -234,42 +230,42 @@ derates:
      - Skew
    * - SS
      - ``clk``
-     - 262.3 ps
-     - 340.7 ps
-     - 78.4 ps
+     - 278.0 ps
+     - 339.3 ps
+     - 61.3 ps
    * - SS
      - ``pclk``
-     - 329.2 ps
-     - 348.3 ps
-     - 19.0 ps
+     - 304.0 ps
+     - 319.0 ps
+     - 15.0 ps
    * - TT
      - ``clk``
-     - 210.1 ps
-     - 264.6 ps
-     - 54.5 ps
+     - 218.9 ps
+     - 270.3 ps
+     - 51.4 ps
    * - TT
      - ``pclk``
-     - 269.3 ps
-     - 292.7 ps
-     - 23.4 ps
+     - 249.2 ps
+     - 263.8 ps
+     - 14.7 ps
    * - FF
      - ``clk``
-     - 181.5 ps
-     - 227.4 ps
-     - 45.9 ps
+     - 186.4 ps
+     - 236.7 ps
+     - 50.3 ps
    * - FF
      - ``pclk``
-     - 235.9 ps
-     - 262.6 ps
-     - 26.7 ps
+     - 215.0 ps
+     - 235.5 ps
+     - 20.6 ps
 
-The ``clk`` figures cover its 16,684 registers and the seven SRAM clock
-pins, the ``pclk`` figures its 175 registers; shift mode gives the same.
-They are the own clock check's on the finished block of the run of
-dc425b8, read by ``make column``. Release 1.1's insertion was 305.3, 244.5
-and 214.9 ps for ``clk`` and 296.2, 243.5 and 214.9 ps for ``pclk`` at SS,
-TT and FF, so a chip built for 1.1 must balance its tree again (``pclk``
-comes 52 ps later at SS). The chip balances its own tree to the six
+The ``clk`` figures cover its 16,675 registers and the seven SRAM clock
+pins, the ``pclk`` figures its 175 registers, and shift mode gives the
+same. They are the own clock check's on the release run's finished block,
+read by ``make column``. Release 1.2's insertion was 340.7, 264.6
+and 227.4 ps for ``clk`` and 348.3, 292.7 and 262.6 ps for ``pclk`` at SS,
+TT and FF, so a chip built for 1.2 must balance its tree again (``pclk``
+comes 29 ps earlier at SS). The chip balances its own tree to the six
 ``clk`` ports and the six ``pclk`` ports, and each port adds this latency
 behind it.
 
@@ -379,7 +375,7 @@ must be low in functional operation. Shift is timed at 10 ns on both clocks.
    * - 0 to 6
      - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
      - ``clk``
-     - 2,383 or 2,384 each (chains 2, 4 and 6 have 2,384), 16,684 in all
+     - 2,382 or 2,383 each (chain 6 has 2,383), 16,675 in all
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``pclk``
@@ -399,9 +395,9 @@ final netlist. The spare flops (below) are on no chain.
 Spare cells and metal revisions
 -------------------------------
 
-The block carries 1,406 spare cells in 74 islands for fixes in metal
+The block carries 1,368 spare cells in 72 islands for fixes in metal
 alone. 64 islands stand on a 30 um grid over the standard-cell rows, off the
-macros and their halos, and 10 more stand at a 12 um pitch over the register
+macros and their halos, and 8 more stand at a 12 um pitch over the register
 file, whose STATUS and counter flops are the likeliest to take a patch. No
 row site lies farther than 22.6 um from an island's centre. Every island
 holds the same 19 cells, all LVT, so that a patch gate is as fast as the
@@ -434,13 +430,14 @@ with no path, which the chip's timing can ignore.
 
 A metal-only revision takes a gate from the nearest island that holds its
 kind, moves its inputs from the tie net to the signals that it needs and
-wires its output to its load. The base layers stay as they are, and the
-chip keeps the same six instances. Release 1.2.1 is planned as such a
-revision, with an OR2 at each STATUS flop's D, an AO21 at each counter's
-bit 0 and the revision field raised to 2. ``make own-spare-reach`` assigns
-its 18 gates (scripts/own/spare_patches.toml) to distinct spares, nearest
-first, on the finished block, and fails if one lies farther than 40 um from
-the cell that it feeds.
+wires its output to its load. The base layers stay as they are, and the chip
+keeps the same six instances. The first such revision is planned with an OR2
+at each STATUS flop's D, an AO21 at each counter's bit 0 and the revision
+field raised to 2. ``make own-spare-reach`` assigns its 18 gates
+(scripts/own/spare_patches.toml) to distinct spares, nearest first, on the
+finished block, and fails if one lies farther than 40 um from the cell that
+it feeds. On the release run's block the farthest is 25.7 um (the OR2 at
+STATUS bit 7).
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -524,50 +521,50 @@ be aligned in x). The drop at those phases is below.
      - 4
      - 53.733
      - 16.629
-     - 1.78%
-     - 1.91%
+     - 1.85%
+     - 2.04%
    * - 7.999
      - none; the row farthest from the south edge
      - 57.999
      - 12.363
      - 1.93%
-     - 1.92%
+     - 2.04%
    * - 12.363
      - none; the row farthest from the north edge
      - 12.363
      - 57.999
-     - 1.53%
-     - 1.79%
+     - 1.88%
+     - 2.07%
    * - 14.819
      - 1
      - 14.819
      - 55.543
-     - 1.51%
-     - 1.80%
+     - 1.88%
+     - 2.08%
    * - 24.095
      - 3
      - 24.095
      - 46.267
-     - 1.55%
-     - 1.76%
+     - 1.91%
+     - 2.07%
    * - 33.371
      - 5
      - 33.371
      - 36.991
-     - 1.60%
-     - 1.76%
+     - 1.88%
+     - 2.07%
    * - 35.181
      - 0 (the block's own map)
      - 35.181
      - 35.181
-     - 1.60%
-     - 1.77%
+     - 1.88%
+     - 2.07%
    * - 44.457
      - 2
      - 44.457
      - 25.905
-     - 1.73%
-     - 1.80%
+     - 1.86%
+     - 2.04%
 
 Each phase has six rows of pads, and the instances are counted from the
 one whose rows fall on the block's own map (phase 35.181 um); instance
@@ -576,17 +573,17 @@ north or south edge is left out. The two phases that put a row as far as
 the pitch allows from the south or the north edge bound what any other
 placement of the array can give.
 
-The run is ``make bump-phases`` on the finished block of the second whole
-run of dc425b8, whose database the release run rebuilt: the power and drop
-checks, one configuration a phase, 87.2 mW at SS in every run. Every phase
-stays under the 3% limit: at worst 1.93% on VDD and 1.92% on VSS at the
-bounding phase 7.999 um, and 1.78% on VDD and 1.91% on VSS (instance 4)
-among the six instances (release 1.1: 1.99% and 1.89% at the bounding
-phase, 1.85% and 1.87% among the instances). The block therefore needs no
-bump map of its own: a chip-wide array at a 50 um pitch with its columns on
-the block's column positions serves every instance of the column, whatever
-its phase in y. These figures rest on the typical-only SRAM views and are
-estimates.
+The run is ``make bump-phases`` on the release run's finished block: the
+power and drop checks, one configuration a phase, 87.1 mW at SS in every
+run. Every phase stays under the 3% limit: at worst 1.93% on VDD at the
+bounding phase 7.999 um and 2.08% on VSS at instance 1, and among the six
+instances at most 1.91% on VDD (instance 3) and 2.08% on VSS (release 1.2:
+1.93% and 1.92% at the bounding phase, 1.78% and 1.91% among the instances).
+The spread over the phases is small (1.85 to 1.93% on VDD, 2.04 to 2.08% on
+VSS). The block therefore needs no bump map of its own: a chip-wide array at
+a 50 um pitch with its columns on the block's column positions serves every
+instance of the column, whatever its phase in y. These figures rest on the
+typical-only SRAM views and are estimates.
 
 The feed points of the drop analysis are generated from the layout by
 ``scripts/bump_sources.py`` into ``signoff/fhgw.bumps.toml``, which the
@@ -623,12 +620,14 @@ analysis:
 
 These add to 24 mW. The sign-off's power check takes the macros' power from
 their Liberty views at the workload's activity instead, which came to
-45.2 mW in the release run, the larger figure and so the more pessimistic
-for drop. The release run gave the block 87.2 mW at SS (release 1.1:
-87.4 mW), about 138 mA per instance at 0.63 V and 0.83 A for the column,
-and a static drop of 1.60% on VDD and 1.77% on VSS with the block's own
-bump map (1.1: 1.68% and 1.74%). These figures rest on the typical-only
-SRAM views, so they are estimates.
+45.3 mW in the release run, the larger figure and so the more pessimistic
+for drop. The release run gave the block 87.1 mW at SS (release 1.2:
+87.2 mW), about 138 mA per instance at 0.63 V and 0.83 A for the column,
+and a static drop of 1.88% on VDD and 2.07% on VSS with the block's own
+bump map, both at the same point near the middle of the block (100.0,
+208.7 um); release 1.2's run read 1.60% and 1.77% with the same grid and
+bump map, and the cause of the rise was not traced. These figures rest on
+the typical-only SRAM views, so they are estimates.
 
 The limit covers the block's own grid from the bumps down. The drop in the
 package and in the chip's bump and redistribution layers comes on top of it

@@ -597,3 +597,58 @@ commits 01dd099 and e0e0266.
      - 77,702
      - 12,916
      - Eleventh pass: spare cells, revision field and scan order, release 1.2 (Release run)
+   * - twelfth pass, whole flow
+     - 7a61022
+     - whole flow to GDS and views (committed at 904f142); ECO stage 301 threshold-voltage swaps and no other change
+     - +7.9 (func); +243.1 (shift)
+     - 0
+     - +13.6 (SS), +10.3 (TT), +4.0 (FF)
+     - 0
+     - 0 from the router
+     - 77,844
+     - 12,924
+     - Twelfth pass: stream ports closed ahead of the core reset, release 1.3 (Whole-flow run and release run)
+   * - twelfth pass, sign-off of the whole-flow block at ``-j 4``
+     - 7a61022
+     - ``signoff run`` beside the release run: rtl failed (4,833 of 16,943 register next states and 72 SRAM inputs reported different) on the netlist on which the release run passed it
+     - +7.9 (func)
+     - 0
+     - +13.6 (SS), +10.3 (TT), +4.0 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 77,844
+     - 12,924
+     - Twelfth pass: stream ports closed ahead of the core reset, release 1.3 (Whole-flow run and release run)
+   * - twelfth pass, release run of 904f142
+     - 904f142
+     - new clone with the locked limits beside it, empty build folder: SIGNOFF FAIL (28 passed; failed: clocks, on the pending row left from 1.2 under which nothing failed); own checks pass
+     - +7.9 (func); +243.1 (shift)
+     - 0
+     - +13.6 (SS), +10.3 (TT), +4.0 (FF)
+     - 0
+     - 0 from the router; drc passes
+     - 77,844
+     - 12,924
+     - Twelfth pass: stream ports closed ahead of the core reset, release 1.3 (Whole-flow run and release run)
+   * - twelfth pass, CI
+     - e775890
+     - legalized global placement, audit, floorplan check, early run, clock report faults; ``.ci/run`` with an empty HOME passed in 1,105 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Twelfth pass: stream ports closed ahead of the core reset, release 1.3 (Second release run)
+   * - twelfth pass, release run (release 1.3)
+     - 7c11756
+     - new clone with the locked limits beside it, empty build folder, 8 threads, nothing else running: SIGNOFF PASS (29 passed; rtl 7 of 7); own checks pass (all eight); finished database with the MD5 of 7a61022's
+     - +7.9 (func); +243.1 (shift)
+     - 0
+     - +13.6 (SS), +10.3 (TT), +4.0 (FF)
+     - 0
+     - 0 from the router after 7 iterations; drc passes
+     - 77,844
+     - 12,924
+     - Twelfth pass: stream ports closed ahead of the core reset, release 1.3 (Second release run)

@@ -1,5 +1,5 @@
 Twelfth pass: stream ports closed ahead of the core reset, release 1.3
-=====================================================================
+======================================================================
 
 Release 1.2 (2353888) took a stream beat at the ``clk`` edge at which the
 core reset cleared the logic behind the port. This pass closes both stream
@@ -117,8 +117,8 @@ Release run verdict:
 
 The clock-pin slew itself passed (49.4 ps at TT, 60 allowed); the row left
 from 1.2 had to go. It was removed (f8b5a65) and ``signoff run`` was
-started again on the same build; that run had not ended when this record
-was written. ``make signoff-own`` passed every own check.
+started again on the same build; that run was stopped with its machine
+and left no result. ``make signoff-own`` passed every own check.
 
 .. list-table::
    :header-rows: 1
@@ -154,5 +154,171 @@ was written. ``make signoff-own`` passed every own check.
 Synthesis left out nine constant low bits of the expander's sums
 (``real_sum``, ``real_total``, ``imaginary_sum``, ``imaginary_total``) that
 the synthesis of 1.2's RTL kept; ``rtl`` and ``equiv`` pass with them gone.
-Not run on 1.3: ``make column``, ``make bump-phases``, ``make own-faults``,
-``make hold-buffers`` and ``make clock-power``.
+``make column``, ``make bump-phases``, ``make own-faults``, ``make
+hold-buffers`` and ``make clock-power`` were run on 1.3 after the second
+release run (below).
+
+Second release run
+------------------
+
+Two commits followed 904f142's release run, and neither changes an input
+of the layout: the interface specification's rate of the streams (at most
+n/2 + 2 data beats of a section or packet in any n consecutive ``clk``
+cycles, as the port's buffer gives it), and a new own check,
+``own-eco-swaps`` (scripts/own/eco_swaps.py), which passes only if the ECO
+stage changed nothing but threshold-voltage flavours between the
+detailed-route and finished databases. ``make own-faults`` plants a
+NAND2x1 made a NOR2x1 of the same flavour in a copy of the finished
+database, and the check catches it.
+
+The release run of 7c11756 was ``make signoff SIGNOFF_RECORD=--record`` on
+a new clone with the locked limits copied beside it (the copy changed no
+committed file), an empty build folder, 8 threads and nothing else running
+on the machine (15 cores), with ``signoff`` 1.6d. It reached the finished
+block in 2 hours and 47 minutes (the tree stage 35 minutes, detailed
+routing 58 minutes with the router at 0 violations after 7 iterations, the
+ECO stage 19 minutes), the views 15 minutes later, and the verdict of
+``signoff run`` after another 55 minutes; the own checks then took 31
+minutes, beside the runs below. The finished database's MD5 is
+07ca4e6c18afd95d3730f70dcdebab23, that of the whole-flow run of 7a61022
+and of 904f142's release run, so its views equal the committed ones, as
+``rebuilt`` found.
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  size         2 of 2 items passed, 66 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 73 s
+   PASS  bench        13 of 13 items passed, 138 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 223 s
+   PASS  equiv        6 of 6 items passed, 231 s
+   PASS  crossings    8 of 8 items passed, 292 s
+   PASS  coverage     3 of 3 items passed, 294 s
+   PASS  lvs          7 of 7 items passed, 808 s
+   PASS  gatesim      18 of 18 items passed, 1391 s
+   PASS  power        4 of 4 items passed, 1713 s
+   PASS  grid         7 of 7 items passed, 1853 s
+   PASS  electrical   13 of 13 items passed, 2030 s
+   PASS  parasitics   3 of 3 items passed, 2039 s
+   PASS  corners      11 of 11 items passed, 2040 s
+   PASS  slack        36 of 36 items passed, 2043 s
+   PASS  exceptions   3 of 3 items passed, 2752 s
+   PASS  constrained  19 of 19 items passed, 2753 s
+   PASS  clocks       16 of 16 items passed, 2754 s
+   PASS  sdc          23 of 23 items passed, 2754 s
+   PASS  rtl          7 of 7 items passed, 2843 s
+   PASS  drc          3 of 3 items passed, 2945 s
+   PASS  ir           2 of 2 items passed, 2997 s
+   PASS  macros       15 of 15 items passed, 3004 s
+   PASS  mutants      2 of 2 items passed, 3060 s
+   PASS  routing      6 of 6 items passed, 3308 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fhgw: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``make signoff-own`` (build/own/summary.txt, excerpt):
+
+.. code-block:: text
+
+   check             figure                       value  limit       result
+   own-reset-x       verdict                      -      -           PASS
+   own-scan-flush    scan_chain_longest           2383   -           -
+   own-scan-flush    verdict                      -      -           PASS
+   own-clock-tree    clock_insertion_ps           339.3  max 350     PASS
+   own-clock-tree    clock_skew_ps                61.3   max 80      PASS
+   own-clock-tree    verdict                      -      -           PASS
+   own-vt-mix        slvt_cells_pct               1.87   max 32      PASS
+   own-vt-mix        verdict                      -      -           PASS
+   own-floorplan     utilization_floorplan_pct    53.00  53 +- 1     -
+   own-floorplan     outline_aspect               1.594  1.6 +- 0.03 -
+   own-floorplan     verdict                      -      -           PASS
+   own-liberty-views liberty_port_error_ps        0.5    max 10      PASS
+   own-liberty-views verdict                      -      -           PASS
+   own-spare-reach   spare_cells                  1368   -           -
+   own-spare-reach   spare_reach_worst_um         25.68  max 40      PASS
+   own-spare-reach   verdict                      -      -           PASS
+   own-eco-swaps     eco_other_changes            0      max 0       PASS
+   own-eco-swaps     verdict                      -      -           PASS
+   signoff-own: PASS
+
+The ECO stage read setup at -1.9 ps and hold at -9.7 ps on the routed
+block, made 4 setup swaps, 1 data swap in its clock round and 296 hold
+swaps (8 on scan links, 264 at SRAM inputs, 24 at other register inputs,
+none on port paths), and changed nothing else. The run's other figures:
+power 87.10 mW, of which the clock network 7.876 mW (``make clock-power``:
+clock buffers 7.753 mW, of which the 295 delay cells 0.405 mW; gates
+0.123 mW) and 3,215 hold buffers 0.340 mW (``make hold-buffers``: 1,007 on
+port paths, 40 at SRAM inputs, 34 on scan links, 2,134 at other register
+inputs); static drop 1.88% on VDD and 2.07% on VSS at one point near the
+middle of the block (estimate; 1.2's release run read 1.60% and 1.77% with
+the same grid and bump map, and the cause of the rise was not traced);
+data slew 290 ps at worst (SS); port skew of ``clk`` 12.5 ps (FF), of
+``pclk`` 15.4 ps (FF); clock-pin slew 49.4 ps at TT.
+
+After the release run, on its build (these ran side by side, 4 threads or
+fewer each apart from the phases):
+
+* ``make column``: PASS; 94 twin pairs matched at each of the 5 seams.
+  From the models, setup +455.0 ps (timing bus, SS) and hold +127.2 ps
+  (APB chain, FF); flat with the OCV derates, setup +392.7 ps and hold
+  +99.5 ps, so neighbouring instances' clock ports may differ by 183.8,
+  134.4 and 99.5 ps at SS, TT and FF. These equal the figures of the same
+  command on the whole-flow run of 7a61022's views.
+* ``make bump-phases`` (eight configurations at 2 threads each): every
+  phase passed power and drop, at 87.10 mW; the worst is 1.93% on VDD at
+  the bounding phase 7.999 um and 2.08% on VSS at instance 1's phase
+  14.819 um (estimates). The make target itself ended in an error: two of
+  its eight runs found their output folders held by runs of an earlier
+  start of the same target, which had not been stopped and which completed
+  those two phases. ``scripts/bump_phases.py --table`` then read all eight
+  completed runs and passed:
+
+  .. code-block:: text
+
+      phase_um rows south_um north_um VDD_pct VDD_mV VSS_pct VSS_mV power_mW  verdict  about
+         3.733    6   53.733   16.629    1.85   11.7    2.04   12.8    87.10  pass     instance 4
+         7.999    6   57.999   12.363    1.93   12.2    2.04   12.8    87.10  pass     largest distance from the south edge to a row
+        12.363    6   12.363   57.999    1.88   11.9    2.07   13.1    87.10  pass     largest distance from the north edge to a row
+        14.819    6   14.819   55.543    1.88   11.8    2.08   13.1    87.10  pass     instance 1
+        24.095    6   24.095   46.267    1.91   12.0    2.07   13.0    87.10  pass     instance 3
+        33.371    6   33.371   36.991    1.88   11.8    2.07   13.1    87.10  pass     instance 5
+        35.181    6   35.181   35.181    1.88   11.9    2.07   13.1    87.10  pass     instance 0
+        44.457    6   44.457   25.905    1.86   11.7    2.04   12.9    87.10  pass     instance 2
+
+* ``make own-faults``: 12 faults caught, 0 missed, the NAND2x1 made a
+  NOR2x1 among them.
+* ``make clock-power`` and ``make hold-buffers``: the figures above.
+* ``make spare-table``, scripts/spare_picture.py and
+  scripts/clock/tree_picture.py: doc/spare_islands.rst, runs/spares_1_3.png
+  and runs/tree_1_3.png (1,556 clock nets, 295 delay cells).
+
+.. figure:: tree_1_3.png
+
+   Clock tree of release 1.3, drawn from the release run's finished block
+   by scripts/clock/tree_picture.py.
+
+``rtl`` under load
+~~~~~~~~~~~~~~~~~~
+
+In the release run ``rtl`` passed 7 of 7 in its turn of the run, on the
+netlist on which a sign-off run at ``-j 4`` beside 904f142's release run
+had failed it. The failing run's log differs from passing ones: the RTL
+was read twice (a second, optimised reading), 38 minutes passed between
+reading the RTL and the ABC step (2 minutes in passing runs), ABC ran at
+a conflict limit of 100 where passing runs use 3,000, and 243 RTL
+registers (``u_weight_buffer.memory_write_data[2][*]``) and 32 netlist
+registers (``u_expander.last_pipe``) were left unpaired. The same check on
+the same clone and inputs, run alone, passed 7 of 7 at ``-j 4`` (405 s)
+and on one core (378 s). On the second release run's build, ``signoff run
+--only rtl -j 4`` was run beside eight ``make bump-phases`` runs, the own
+checks and ``make own-faults`` (about 15 busy threads on 15 cores): it
+passed 7 of 7 in 937 s, with one RTL reading and ABC at a conflict limit
+of 3,000. Load alone therefore did not reproduce the failure, and its
+cause is not found. A release is called signed off only on a run in which
+``rtl`` passes, as both release runs of this block did.

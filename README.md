@@ -13,95 +13,102 @@ and registers) and the design review of the plan are in doc/.
 
 ## Status
 
-**Release 1.3 (commit 904f142, views; signoff/pending removed at f8b5a65)
-is not yet signed off.** It closes the stream ports ahead of the core
-reset: `sec_tready` and `wgt_tready` fall at the third `clk` edge after
-`rst_n` falls and are low at every edge at which the reset holds the logic
-behind them, and in `test_mode` with `scan_en` low they are low while
-`rst_n` is low (the interface specification). It also names the 28 unused
-weight bits of the unread-input waiver one by one and holds the tree
-stage's leaf buffers to 55 ps of clock-pin slew at SS on the estimate.
-Release 1.1 (commit 4b909ea) is still the last signed-off release; release
-1.2 (2353888) failed on the clock-pin slew and is superseded.
+**Release 1.3 (commit 7c11756) is signed off.** Its release run, `make
+signoff SIGNOFF_RECORD=--record` on a new clone of 7c11756 with the locked
+limits beside it, an empty build folder and 8 threads, ended in `SIGNOFF
+PASS fhgw: 29 passed; not applicable: frozen, antenna, levels, faults,
+record`, with `lock` 3 of 3, `rebuilt` 6 of 6, `rtl` 7 of 7, `bench` 13 of
+13, `gatesim` 18 of 18 and `slack` 36 of 36, and `make signoff-own` passing
+all eight own checks. The finished block has the MD5 of the whole-flow run
+of 7a61022, whose views are committed in views/.
 
-* Release run of 1.3: `make signoff SIGNOFF_RECORD=--record` on a new
-  clone of 904f142 with the locked limits beside it, an empty build folder
-  and 8 threads ended in `SIGNOFF FAIL fhgw (not signed off): 28 passed;
-  failed: clocks; not applicable: frozen, antenna, levels, faults, record`,
-  with `lock` 3 of 3, `rebuilt` 6 of 6, `rtl` 7 of 7, and `make
-  signoff-own` passing every own check. The one failure is not a design
-  miss: the clone still carried 1.2's pending row for the clock-pin slew,
-  and the command fails a row under which nothing fails (the slew is
-  49.4 ps at TT against 60). The row is removed at f8b5a65. A second
-  `signoff run` of that commit on the same build was started and had not
-  ended when this README was written, so no SIGNOFF PASS stands yet.
-* Figures of the 1.3 release run (the table below still gives 1.2's):
-  power 87.10 mW; setup +7.9 ps at SS (func), +243.1 ps (shift); hold
-  +13.6, +10.3 and +4.0 ps at SS, TT and FF; clock-pin slew 49.4 ps at TT;
-  port skew 15.4 ps; static drop 2.07% at the workload's power (estimate);
-  clk insertion and skew at SS 339.3 and 61.3 ps, pclk 319.0 and 15.0 ps;
-  SLVT 1.87%; Liberty views 0.5 ps; 72,733 cells after synthesis, 77,844
-  placed, 16,850 registers; bench 13 of 13 and gatesim 18 of 18, latency
-  2,102 and symbol 51,253 cycles; ECO stage 4 setup and 296 hold swaps.
-* The finished block of the release run has the MD5 of the whole-flow run
-  of 7a61022, whose views were committed at 904f142.
-* Open and weak points: the sign-off run on 7a61022's finished block
-  (`-j 4`, beside the release run) failed `rtl` (4,833 of 16,943 register
-  next states and 72 SRAM inputs reported different), while the release
-  run passed `rtl` 7 of 7 on a byte-identical netlist, and `rtl` passed on
-  that run's detailed-route database; the cause of the difference between
-  the two runs of the check was not found. The mutant of the APB bridge's
-  held address loaded at every `pclk` edge survives, since it shows only
-  with `clk` slower than about 4 ns. The spares are 1.8% of the routed
-  cells; the chains carry more scan wire since 1.2; what made
-  `optimize_mirroring` differ in earlier passes was not found; the flat
-  hop comparison of the column without derates was not repeated on 1.2's
-  or 1.3's views; `make column`, `make bump-phases` and `make own-faults`
-  were not run on 1.3.
+Release 1.3 closes the stream ports ahead of the core reset: `sec_tready`
+and `wgt_tready` fall at the third `clk` edge after `rst_n` falls and are
+low at every edge at which the reset holds the logic behind them, and in
+`test_mode` with `scan_en` low they are low while `rst_n` is low (the
+interface specification, Ports). It also names the 28 unused weight bits
+of the unread-input waiver one by one and holds the tree stage's leaf
+buffers to 55 ps of clock-pin slew at SS on the estimate. Release 1.1
+(commit 4b909ea) was the signed-off release before it; release 1.2
+(2353888) failed on the clock-pin slew and is superseded by 1.3, which
+carries all that 1.2 added.
 
-Figures name the run and the commit that made them. The table's figures
-for 1.2 are the release run's at 2353888, for 1.1 the release run's at
-4b909ea and for 1.0 the release run's at d184ea2, unless another run is
-named.
+Open and weak points:
+
+* The `rtl` check gave two verdicts on one netlist, and why was not found.
+  A sign-off run at `-j 4` of the finished block of 7a61022's whole-flow
+  run, made beside 904f142's release run at `-j 8`, failed `rtl` (4,833 of
+  16,943 register next states and 72 SRAM inputs reported different) on a
+  netlist byte for byte equal to the one on which both release runs passed
+  it 7 of 7. Its log shows a second, optimised reading of the RTL, 38
+  minutes between reading the RTL and the ABC step (2 minutes in passing
+  runs), and ABC at a conflict limit of 100 where passing runs use 3,000.
+  The same check passed 7 of 7 on the same inputs run alone at `-j 4`
+  (405 s) and on one core (378 s), and on the release run's block with
+  about 15 other busy threads on the 15 cores (937 s), so the failure was
+  not reproduced.
+* The static drop with the block's own bump map is 1.88% on VDD and 2.07%
+  on VSS, where release 1.2's run read 1.60% and 1.77% with the same grid,
+  bump map and nearly the same power; the cause of the rise was not
+  traced. Both are under the 3% limit, and estimates.
+* The mutant of the APB bridge's held address loaded at every `pclk` edge
+  survives: it shows only with `clk` slower than about 4 ns, which the
+  specification does not allow.
+* No run applies a pulse of one cycle on `rst_n`; that the early tap covers
+  it rests on the reset chain's timing (runs/, Twelfth pass).
+* The spares are 1.8% of the routed cells, over the 1% expected; the scan
+  chains carry more wire since they follow the clock tree (1.2); what made
+  `optimize_mirroring` differ in earlier passes was not found; the column's
+  flat hop timing without derates was last compared with the models on
+  1.0's views.
+
+Figures name the run and the commit that made them. The table's figures for
+1.3 are the release run's at 7c11756, unless another run is named; the
+column, the bump phases, the clock network's grouping and the hold buffers
+come from `make column`, `make bump-phases`, `make clock-power` and `make
+hold-buffers` on its build after it. Those for 1.1 are the release run's at
+4b909ea. Release 1.2's and 1.0's figures are in runs/ (Eleventh pass, Ninth
+pass).
 
 The test command, `make ci` through `.ci/run` with an empty HOME, passed
-on a new clone of 2c161da (release 1.2's flow before the global route's
-slew margin) in 1,270 s (21.2 minutes), over the 20 minutes aimed at;
-most of it is global placement (about 13 minutes at 8 threads). Earlier it
-passed on c6effe6, release 1.1's flow, in 1,318 s. The clones had no
-locked limits beside them, so the command's lock check compared nothing.
+on a new clone of e775890 in 1,105 s (18.4 minutes), within the 20
+minutes aimed at (2c161da, of release 1.2's flow, took 1,270 s); most of it
+is global placement, at 8 threads. The two commits after e775890 change
+documents and the own checks, which `make ci` does not run, and were not
+run through it. The clones had no locked limits beside them, so the command's
+lock check compared nothing.
 
-| Target | Limit | Release 1.2 (2353888) | Release 1.1 (4b909ea) | Release 1.0 (d184ea2) | State of 1.2 |
-|---|---|---|---|---|---|
-| Power (`power_mw`, SS, the workload's second symbol) | at most 90.0 mW in 1.1 | 87.19 mW | 87.43 mW | 96.87 mW | met |
-| Clock network (clock buffers and gates, `make clock-power`) | at most 9.0 mW in 1.1 | 7.889 mW (clock buffers 7.766, of which 224 BUFx2_SL delay cells 0.348; gates 0.123) | 8.042 mW (clock buffers 7.919, of which 193 BUFx2_SL delay cells 0.307; gates 0.123) | 17.507 mW (of which 1,492 BUFx12_SL pads 7.688) | met |
-| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | 51,253 | 51,253 | met |
-| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | 2,102 | 2,102 | met |
-| Testbench, gate-level simulation | every run passes | bench 12 of 12, gatesim 16 of 16 on the final netlist (`ID` reads 0x46480001) | bench 12 of 12, gatesim 16 of 16 on the final netlist | the same | met |
-| Mutants, coverage | as in the specification; 90% of lines and branches | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | the same | met |
-| Setup, every corner and mode | at least +5 ps at SS | +6.3 ps at SS in func, +225.1 ps at SS in shift | +8.2 ps at SS in func, +228.2 ps at SS in shift | +7.7 and +224.4 ps | met |
-| Hold, every corner and mode | at least +2 ps | +15.9 ps at SS, +10.0 ps at TT, +4.0 ps at FF, in func and shift | +2.0 ps at SS, +3.8 ps at TT, +2.0 ps at FF, in func and shift | +4.3, +2.7 and +2.0 ps | met |
-| Data slew and capacitance | 320 ps | 302.1 ps at worst (FF); electrical passes | 295.7 ps at worst (SS); electrical passes | 318.2 ps | met |
-| Clock slew | 60 ps at a clock pin (TT) | 67.0 ps, 16 of 16,859 pins over | 57.1 ps, 0 of 16,859 pins over | 53.9 ps | missed (signoff/pending) |
-| Port skew | 47 ps (5% of the period) | 26.3 ps at SS, 0 of 191 clk port registers over | 23.7 ps at SS, 0 of 187 clk port registers over | 24.1 ps | met |
-| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,797 after synthesis, 77,702 routed (1,406 of them spares) | 72,863 after synthesis, 80,000 routed | 72,863 and 83,802 | over the statement of work |
-| Hold buffers (cells named hold and a number, `make clock-power`) | reported, no limit | 2,916 (0.275 mW): 1,020 on port paths, 23 at SRAM inputs, 43 on scan links, 1,830 at other register inputs (`make hold-buffers`; 1.1: 944, 117, 4,321 and 1,246) | 6,628 (0.483 mW) | 8,092 (0.509 mW) | reported |
-| Outline and LEF | the frozen outline; 1.1's LEF equal to 1.0's | the same outline; the LEF equals 1.1's byte for byte; 54.5% of the core after routing | die 201.036 x 320.362 um (64,404 um2); the LEF equals 1.0's byte for byte; 54.7% of the core after routing | the same outline; 55.7% | met |
-| Routing and DRC | M1 to M7, no violations | router 0 after 7 iterations; routing and drc pass | router 0 after 7 iterations; routing and drc pass | router 0 after 8 | met |
-| LVS | clean | passes | passes (metal traced to cell pins, no LVS deck for the kit) | passes | met |
-| Static IR drop | 3% per rail | 1.60% VDD, 1.77% VSS at 87.2 mW (estimate) | 1.68% VDD, 1.74% VSS at 87.4 mW, with the block's own bump map (estimate) | 2.03% and 2.13% | met |
-| Static IR drop under a chip-wide 50 um array | 3% per rail | at most 1.93% VDD and 1.92% VSS (estimate; `make bump-phases` on the finished block of dc425b8's run, the release block's database) | at most 1.99% VDD and 1.89% VSS over the six instances' row phases and the two bounding ones (estimate; `make bump-phases` on the finished block of be88310, the release block's database) | at most 2.29% VDD and 2.25% VSS | met |
-| Constraints | within the locked limits | sdc, constrained and exceptions pass; `lock` compared and passed | sdc, constrained and exceptions pass | pass | met |
-| RTL against the final netlist | equal | rtl 7 of 7 and equiv 6 of 6 items pass | rtl 7 of 7 and equiv 6 of 6 items pass | pass | met |
-| SLVT share | at most 32% of cells | 1.80% | 1.74% | 4.12% | met |
-| Clock insertion and skew | 350 ps and 80 ps at every corner; 70 ps of skew aimed at | clk 340.7 and 78.4 ps at SS, 264.6 and 54.5 ps at TT, 227.4 and 45.9 ps at FF; pclk 348.3 and 19.0 ps at SS, 292.7 and 23.4 ps at TT, 262.6 and 26.7 ps at FF | clk 305.3 and 66.6 ps at SS, 244.5 and 50.5 ps at TT, 214.9 and 46.0 ps at FF; pclk 296.2 and 6.4 ps at SS, 243.5 and 9.4 ps at TT, 214.9 and 12.9 ps at FF | clk 325.7 / 70.1, 261.6 / 62.2, 227.5 / 58.7 ps; pclk 325.4 / 39.7, 260.9 / 34.4, 224.9 / 31.5 ps | met; 70 ps aimed at missed at SS |
-| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,384, 16,859 flops; the 148 spare flops are on none); no unknown control output in the RTL, synthesis and final netlists | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | the same | met |
-| Floorplan | 53% utilization, aspect 1.6 | 53.01%, 1:1.594 | 53.02%, 1:1.594 | the same | met |
-| Liberty views against the block | 10 ps | 0.5 ps at worst over SS, TT and FF | 0.7 ps at worst over SS, TT and FF | 1.2 ps | met |
-| Column of six | twin pins meet, no overlap, edges kept | 94 pairs at each of 5 seams; flat with the OCV derates: setup +431.3 ps (timing bus, SS), hold +102.7 ps (APB chain, FF); from the models +490.2 and +134.9 ps (`make column` on the views of dc425b8's run, equal to the release's) | 94 pairs at each of 5 seams; hops timed flat with the OCV derates: setup +439.1 ps (timing bus, SS), hold +107.0 ps (APB chain, FF) at worst, so neighbours' clock ports may differ by up to 107 ps at FF; from the models without derates +491.4 and +135.0 ps (`make column` on the views of be88310, equal to the release's) | +472.4 and +114.0 ps flat | met |
-| Spare cells | islands on a grid of at most 30 um, every row site within 25 um of one; about 1% of the routed cells expected | 1,406 cells (154.3 um2) in 74 islands of 19, every row site within 22.6 um; 1.8% of the routed cells | none | none | met; the count over the 1% expected |
-| Reach of release 1.2.1's patch gates (`make own-spare-reach`) | every gate within 40 um of a distinct spare of its kind | 18 of 18, worst 28.8 um (the AO21 at counter 7's bit 0) | none | none | met |
-| ECO stage's swaps | reported; no hold swap on a scan link aimed at | 1 setup and 217 hold swaps: 6 on scan links, 181 at SRAM inputs, 30 at other register inputs, none on port paths | 213 hold swaps, not counted by kind | | reported |
+| Target | Limit | Release 1.3 (7c11756) | Release 1.1 (4b909ea) | State of 1.3 |
+|---|---|---|---|---|
+| Power (`power_mw`, SS, the workload's second symbol) | at most 90.0 mW in 1.1 | 87.10 mW | 87.43 mW | met |
+| Clock network (clock buffers and gates, `make clock-power`) | at most 9.0 mW in 1.1 | 7.876 mW (clock buffers 7.753, of which 295 BUFx2_SL delay cells 0.405; gates 0.123) | 8.042 mW (clock buffers 7.919, of which 193 BUFx2_SL delay cells 0.307; gates 0.123) | met |
+| Symbol time (`bench_symbol_cycles`) | at most 52,000 cycles | 51,253 | 51,253 | met |
+| Latency (`bench_latency_cycles`) | at most 2,300 cycles | 2,102 | 2,102 | met |
+| Testbench, gate-level simulation | every run passes | bench 13 of 13, gatesim 18 of 18 on the final netlist (`ID` reads 0x46480001) | bench 12 of 12, gatesim 16 of 16 on the final netlist | met |
+| Mutants, coverage | as in the specification; 90% of lines and branches | mutants 2 of 2 (the design's own bench kills 90.0% of all and 100.0% of control mutants), coverage 3 of 3 (99.4% of lines, 99.5% of branches) | mutants 2 of 2, coverage 3 of 3 (99.4% of lines, 99.5% of branches) | met |
+| Setup, every corner and mode | at least +5 ps at SS | +7.9 ps at SS in func, +243.1 ps at SS in shift | +8.2 ps at SS in func, +228.2 ps at SS in shift | met |
+| Hold, every corner and mode | at least +2 ps | +13.6 ps at SS, +10.3 ps at TT, +4.0 ps at FF, in func and shift | +2.0 ps at SS, +3.8 ps at TT, +2.0 ps at FF | met |
+| Data slew and capacitance | 320 ps | 290 ps at worst (SS); electrical passes | 295.7 ps at worst (SS); electrical passes | met |
+| Clock slew | 60 ps at a clock pin (TT) | 49.4 ps, 0 of 16,850 pins over | 57.1 ps, 0 of 16,859 pins over | met |
+| Port skew | 47 ps (5% of the period) | `clk` 12.5 ps at worst (FF), 0 of 191 port registers over; `pclk` 15.4 ps (FF, against 400 ps), 0 of 134 over | 23.7 ps at SS, 0 of 187 clk port registers over | met |
+| Cells | about 50,000 (corrected to 73,000 in the specification) | 72,733 after synthesis, 77,844 routed (1,368 of them spares) | 72,863 after synthesis, 80,000 routed | over the statement of work |
+| Hold buffers (cells named hold and a number, `make clock-power`) | reported, no limit | 3,215 (0.340 mW): 1,007 on port paths, 40 at SRAM inputs, 34 on scan links, 2,134 at other register inputs (`make hold-buffers`) | 6,628 (0.483 mW): 944 on port paths, 117 at SRAM inputs, 4,321 on scan links, 1,246 at other register inputs | reported |
+| Outline and LEF | the frozen outline; 1.1's LEF equal to 1.0's | die 201.036 x 320.362 um (64,404 um2); the LEF equals 1.2's byte for byte; 54.5% of the core after routing | the same outline; the LEF equals 1.0's byte for byte; 54.7% of the core after routing | met |
+| Routing and DRC | M1 to M7, no violations | router 0 after 7 iterations; routing and drc pass | router 0 after 7 iterations; routing and drc pass | met |
+| LVS | clean | passes | passes (metal traced to cell pins, no LVS deck for the kit) | met |
+| Static IR drop | 3% per rail | 1.88% VDD, 2.07% VSS at 87.1 mW, with the block's own bump map (estimate) | 1.68% VDD, 1.74% VSS at 87.4 mW, with the block's own bump map (estimate) | met |
+| Static IR drop under a chip-wide 50 um array | 3% per rail | at most 1.93% VDD (the bounding phase 7.999 um) and 2.08% VSS (instance 1) over the six instances' row phases and the two bounding ones (estimate) | at most 1.99% VDD and 1.89% VSS over the six instances' row phases and the two bounding ones (estimate) | met |
+| Constraints | within the locked limits | sdc, constrained and exceptions pass; `lock` compared and passed | sdc, constrained and exceptions pass | met |
+| RTL against the final netlist | equal | rtl 7 of 7 and equiv 6 of 6 items pass (see the open points on `rtl`) | rtl 7 of 7 and equiv 6 of 6 items pass | met |
+| SLVT share | at most 32% of cells | 1.87% | 1.74% | met |
+| Clock insertion and skew | 350 ps and 80 ps at every corner; 70 ps of skew aimed at | clk 339.3 and 61.3 ps at SS, 270.3 and 51.4 ps at TT, 236.7 and 50.3 ps at FF; pclk 319.0 and 15.0 ps at SS, 263.8 and 14.7 ps at TT, 235.5 and 20.6 ps at FF | clk 305.3 and 66.6 ps at SS, 244.5 and 50.5 ps at TT, 214.9 and 46.0 ps at FF; pclk 296.2 and 6.4 ps at SS, 243.5 and 9.4 ps at TT, 214.9 and 12.9 ps at FF | met, with the 70 ps aimed at |
+| Scan flush, reset in four states | every chain flushed, no control output unknown | 8 chains flushed (longest 2,383, 16,850 flops; the 144 spare flops are on none); no unknown control output in the RTL, synthesis and final netlists | 8 chains flushed (longest 2,384, 16,859 flops); no unknown control output in the RTL, synthesis and final netlists | met |
+| Floorplan | 53% utilization, aspect 1.6 | 53.00%, 1:1.594 | 53.02%, 1:1.594 | met |
+| Liberty views against the block | 10 ps | 0.5 ps at worst over SS, TT and FF | 0.7 ps at worst over SS, TT and FF | met |
+| Column of six | twin pins meet, no overlap, edges kept | 94 pairs at each of 5 seams; flat with the OCV derates: setup +392.7 ps (timing bus, SS), hold +99.5 ps (APB chain, FF), so neighbours' clock ports may differ by up to 99 ps at FF; from the models +455.0 and +127.2 ps | 94 pairs at each of 5 seams; flat with the OCV derates: setup +439.1 ps (timing bus, SS), hold +107.0 ps (APB chain, FF); from the models +491.4 and +135.0 ps | met |
+| Spare cells | islands on a grid of at most 30 um, every row site within 25 um of one; about 1% of the routed cells expected | 1,368 cells (150.1 um2) in 72 islands of 19, every row site within 22.6 um; 1.8% of the routed cells | none | met; the count over the 1% expected |
+| Reach of the first metal revision's patch gates (`make own-spare-reach`) | every gate within 40 um of a distinct spare of its kind | 18 of 18, worst 25.7 um (the OR2 at STATUS bit 7) | none | met |
+| ECO stage's swaps | reported; no hold swap on a scan link aimed at | 4 setup swaps, 1 data swap in the clock round, 296 hold swaps: 8 on scan links, 264 at SRAM inputs, 24 at other register inputs, none on port paths; no other change (`own-eco-swaps`) | 213 hold swaps, not counted by kind | reported |
 
 Two figures rest on choices made at the first synthesis. The cell count
 came out at 73,000 with `CARRIERS = 3` and 69,500 with 2, both far from the
@@ -112,16 +119,41 @@ macros rests on their typical-only views and is an estimate.
 The targets that the `signoff` command does not measure (clock insertion,
 skew and slew at every corner, the SLVT share, the scan flush and the
 four-state reset on the final netlist, the floorplan, the Liberty views and
-the spare cells' reach)
-are checked by the project's own scripts in scripts/own/, which
-`make signoff` runs beside the command.
+the spare cells' reach, and that the ECO stage changes nothing but
+threshold-voltage flavours) are checked by the project's own scripts in
+scripts/own/, which `make signoff` runs beside the command.
 
 There is one level, `fhgw`, so flat timing across a hierarchy does not
 apply.
 
+## Release 1.3
+
+Release 1.3 keeps release 1.2's outline, pins, LEF (byte for byte),
+spares, revision field and scan order, and changes the RTL at the stream
+ports (runs/, Twelfth pass: stream ports closed ahead of the core reset,
+release 1.3):
+
+* Stream ports in reset: the ready flops of `fhgw_ingress` and
+  `fhgw_weight_loader` are cleared by the core reset chain's early tap,
+  which holds from the chain's second flop until the reset ends, so the
+  ports close one edge before the logic behind them is cleared. In
+  `test_mode` with `scan_en` low, `rst_n` closes them within the cycle.
+  The case `reset_ready` offers beats on both streams across three core
+  resets and failed on 1.2's RTL; a second testbench,
+  tests/benches/fhgw_mode_tb.sv, holds `test_mode` through four resets.
+* The unread-input waiver of the weight stream names bits 36 to 63 one by
+  one, so a field bit left unread by a later netlist is reported.
+* The tree stage sizes its leaf buffers to 55 ps of clock-pin slew at SS on
+  the placement estimate (70 ps before); the clock-pin slew at TT is
+  49.4 ps (1.2: 67.0 ps).
+* For the chip, the timing models changed: at SS the latest rising `clk`
+  tree path is 329.2 ps (1.2: 330.8 ps) and `pclk` 312.1 ps (341.0 ps), so
+  a chip built for 1.2 balances its tree again (the integration notes).
+
 ## Release 1.2
 
-Release 1.2 (not signed off, see Status) prepares the block for fixes in
+Release 1.2 (2353888; it failed sign-off on the clock-pin slew, and 1.3
+carries all of it) prepares the block for fixes in
 metal alone, at release 1.1's
 outline, pins, LEF and function, and moves the scan links' hold repair to
 where the misses start (runs/, Eleventh pass: spare cells, revision field
@@ -192,25 +224,31 @@ structure, release 1.1):
 
 ## RTL freeze
 
-The RTL is frozen at commit 82cbd83 (unchanged since). It synthesizes to
-73,174 cells with `CARRIERS = 3`, and 53% utilization at an aspect of 1.6
-gives a core of 198.828 x 318.060 um and a die of 201.036 x 320.362 um
-(64,404 um2), the outline to be held as the goal on `die_area_um2`. A later
-RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 82cbd83 for the first full pass through the
+layout. It synthesized to 73,174 cells with `CARRIERS = 3`, and 53%
+utilization at an aspect of 1.6 gave a core of 198.828 x 318.060 um and a
+die of 201.036 x 320.362 um (64,404 um2), the outline that every release
+since holds as the goal on `die_area_um2`. Commit eadcaa1 then changed
+synthesis, not the RTL: it maps the register arrays to flop words ahead of
+Yosys's memory passes and keeps the state machines' coding, so that the
+sign-off's rtl check can pair the netlist's registers with the RTL's by
+name (runs/, Third full pass: own clock trees, synthesis names, completed
+views).
 
-Synthesis changed after the freeze, not the RTL. Commit eadcaa1 maps the
-register arrays to flop words ahead of Yosys's memory passes and keeps the
-state machines' coding, so that the sign-off's rtl check can pair the
-netlist's registers with the RTL's by name (runs/, Third full pass: own clock trees, synthesis names, completed views). The
-netlist then has 72,863 cells, and the outline stands.
+The RTL has changed twice since, each time for a reason that the run
+record names: at 2042d1e for release 1.2, in structure alone (the revision
+field from eight tie cells), and at 417ba01 for release 1.3, in function
+(the stream ports close ahead of the core reset). Release 1.3's RTL
+synthesizes to 72,733 cells at the same outline. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Layout
 
-![Release run of 1.2 (2353888), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
+![Release run of 1.3 (7c11756), finished block: M3 to M7 of the GDS of build/flow/final, drawn by flow/picture.py](runs/layout.png)
 
-![Spare islands of 1.2 over the finished block of the run of dc425b8 (the release run's database): islands in red, the register file in blue; drawn by scripts/spare_picture.py](runs/spares.png)
+![Spare islands of 1.3 over the finished block of the release run of 7c11756: islands in red, the register file in blue; drawn by scripts/spare_picture.py](runs/spares_1_3.png)
 
-![Clock tree of release 1.1 (4b909ea), finished block: each clock net as lines from its driver to its loads, the levels above the leaves in blue, the gates' nets in green, leaf nets in grey, the 193 delay cells as red dots; drawn by scripts/clock/tree_picture.py](runs/tree_b.png)
+![Clock tree of release 1.3 (the release run of 7c11756), finished block: each clock net as lines from its driver to its loads, the levels above the leaves in blue, the gates' nets in green, leaf nets in grey, the 295 delay cells as red dots; drawn by scripts/clock/tree_picture.py](runs/tree_1_3.png)
 
 The five 2048x39 buffers stand along the north edge with their read ends
 south, the transform fills the south part around its two delay-line
@@ -252,9 +290,11 @@ fhgw_FF.lib) and the constraints of both modes (fhgw_func.sdc,
 fhgw_shift.sdc, with the derates written in a sorted order so that they
 repeat). The `rebuilt` check of every sign-off run compares the views that
 it built with them (`[[rebuilt]]` in signoff/fhgw.toml). They are release
-1.3's (commit 904f142); release 1.2's were committed at 2353888, release
-1.1's at 4b909ea and release 1.0's at d4b6ce7.
+1.3's, committed at 904f142 and rebuilt byte for byte by the release run of
+7c11756; release 1.2's were committed at 2353888, release 1.1's at 4b909ea
+and release 1.0's at d4b6ce7.
 
-Releases 1.1 and 1.0 are built from their commits: `git checkout 4b909ea`
-or `git checkout d184ea2`, then `make signoff` with an empty build folder
-(runs/, Tenth pass and Ninth pass).
+Releases 1.3, 1.1 and 1.0 are built from their commits: `git checkout
+7c11756`, `git checkout 4b909ea` or `git checkout d184ea2`, then `make
+signoff` with an empty build folder (runs/, Twelfth pass, Tenth pass and
+Ninth pass).
