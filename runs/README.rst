@@ -652,3 +652,14 @@ commits 01dd099 and e0e0266.
      - 77,844
      - 12,924
      - Twelfth pass: stream ports closed ahead of the core reset, release 1.3 (Second release run)
+   * - twelfth pass, CI after the release run
+     - a1f42c3
+     - legalized global placement, audit, floorplan check, early run, clock report faults; ``.ci/run`` with an empty HOME passed in 1,826 s (global placement 19.8 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Twelfth pass: stream ports closed ahead of the core reset, release 1.3 (Second release run)

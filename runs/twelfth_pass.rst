@@ -298,6 +298,11 @@ fewer each apart from the phases):
   scripts/clock/tree_picture.py: doc/spare_islands.rst, runs/spares_1_3.png
   and runs/tree_1_3.png (1,556 clock nets, 295 delay cells).
 
+The test command (``.ci/run`` with an empty HOME) then passed on a new
+clone of a1f42c3, the commit that records this run, in 1,826 s, over the
+20 minutes aimed at; its global placement took 19.8 minutes, the release
+run's 18.1 minutes on the same machine.
+
 .. figure:: tree_1_3.png
 
    Clock tree of release 1.3, drawn from the release run's finished block

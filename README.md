@@ -61,6 +61,8 @@ Open and weak points:
   `optimize_mirroring` differ in earlier passes was not found; the column's
   flat hop timing without derates was last compared with the models on
   1.0's views.
+* The test command takes 30 minutes on this machine, over the 20 aimed at;
+  most of it is global placement of the whole block.
 
 Figures name the run and the commit that made them. The table's figures for
 1.3 are the release run's at 7c11756, unless another run is named; the
@@ -70,13 +72,12 @@ hold-buffers` on its build after it. Those for 1.1 are the release run's at
 4b909ea. Release 1.2's and 1.0's figures are in runs/ (Eleventh pass, Ninth
 pass).
 
-The test command, `make ci` through `.ci/run` with an empty HOME, passed
-on a new clone of e775890 in 1,105 s (18.4 minutes), within the 20
-minutes aimed at (2c161da, of release 1.2's flow, took 1,270 s); most of it
-is global placement, at 8 threads. The two commits after e775890 change
-documents and the own checks, which `make ci` does not run, and were not
-run through it. The clones had no locked limits beside them, so the command's
-lock check compared nothing.
+The test command, `make ci` through `.ci/run` with an empty HOME, passed on
+a new clone of a1f42c3 in 1,826 s (30.4 minutes), over the 20 minutes aimed
+at: its global placement alone took 19.8 minutes at 8 threads (18.1 in the
+release run of 7c11756 on the same machine). On e775890, on an earlier
+machine, it passed in 1,105 s. The clones had no locked limits beside them,
+so the command's lock check compared nothing.
 
 | Target | Limit | Release 1.3 (7c11756) | Release 1.1 (4b909ea) | State of 1.3 |
 |---|---|---|---|---|
@@ -153,10 +154,9 @@ release 1.3):
 ## Release 1.2
 
 Release 1.2 (2353888; it failed sign-off on the clock-pin slew, and 1.3
-carries all of it) prepares the block for fixes in
-metal alone, at release 1.1's
-outline, pins, LEF and function, and moves the scan links' hold repair to
-where the misses start (runs/, Eleventh pass: spare cells, revision field
+carries all of it) prepares the block for fixes in metal alone, at release
+1.1's outline, pins, LEF and function, and moves the scan links' hold repair
+to where the misses start (runs/, Eleventh pass: spare cells, revision field
 and scan order, release 1.2):
 
 * Spare cells (flow/spares.tcl): after global placement, 64 islands on a
@@ -273,6 +273,7 @@ at `$FLOW_HOME/platforms/asap7`.
 | `make bump-phases` | The power and static drop checks of the finished block under a chip-wide 50 um bump array, at each row phase that the six instances of the column see and at the two phases farthest from an edge (configurations in signoff/phases/, written by `make bump-phase-configs`) |
 | `make column` | Six copies of the LEF abutted at R0 (twin pins, edges, layers, overlaps), hop setup and hold across each seam from the Liberty views and again flat (two instances of the netlist with the SPEF, the port nets stitched across the seam, and the OCV derates, in OpenSTA), and the clock insertion that the chip must balance; `make column-faults` shows the column check failing on a moved pin, the model hop timing on a raised setup and a raised hold constraint, the flat hop timing on a cut clk period and on a seam net left out of the stitched parasitics, and the insertion on a cut clock log |
 | `make signoff` | Builds to GDS from a clean checkout, then the views, the whole `signoff run signoff/fhgw.toml` and the own checks (`make signoff-own`), with a summary in build/own/summary.txt; `ECO_SKIP=1` passes the routed block through the ECO stage unchanged, as the second and third passes did |
+| `make own-faults` | Plants 12 faults, one or more for each own check, in copies of the checks' inputs (scripts/own/README.md lists them), and expects each to be caught |
 | `make cases` | Regenerates tests/cases/ from the reference model |
 | `make clock-tree-report` | Each branch of the clock tree (SRAM clock pins, the datapath gate's registers, the other gates' registers, the ungated registers, pclk): insertion, cells on the path, delay pads and the split of the delay into pads, cells and wire at SS, TT and FF, from a database (`CLOCK_ODB`) and the own clock-tree check's logs of it; and where each pad stands |
 | `make clock-power` | Instance power of a sign-off run grouped by cell and name (SRAMs, flops, other logic, clock buffers and their delay pads, hold buffers, clock gates), with the clock network's total |
