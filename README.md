@@ -180,7 +180,7 @@ and scan order, release 1.2):
   clock's tree, so consecutive registers share all but the last levels of
   their clock path. On 1.1's blocks the links' worst routed hold skew fell
   from 57.5 to 36.9 ps and the estimate's worst error on them from 26.4 to
-  14.2 ps (scripts/scan_order). In the release run hold at SS after
+  14.2 ps (scripts/scan_order). In 1.2's release run hold at SS after
   detailed routing is +9.6 ps at worst, where 1.1's scan links missed by
   12.6 ps, 43 hold buffers serve scan links (1.1: 4,321), and the ECO
   stage's 217 hold swaps, now to a 4 ps target at every corner, include
@@ -193,7 +193,7 @@ pins, LEF and function. Its targets were `power_mw` at most 90.0 mW (1.0:
 96.87), the clock network (clock buffers, clock gates and the tree
 builder's dummy loads, by `make clock-power`) at most 9.0 mW (1.0:
 17.51 mW by that grouping), every target of 1.0 still met, and the
-rebuilt LEF equal to 1.0's. Each is met in the release run (the table
+rebuilt LEF equal to 1.0's. Each was met in 1.1's release run (the table
 above). How it got there (runs/, Tenth pass: clock tree balanced by
 structure, release 1.1):
 
